@@ -3,6 +3,9 @@
 SYNTH_TOOL ?= gatesyn
 # Placement, clock tree and routing; the layout scripts keep to OpenROAD's commands
 PNR ?= laypnr
+# Settings of that tool which OpenROAD's commands do not reach, sourced by the layout scripts of the levels that
+# ask for them (empty: none)
+PNR_SETTINGS ?= tools/pnr_settings.tcl
 EQUIV_TOOL ?= eqcheck
 SIGNOFF_SDC_DIR ?= /opt/signoff
 TOOL_VERSIONS := $(shell $(SYNTH_TOOL) --version 2>&1 | head -1) $(shell $(EQUIV_TOOL) --version 2>&1 | head -1)
