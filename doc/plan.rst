@@ -221,7 +221,9 @@ without touching the slice. Credits start at zero after reset on both sides. Onc
 returns its full credits (two command slots and four beat slots) and raises ``done_idle``. The top gives a slice its
 eight output-word credits only after it has seen that slice's ``done_idle``, so no credit is lost to a slice still in
 reset. The slice takes up to 16. The output credit loop (slice output register, two channel stages, the assembler's
-word queue and two stages back) is seven cycles, so eight credits keep one word a cycle flowing.
+head register, which a word enters the cycle after it arrives and leaves with its credit, and two stages back) is
+eight cycles, so eight credits keep one word a cycle flowing. The assembler holds the eight words in the head
+register and a queue of seven entries behind it.
 
 A command slot is held from the command's arrival until its completion, and its credit returns with ``done_valid``.
 A slice therefore never holds more than two jobs. A compression frame is legal only as 64 full beats, the last of
@@ -311,8 +313,17 @@ another and all eight together fill ``dout_`` at 64 bytes per cycle. A closed be
 slot. Lower-row slices are numbered 0 to 4 from west to east and upper-row slices 5 to 7 from west to east, so the
 slices stand in five columns along the channel. The conveyor has one stage in each column, and a slice's beats enter
 at the stage of its own column. A stop is decided at the west edge from the output queue's room and reaches every
-stage three cycles later, through a middle register and a copy of the stop at each stage. The queue's four entries
-cover the three stops in flight, because a beat that leaves in the deciding cycle frees its entry.
+stage three cycles later, through a middle register and a copy of the stop at each stage. The queue holds four
+beats, in the output register that drives ``dout_`` and three entries behind it, and covers the three stops in
+flight, because a beat that leaves in the deciding cycle frees its place. A beat from the conveyor goes straight into
+the output register when that is free and no entry waits, so it reaches ``dout_`` one cycle after it leaves the
+conveyor either way.
+
+Every port of the top's data interfaces starts or ends at a register beside the west edge, or passes a few gates
+only: ``dout_`` from the output register, ``cmpl_`` from a port register behind the completion queue's staging
+register, ``desc_`` into an input register that holds an accepted descriptor for a cycle before the dispatch queue
+(whose ready counts it), and ``din_`` into the trunk's input register. ``din_tready`` is the one port output that
+comes through logic: the frame's slice and its credit count.
 
 No register stage spans more than one column, about 130 um of channel, because a wide hop over several columns
 cannot meet the cycle at SS. The input trunk is registered at the west edge and then runs east through one tap per
@@ -386,7 +397,9 @@ sources, and the port about 5,700, of which 3,000 are flops of the beat buffer.
 
 The top's first count came from 16 word credits a slice backed by word queues and wide channel stages. Eight credits,
 clock-gated beat buffers and flop chains that store true and complement values in turn brought it to 43,737, and a
-trunk tap and a conveyor stage for each column of slices, which the layout asked for, raised it to 47,246. About
+trunk tap and a conveyor stage for each column of slices, which the layout asked for, raised it to 47,246. Head
+registers in the assemblers, the output register of ``dout_``, the port register of ``cmpl_`` and the input register
+of ``desc_``, which the first routed top asked for (runs/top_routed_ports.rst), brought it to 47,556. About
 half of the top's cells are flops of the 512-bit trunk, the beat assembly and the output queue. The locked planned sizes
 are 52,000 cells for the slice and 32,000 for the top, and both levels stay inside sign-off's bar of 1.5 times them.
 

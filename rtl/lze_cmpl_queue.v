@@ -123,15 +123,20 @@ module lze_cmpl_queue (
     end
   end
 
-  // Output register
+  // Output registers: a record waits in a staging register, placed among the slices' records,
+  // and then in the port register next to the cmpl_ pins, which drives them
 
   reg        out_valid_q;
   reg [24:0] out_record;
   reg [2:0]  out_slice;
+  reg        port_valid_q;
+  reg [24:0] port_record;
+  reg [2:0]  port_slice;
 
-  // A record only moves into an empty output register, which keeps cmpl_ready off the queues
+  // A record only moves into an empty staging register, which keeps cmpl_ready off the queues
   wire out_take = cmpl_valid && cmpl_ready;
   wire out_free = !out_valid_q;
+  wire port_load = out_valid_q && (!port_valid_q || out_take);
 
   assign order_pop = order_valid && record_present[order_head] && out_free;
 
@@ -144,11 +149,19 @@ module lze_cmpl_queue (
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      out_valid_q <= 1'b0;
-    end else if (out_free) begin
-      out_valid_q <= order_pop;
-    end else if (out_take) begin
-      out_valid_q <= 1'b0;
+      out_valid_q  <= 1'b0;
+      port_valid_q <= 1'b0;
+    end else begin
+      if (out_free) begin
+        out_valid_q <= order_pop;
+      end else if (port_load) begin
+        out_valid_q <= 1'b0;
+      end
+      if (port_load) begin
+        port_valid_q <= 1'b1;
+      end else if (out_take) begin
+        port_valid_q <= 1'b0;
+      end
     end
   end
 
@@ -157,15 +170,19 @@ module lze_cmpl_queue (
       out_record <= record0[order_head];
       out_slice  <= order_head;
     end
+    if (port_load) begin
+      port_record <= out_record;
+      port_slice  <= out_slice;
+    end
   end
 
-  wire [7:0]  out_tag = out_record[24:17];
-  wire        out_op = out_record[16];
-  wire [2:0]  out_status = out_record[15:13];
-  wire [12:0] out_bytes = out_record[12:0];
+  wire [7:0]  out_tag = port_record[24:17];
+  wire        out_op = port_record[16];
+  wire [2:0]  out_status = port_record[15:13];
+  wire [12:0] out_bytes = port_record[12:0];
 
-  assign cmpl_valid = out_valid_q && port_enable;
-  assign cmpl_data = {35'd0, out_bytes, 1'b0, out_slice, out_status, out_op, out_tag};
+  assign cmpl_valid = port_valid_q && port_enable;
+  assign cmpl_data = {35'd0, out_bytes, 1'b0, port_slice, out_status, out_op, out_tag};
 
   // Accepted completions, one cycle later
 
@@ -179,7 +196,7 @@ module lze_cmpl_queue (
       count_done_q   <= 1'b0;
       count_failed_q <= 1'b0;
     end else begin
-      job_end_q      <= out_take ? (8'd1 << out_slice) : 8'd0;
+      job_end_q      <= out_take ? (8'd1 << port_slice) : 8'd0;
       count_done_q   <= out_take;
       count_failed_q <= out_take && (out_status != 3'd0);
     end
@@ -199,6 +216,6 @@ module lze_cmpl_queue (
     end
   end
 
-  assign queue_empty = !any_record && !out_valid_q;
+  assign queue_empty = !any_record && !out_valid_q && !port_valid_q;
 
 endmodule

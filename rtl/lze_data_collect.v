@@ -198,27 +198,40 @@ module lze_data_collect #(
     end
   endgenerate
 
-  // Output queue
+  // Output queue: an output register that drives the dout_ ports, and behind it a FIFO of
+  // OUT_DEPTH - 1 entries. A beat from the conveyor goes straight into the output register
+  // when that is free and the FIFO empty, else into the FIFO, so a beat is on dout_ one cycle
+  // after it leaves the conveyor either way. The output register and the FIFO together hold
+  // OUT_DEPTH beats, which the advance decision counts.
 
-  wire [ENTRY-1:0]      out_entry [0:OUT_DEPTH-1];
-  reg [OUT_POINTER-1:0] out_rd;
-  reg [OUT_POINTER-1:0] out_wr;
-  reg [OUT_POINTER:0]   out_count;
-  reg [1:0]             in_flight;
+  localparam FIFO_DEPTH = OUT_DEPTH - 1;
+  localparam FIFO_POINTER = (FIFO_DEPTH > 1) ? $clog2(FIFO_DEPTH) : 1;
+
+  wire [ENTRY-1:0]       fifo_entry [0:FIFO_DEPTH-1];
+  reg [FIFO_POINTER-1:0] fifo_rd;
+  reg [FIFO_POINTER-1:0] fifo_wr;
+  reg [OUT_POINTER:0]    fifo_count;
+  reg                    head_valid;
+  reg [1:0]              in_flight;
 
   wire out_push = adv[0] && stage_valid[0];
   wire out_pop = dout_tvalid && dout_tready;
+  wire fifo_empty = (fifo_count == {(OUT_POINTER+1){1'b0}});
+  wire head_free = !head_valid || out_pop;
+  wire head_load = head_free && (!fifo_empty || out_push);
+  wire fifo_pop = head_free && !fifo_empty;
+  wire fifo_push = out_push && !(head_free && fifo_empty);
 
   genvar e;
   generate
-    for (e = 0; e < OUT_DEPTH; e = e + 1) begin : g_out_entry
-      localparam [OUT_POINTER-1:0] INDEX = e;
+    for (e = 0; e < FIFO_DEPTH; e = e + 1) begin : g_out_entry
+      localparam [FIFO_POINTER-1:0] INDEX = e;
 
       wire entry_clk;
 
       lze_clock_gate u_gate (
         .clk         (clk),
-        .enable      (out_push && (out_wr == INDEX)),
+        .enable      (fifo_push && (fifo_wr == INDEX)),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
@@ -229,44 +242,67 @@ module lze_data_collect #(
         entry <= stage_entry[0];
       end
 
-      assign out_entry[e] = entry;
+      assign fifo_entry[e] = entry;
     end
   endgenerate
 
+  // Output register
+  wire head_clk;
+
+  lze_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  reg [ENTRY-1:0] head;
+
+  always @(posedge head_clk) begin
+    head <= fifo_empty ? stage_entry[0] : fifo_entry[fifo_rd];
+  end
+
   // Every advance already decided may still bring a beat. A beat leaving in this cycle frees
-  // its entry for the decision, which lets four entries keep up with three advances in flight.
-  wire [OUT_POINTER+1:0] held = {1'b0, out_count} + {{(OUT_POINTER){1'b0}}, in_flight};
+  // its place for the decision, which lets four places keep up with three advances in flight.
+  wire [OUT_POINTER+1:0] held = {1'b0, fifo_count} + {{(OUT_POINTER+1){1'b0}}, head_valid} +
+                                {{(OUT_POINTER){1'b0}}, in_flight};
 
   assign decide = (held < OUT_DEPTH) || ((held == OUT_DEPTH) && out_pop);
 
+  function [FIFO_POINTER-1:0] fifo_next(input [FIFO_POINTER-1:0] pointer);
+    fifo_next = (pointer == FIFO_DEPTH - 1) ? {FIFO_POINTER{1'b0}} : pointer + 1'b1;
+  endfunction
+
   always @(posedge clk) begin
     if (!rst_n) begin
-      out_rd    <= {OUT_POINTER{1'b0}};
-      out_wr    <= {OUT_POINTER{1'b0}};
-      out_count <= {(OUT_POINTER+1){1'b0}};
-      in_flight <= 2'd0;
+      fifo_rd    <= {FIFO_POINTER{1'b0}};
+      fifo_wr    <= {FIFO_POINTER{1'b0}};
+      fifo_count <= {(OUT_POINTER+1){1'b0}};
+      head_valid <= 1'b0;
+      in_flight  <= 2'd0;
     end else begin
-      if (out_push) begin
-        out_wr <= out_wr + 1'b1;
+      if (fifo_push) begin
+        fifo_wr <= fifo_next(fifo_wr);
       end
-      if (out_pop) begin
-        out_rd <= out_rd + 1'b1;
+      if (fifo_pop) begin
+        fifo_rd <= fifo_next(fifo_rd);
       end
-      if (out_push && !out_pop) begin
-        out_count <= out_count + 1'b1;
-      end else if (out_pop && !out_push) begin
-        out_count <= out_count - 1'b1;
+      if (fifo_push && !fifo_pop) begin
+        fifo_count <= fifo_count + 1'b1;
+      end else if (fifo_pop && !fifo_push) begin
+        fifo_count <= fifo_count - 1'b1;
+      end
+      if (head_free) begin
+        head_valid <= !fifo_empty || out_push;
       end
       in_flight <= in_flight + {1'b0, decide} - {1'b0, adv[0]};
     end
   end
 
-  wire [ENTRY-1:0] head = out_entry[out_rd];
-  wire             head_valid = (out_count != {(OUT_POINTER+1){1'b0}});
-  wire [6:0]       head_count = head[18:12];
+  wire [6:0] head_count = head[18:12];
 
   assign dout_tdata = head[530:19];
-  // tlast and tkeep stay defined while the queue is empty, since its entries have no reset
+  // tlast and tkeep stay defined while the register is empty, since it has no reset
   assign dout_tlast = head[11] && head_valid;
   assign dout_tid = head[10:3];
   assign dout_tvalid = port_enable && head_valid;

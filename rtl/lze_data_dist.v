@@ -66,7 +66,9 @@ module lze_data_dist #(
         route_rd <= route_rd + 4'd1;
       end
       route_count   <= route_count_next;
-      route_ready_q <= (route_count_next < 5'd15);
+      // Counted without the frame ending in this cycle, which frees its entry a cycle late but
+      // keeps the din_ port off this register
+      route_ready_q <= ((route_count + {4'd0, route_valid}) < 5'd15);
     end
   end
 

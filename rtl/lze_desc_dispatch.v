@@ -34,6 +34,15 @@ module lze_desc_dispatch (
   output           queue_empty
 );
 
+  // Input register at the west edge: an accepted descriptor waits there one cycle, so that
+  // the desc_ pins drive only flops next to them
+
+  reg       in_valid;
+  reg [8:0] in_desc;
+
+  // Reserved descriptor bits are ignored
+  wire unused_desc = &{1'b0, desc_data[127:16], desc_data[7:1]};
+
   // Descriptor queue
 
   reg [8:0] queue [0:3];
@@ -42,7 +51,8 @@ module lze_desc_dispatch (
   reg [2:0] queue_count;
   reg       ready_q;
 
-  wire       push = desc_valid && desc_ready;
+  wire       accept = desc_valid && desc_ready;
+  wire       push = in_valid;
   wire       pop;
   wire       head_valid = (queue_count != 3'd0);
   wire [7:0] head_tag = queue[queue_rd][7:0];
@@ -50,12 +60,23 @@ module lze_desc_dispatch (
 
   assign desc_ready = ready_q && port_enable;
 
-  // Reserved descriptor bits are ignored
-  wire unused_desc = &{1'b0, desc_data[127:16], desc_data[7:1]};
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= accept;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (accept) begin
+      in_desc <= {desc_data[0], desc_data[15:8]};
+    end
+  end
 
   always @(posedge clk) begin
     if (push) begin
-      queue[queue_wr] <= {desc_data[0], desc_data[15:8]};
+      queue[queue_wr] <= in_desc;
     end
   end
 
@@ -65,7 +86,7 @@ module lze_desc_dispatch (
 
   always @(posedge clk) begin
     if (queue_count == {2'd0, pop}) begin
-      head_op <= desc_data[0];
+      head_op <= in_desc[8];
     end else begin
       head_op <= queue[next_rd][8];
     end
@@ -73,6 +94,8 @@ module lze_desc_dispatch (
 
   wire [2:0] queue_count_next = queue_count + {2'd0, push} - {2'd0, pop};
 
+  // A descriptor accepted now is in the queue two cycles later, so ready also counts the one
+  // in the input register
   always @(posedge clk) begin
     if (!rst_n) begin
       queue_rd    <= 2'd0;
@@ -87,11 +110,11 @@ module lze_desc_dispatch (
         queue_rd <= queue_rd + 2'd1;
       end
       queue_count <= queue_count_next;
-      ready_q     <= (queue_count_next != 3'd4);
+      ready_q     <= ({1'b0, queue_count_next} + {3'd0, accept}) < 4'd4;
     end
   end
 
-  assign queue_empty = !head_valid;
+  assign queue_empty = !head_valid && !in_valid;
 
   // Per-slice state
 

@@ -1,11 +1,19 @@
-// Beat assembler of one slice, placed near it. Output words wait in a word queue that backs
-// every out_ credit, and are written at their byte lanes into one of two 64-byte buffers. A
-// buffer closes on the job's last word, or once it holds 64 bytes and the next word is seen,
-// and waits there for the merge to take it while the other buffer fills. A credit goes back
-// for every word that leaves the queue; the first go out once the slice reports idle.
+// Beat assembler of one slice, placed near it. Output words wait in a head register, or
+// behind it in a word queue when the head is busy, and are written from the head at
+// their byte lanes into one of two 64-byte buffers. A buffer closes on the job's last word,
+// or once it holds 64 bytes and the next word is seen, and waits there for the merge to take
+// it while the other buffer fills. A credit goes back for every word that leaves the head
+// for a buffer; the first go out once the slice reports idle. The head and the queue hold
+// the words of every credit, so the queue has one entry less than there are credits.
+//
+// The head register keeps the queue's read multiplexer and its state off the paths to the
+// 1,024 buffer flops and their 128 clock gates: those start at the head and at the small
+// buffer state only. A word takes one cycle more to reach its buffer than with a queue that
+// is passed by when empty, and the credit loop one cycle more.
 
 module lze_top_assembler #(
-  // Word queue entries, which is also the number of out_ credits (a power of two)
+  // Words held, which is also the number of out_ credits (a power of two): the head and the
+  // WORDS - 1 entries of the queue
   parameter WORDS = 8
 ) (
   input          clk,
@@ -34,10 +42,11 @@ module lze_top_assembler #(
 );
 
   localparam POINTER = $clog2(WORDS);
+  localparam ENTRIES = WORDS - 1;
 
-  // Word queue, passed by when empty
+  // Word queue
 
-  wire [71:0]       queue [0:WORDS-1];
+  wire [71:0]       queue [0:ENTRIES-1];
   reg [POINTER-1:0] queue_rd;
   reg [POINTER-1:0] queue_wr;
   reg [POINTER:0]   queue_count;
@@ -45,15 +54,27 @@ module lze_top_assembler #(
   wire        take;
   wire        queue_empty = (queue_count == {(POINTER+1){1'b0}});
   wire [71:0] incoming = {word_data, word_start, word_count, word_last};
-  wire [71:0] next_word = queue_empty ? incoming : queue[queue_rd];
-  wire        next_valid = !queue_empty || word_valid;
-  wire        queue_push = word_valid && !(queue_empty && take);
-  wire        queue_pop = take && !queue_empty;
+  wire        queue_push;
+
+  function [POINTER-1:0] queue_next(input [POINTER-1:0] pointer);
+    queue_next = (pointer == ENTRIES - 1) ? {POINTER{1'b0}} : pointer + 1'b1;
+  endfunction
+
+  // Head register, loaded whenever it is empty or its word is taken: from the queue, or
+  // straight from the channel when the queue is empty
+  reg         head_valid;
+  wire        head_load = !head_valid || take;
+  wire        queue_pop = head_load && !queue_empty;
+  wire        head_fill = queue_pop || (head_load && word_valid);
+
+  assign queue_push = word_valid && !(head_load && queue_empty);
+  wire [71:0] next_word;
+  wire        next_valid = head_valid;
 
   // Entries and buffer bytes load through clock gates, which is cheaper than a hold mux per bit
   genvar e;
   generate
-    for (e = 0; e < WORDS; e = e + 1) begin : g_entry
+    for (e = 0; e < ENTRIES; e = e + 1) begin : g_entry
       localparam [POINTER-1:0] INDEX = e;
 
       wire entry_clk;
@@ -76,6 +97,33 @@ module lze_top_assembler #(
     end
   endgenerate
 
+  wire head_clk;
+
+  lze_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_fill),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  // Held as the word itself: the buffer bytes load its complement, which the flops' inverted
+  // outputs give
+  reg [71:0] head;
+
+  always @(posedge head_clk) begin
+    head <= queue_empty ? incoming : queue[queue_rd];
+  end
+
+  assign next_word = head;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+    end else if (head_load) begin
+      head_valid <= !queue_empty || word_valid;
+    end
+  end
+
   always @(posedge clk) begin
     if (!rst_n) begin
       queue_rd    <= {POINTER{1'b0}};
@@ -83,10 +131,10 @@ module lze_top_assembler #(
       queue_count <= {(POINTER+1){1'b0}};
     end else begin
       if (queue_push) begin
-        queue_wr <= queue_wr + 1'b1;
+        queue_wr <= queue_next(queue_wr);
       end
       if (queue_pop) begin
-        queue_rd <= queue_rd + 1'b1;
+        queue_rd <= queue_next(queue_rd);
       end
       if (queue_push && !queue_pop) begin
         queue_count <= queue_count + 1'b1;

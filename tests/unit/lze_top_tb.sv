@@ -198,9 +198,9 @@ module lze_top_tb;
   always @(posedge eng_clk) begin
     if (dut.u_data_collect.g_slice[0].u_assembler.queue_count > word_queue_peak)
       word_queue_peak = dut.u_data_collect.g_slice[0].u_assembler.queue_count;
-    if (dut.u_data_collect.out_count > 4) fail("output queue overflow");
-    if (dut.u_data_collect.g_slice[0].u_assembler.queue_count > 8) fail("word queue overflow");
-    if (dut.u_data_collect.g_slice[7].u_assembler.queue_count > 8) fail("word queue overflow");
+    if (dut.u_data_collect.fifo_count > 3) fail("output queue overflow");
+    if (dut.u_data_collect.g_slice[0].u_assembler.queue_count > 7) fail("word queue overflow");
+    if (dut.u_data_collect.g_slice[7].u_assembler.queue_count > 7) fail("word queue overflow");
   end
 
   // Output checks
@@ -408,7 +408,7 @@ module lze_top_tb;
       add_job(op, length);
     end
     run_until_done(30000);
-    $display("random jobs: %0d completions, %0d errors so far, word queue peak %0d of 8", completions, errors, word_queue_peak);
+    $display("random jobs: %0d completions, %0d errors so far, word queue peak %0d of 7", completions, errors, word_queue_peak);
 
     // Long dout_ stalls with every slice producing at full rate
     set_stalls(0, 0, 1, 40);
@@ -421,8 +421,8 @@ module lze_top_tb;
       tready_pct = 100;
       repeat ($urandom_range(100, 10)) @(posedge eng_clk);
     end
-    $display("long output stalls: word queue peak %0d of 8", word_queue_peak);
-    if (word_queue_peak != 8) fail("long output stalls never filled the word queue");
+    $display("long output stalls: word queue peak %0d of 7", word_queue_peak);
+    if (word_queue_peak != 7) fail("long output stalls never filled the word queue");
     set_stalls(20, 30);
     tready_pct = 70;
     cmpl_ready_pct = 60;
