@@ -48,7 +48,7 @@ flow_environment = DESIGN=$(1) BUILD_DIR=$(abspath $(FLOW_BUILD)/$(1)) THREADS=$
   $(foreach corner,$(FLOW_CORNERS),MACRO_LIBS_$(corner)="$(abspath $(KIT_MACRO_LIB) $(FLOW_MACRO_LIBS_$(1)_$(corner)))") \
   BLOCK_VIEWS="$(abspath $(FLOW_BLOCK_VIEWS_$(1)))" \
   KIT_RC_TCL="$(KIT_RC_TCL)" KIT_TRACKS_TCL="$(KIT_TRACKS_TCL)" KIT_RCX_RULES="$(KIT_RCX_RULES)" \
-  FLOW_DONT_USE="$(KIT_DONT_USE_CELLS)"
+  FLOW_DONT_USE="$(KIT_DONT_USE_CELLS)" PNR_SETTINGS="$(if $(PNR_SETTINGS),$(abspath $(PNR_SETTINGS)))"
 
 # $(1) level, $(2) stage, $(3) script, $(4) further inputs
 define flow_stage
@@ -69,7 +69,10 @@ endef
 
 # Every stage of a level reads its constraints and the views of its blocks
 flow_level_inputs = $(SDC_$(1)) $(FLOW_MACRO_LEFS_$(1)) $(foreach corner,$(FLOW_CORNERS),$(FLOW_MACRO_LIBS_$(1)_$(corner))) \
-  $(FLOW_BLOCK_LATENCIES_$(1))
+  $(FLOW_BLOCK_LATENCIES_$(1)) $(FLOW_SETTINGS_$(1))
+
+# The layout tool's own settings, for the levels whose scripts source them
+FLOW_SETTINGS_lze_top := $(PNR_SETTINGS)
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(FLOW_BUILD)/$(level)/2_floorplan.inputs: $(NETLIST_RULE_$(level))))
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_stage,$(level),2_floorplan,flow/scripts/floorplan.tcl,$(NETLIST_$(level)) $(call flow_level_inputs,$(level)))))

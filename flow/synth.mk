@@ -119,8 +119,14 @@ synth_settings = SYNTH_TOP='$(1)' SYNTH_OUT='$(SYNTH_DIR)/$(1)' SYNTH_THREADS='$
   SYNTH_SOURCES='$(call snapshot_sources,$(1))' SYNTH_INCLUDE='$(call snapshot,$(1))' \
   SYNTH_BLACKBOXES='$(BLACKBOXES_$(1))' SYNTH_SDC='constraints/$(1)_func.sdc' SYNTH_SDC_DIR='$(SIGNOFF_SDC_DIR)'
 
+# A level's stamp holds the RTL files of its design only (designs/LEVEL.json), so that a change to
+# the top's own units leaves the slice's netlist, and with it the slice's layout, as they are
+LEVEL_RTL_lze_slice := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/lze_slice.json"))["files"]))')
+LEVEL_RTL_lze_top := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/lze_top.json"))["files"]))')
+
 $(SYNTH_DIR)/%/inputs.sha256: content-check $(KIT_DONE)
-	$(call write_stamp,$(RTL_SOURCES) $(RTL_INCLUDES) constraints/$*_func.sdc tools/synth.tcl $(KIT_DIR)/inputs.sha256 \
+	$(if $(strip $(LEVEL_RTL_$*)),,$(error no RTL files for $* in designs/$*.json))
+	$(call write_stamp,$(LEVEL_RTL_$*) $(RTL_INCLUDES) constraints/$*_func.sdc tools/synth.tcl $(KIT_DIR)/inputs.sha256 \
 	  $(MACRO_LIBS_$*),\
 	  top=$* blackboxes=$(BLACKBOXES_$*) $(TOOL_VERSIONS))
 

@@ -1,5 +1,10 @@
 # lze_top clock tree
 
+# The layout tool's own settings, which the database keeps for the later stages
+if {[flow_env PNR_SETTINGS ""] ne ""} {
+  source [flow_env PNR_SETTINGS]
+}
+
 # A slice's registers are clocked later than its clock pin by its own tree.
 # Its pin therefore comes off eng_clk before the tree is built and gets a
 # trunk of our own, which reaches it that much earlier than the top's
@@ -27,3 +32,7 @@ puts "clock: $added delay buffers in the trunk and at the register root"
 detailed_placement
 report_block_leads eng_clk $taps $fast_lead 1 FF
 report_block_leads eng_clk $taps $slow_lead 0 SS
+
+# Chains along the tree's leaves, ahead of the hold repair
+source [file join $flow_dir $design_name scan_leaves.tcl]
+restitch_by_leaf $scan_chains $scan_band_um

@@ -8,8 +8,14 @@ set row_height 0.270
 set slice [[ord::get_db] findMaster $slice_master]
 set slice_width [to_um [$slice getWidth]]
 set slice_height [to_um [$slice getHeight]]
-set channel [expr {floor($channel_um / $site_width) * $site_width}]
-set spine [expr {round($spine_um / $site_width) * $site_width}]
+# The slices' pins sit on the M3 tracks of the slice (0.036 um pitch), so each
+# slice's x must be a multiple of that pitch as well as of the site: 0.108 um.
+# The spine and the step from slice to slice are rounded to it; the channel is
+# the step less the slice.
+set slice_pitch 0.108
+set spine [expr {round($spine_um / $slice_pitch) * $slice_pitch}]
+set slice_step [expr {ceil(($slice_width + $channel_um) / $slice_pitch - 1e-6) * $slice_pitch}]
+set channel [expr {$slice_step - $slice_width}]
 set margin $core_margin_um
 
 set die_width [expr {$spine + 5 * $slice_width + 4 * $channel + $margin}]
@@ -70,6 +76,8 @@ placement_blockage $upper_end $upper_bottom [expr {$x1 - $margin}] [expr {$notch
 set west [ports_in_order {din_* desc_* cmpl_ready dout_tready cmpl_* dout_* din_tready desc_ready}]
 set channel_y [expr {($lower_top + $upper_bottom) / 2}]
 place_pins_on_edge $west west [lindex $west [expr {[llength $west] / 2}]] $channel_y $west_pin_layer $pin_pitch_tracks
+source [file join $flow_dir $design_name port_cones.tcl]
+port_cone_region $west $port_cone_depth $margin [expr {$spine - $margin}] $port_cone_density
 
 set south_pins [ports_in_order {csr_* reg_clk reg_rst_n scan_* eng_rst_n eng_clk}]
 set best_gap 1e9

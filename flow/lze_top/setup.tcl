@@ -21,6 +21,10 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set top_layer M7
 
+# Cells behind the west ports, in a region of the spine beside the pins
+set port_cone_depth 16
+set port_cone_density 0.5
+
 # Taps
 set tap_master_pattern TAPCELL_ASAP7_75t_*
 set tap_distance_um 25
@@ -29,7 +33,9 @@ set tap_reach_um 30
 # Scan: the top's own chains, one of them for reg_clk
 set scan_chains {{32 eng_clk} {33 eng_clk} {34 eng_clk} {35 reg_clk}}
 set scan_band_um 5.4
-set scan_bin_um 12.0
+# The top's flops stand far denser than the slice's: bins of 12 um gave leaves of up to 240 SE pins and 4 ns of
+# slew on the route (runs/top_routed_ports.rst)
+set scan_bin_um 6.0
 set sync_modules {lze_sync lze_reset_sync}
 set sync_name_patterns {*sync?stage?*}
 set scan_inverter_pattern INVx2_ASAP7_75t_L
