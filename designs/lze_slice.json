@@ -54,6 +54,7 @@
       "+test=errors",
       "+test=stalls",
       "+test=drawn",
+      "+test=backpressure",
       "+test=resets",
       "+test=mixed +seed=2",
       "+test=mixed +seed=3",

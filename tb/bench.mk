@@ -17,8 +17,8 @@ BENCH_COMMON := tb/lze_bench_pkg.sv
 BENCH_CASES := tests/cases/bytes.hex tests/cases/index.hex
 
 # Runs, one plusargs entry each
-SLICE_RUNS := test=basic test=lengths test=offsets test=errors test=stalls test=drawn test=resets \
-              test=mixed,seed=2 test=mixed,seed=3 test=workload
+SLICE_RUNS := test=basic test=lengths test=offsets test=errors test=stalls test=drawn test=backpressure \
+              test=resets test=mixed,seed=2 test=mixed,seed=3 test=workload
 TOP_RUNS := test=basic test=lengths test=errors test=stalls test=registers test=resets \
             test=csr_resets test=fair test=mixed,seed=2 test=workload
 

@@ -142,6 +142,7 @@ module lze_slice_tb;
   int stall_pct;
   int stall_cycles_max;
   bit hold_credits;
+  int credit_spacing;
   int command_lead;
 
   // Credit accounting
@@ -155,6 +156,7 @@ module lze_slice_tb;
   bit idle_seen;
   longint credit_due [$];
   longint stall_until;
+  longint credit_next;
 
   // Reset tracking
   bit in_reset;
@@ -315,11 +317,12 @@ module lze_slice_tb;
       out_credit <= 1'b1;
       initial_word_credits--;
       words_credited++;
-    end else if (!in_reset && !hold_credits && cycle >= stall_until && credit_due.size() > 0
-                 && credit_due[0] <= cycle) begin
+    end else if (!in_reset && !hold_credits && cycle >= stall_until && cycle >= credit_next
+                 && credit_due.size() > 0 && credit_due[0] <= cycle) begin
       out_credit <= 1'b1;
       void'(credit_due.pop_front());
       words_credited++;
+      credit_next = cycle + credit_spacing;
     end
   end
 
@@ -443,6 +446,7 @@ module lze_slice_tb;
     idle_seen = 1'b0;
     credit_due.delete();
     stall_until = 0;
+    credit_next = 0;
 
     wait_cycles(length);
     eng_rst_n <= 1'b1;
@@ -467,6 +471,7 @@ module lze_slice_tb;
     stall_pct = stall;
     stall_cycles_max = stall_max;
     hold_credits = 1'b0;
+    credit_spacing = 0;
     command_lead = 1;
   endtask
 
@@ -734,6 +739,18 @@ module lze_slice_tb;
     run_group(1 << GroupDrawn, 2'b11, 1'b0);
   endtask
 
+  // Output credits return one at a time a few cycles apart, so the packer stays held up to the end of every
+  // compressed page
+  task automatic run_backpressure();
+    int spacings [3] = '{3, 5, 8};
+    foreach (spacings[i]) begin
+      set_traffic(0, 0, 30, 0, 0, 0);
+      credit_spacing = spacings[i];
+      run_group(1 << GroupBasic | 1 << GroupLengths, 2'b01, 1'b0);
+    end
+    set_traffic(0, 0, 0, 0, 0, 0);
+  endtask
+
   task automatic back_to_back_no_wait(int group_mask, int kind_mask, int count);
     int list [$];
     void'(select_cases(group_mask, kind_mask, list));
@@ -785,6 +802,7 @@ module lze_slice_tb;
     initial_word_credits = 0;
     idle_seen = 1'b0;
     stall_until = 0;
+    credit_next = 0;
     in_reset = 1'b1;
     reset_edge = 0;
     last_activity = 0;
@@ -848,6 +866,8 @@ module lze_slice_tb;
       end
       "drawn":
         run_drawn();
+      "backpressure":
+        run_backpressure();
       "resets":
         run_resets();
       "workload":
