@@ -55,6 +55,10 @@ package lze_bench_pkg;
   // First free byte of case_bytes, for frames the benches draw themselves
   int drawn_offset;
 
+  // First compressed output of each case that has no reference bytes
+  typedef logic [7:0] byte_queue_t [$];
+  byte_queue_t first_output [int];
+
   function automatic void fail(string message);
     error_count++;
     $display("ERROR %0t: %s", $time, message);
@@ -352,6 +356,24 @@ package lze_bench_pkg;
     return d;
   endfunction
 
+  // A page of random bytes where every 64-byte block repeats 20 of its bytes 33 bytes later. The source
+  // starts at byte 7 of the block and its byte 13 has bit 5 set, so every match starts its early extension
+  // in the middle of a page-buffer word and compares across two banks.
+  function automatic int draw_copy_page(int unsigned seed);
+    int page;
+    page = drawn_offset;
+    draw_state = seed | 1;
+    for (int i = 0; i < PageBytes; i++)
+      case_bytes[page + i] = 8'(draw_below(256));
+    for (int block = 0; block < PageBytes; block += 64) begin
+      case_bytes[page + block + 20] = case_bytes[page + block + 20] | 8'h20;
+      for (int i = 0; i < 20; i++)
+        case_bytes[page + block + 40 + i] = case_bytes[page + block + 7 + i];
+    end
+    drawn_offset = page + PageBytes;
+    return add_case(0, page, PageBytes, 0, Unchecked);
+  endfunction
+
   function automatic int add_case(int kind, int in_offset, int in_length, int out_offset, int out_length);
     int c;
     c = case_count;
@@ -398,7 +420,8 @@ package lze_bench_pkg;
   endfunction
 
   // Output of a job against its case. A compressed page must equal the reference
-  // bytes and must also decode, with our own decoder, back to the input page.
+  // bytes and must also decode, with our own decoder, back to the input page. A page
+  // without reference bytes must compress to the same bytes every time it runs.
   function automatic void check_result(int tag, int c, int length, int status, string job);
     int mismatch;
     int decoded_status;
@@ -435,6 +458,22 @@ package lze_bench_pkg;
         if (mismatch >= 0)
           fail($sformatf("%s case %0d: compressed output decodes to a different page at byte %0d", job,
                          cases[c].number, mismatch));
+      end
+
+      if (cases[c].out_length == Unchecked && first_output.exists(c)) begin
+        mismatch = -1;
+        for (int i = 0; i < length && i < first_output[c].size() && mismatch < 0; i++)
+          if (result[tag][i] !== first_output[c][i])
+            mismatch = i;
+        if (length != first_output[c].size())
+          fail($sformatf("%s case %0d: %0d compressed bytes, %0d the first time", job, cases[c].number,
+                         length, first_output[c].size()));
+        else if (mismatch >= 0)
+          fail($sformatf("%s case %0d: compressed byte %0d differs from the first time", job,
+                         cases[c].number, mismatch));
+      end else if (cases[c].out_length == Unchecked) begin
+        for (int i = 0; i < length && i < FrameBytesMax; i++)
+          first_output[c].push_back(result[tag][i]);
       end
     end
   endfunction

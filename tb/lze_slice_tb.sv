@@ -748,6 +748,13 @@ module lze_slice_tb;
       credit_spacing = spacings[i];
       run_group(1 << GroupBasic | 1 << GroupLengths, 2'b01, 1'b0);
     end
+
+    // The same page of short copies with free and with held output, to the same bytes
+    void'(draw_copy_page(seed * 7 + 5));
+    set_traffic(0, 0, 0, 0, 0, 0);
+    run_group(1 << GroupDrawn, 2'b01, 1'b0);
+    credit_spacing = 8;
+    run_group(1 << GroupDrawn, 2'b01, 1'b0);
     set_traffic(0, 0, 0, 0, 0, 0);
   endtask
 

@@ -921,6 +921,11 @@ module lze_top_tb;
     dout_stall_pct = 3;
     dout_stall_max = 200;
     run_on_every_slice(1 << GroupLengths, 2'b01);
+
+    // A page of short copies, which must compress to the same bytes on every slice
+    void'(draw_copy_page(seed * 7 + 2));
+    run_on_every_slice(1 << GroupDrawn, 2'b01);
+
     set_traffic(10, 10, 30, 90, 90);
     run_on_every_slice(1 << GroupOffsets, 2'b10);
     check_counters("basic");
