@@ -224,8 +224,15 @@ $(FLOW_BUILD)/lze_top/power_sources.toml: $(FLOW_BUILD)/lze_top/6_final.odb flow
 	  > $(FLOW_BUILD)/lze_top/logs/bumps.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/lze_top/logs/bumps.log; exit 1; }
 	@grep '^bumps:' $(FLOW_BUILD)/lze_top/logs/bumps.log
 
-.PHONY: bumps-lze_top
+.PHONY: bumps-lze_top check-bumps-lze_top
 bumps-lze_top: $(FLOW_BUILD)/lze_top/power_sources.toml
+
+# The sign-off configuration reads a committed copy, so that it can be read
+# before any layout exists; it must equal what the final layout gives
+check-bumps-lze_top: $(FLOW_BUILD)/lze_top/power_sources.toml
+	@cmp -s $< signoff/lze_top.power.toml || { \
+	  echo "flow: signoff/lze_top.power.toml differs from the final layout's bumps; copy $< there"; exit 1; }
+	@echo "flow: signoff/lze_top.power.toml matches the final layout's bumps"
 
 # The GDS step must fail when the DEF's vias cannot be resolved: the slice's
 # final DEF streamed without the technology LEF

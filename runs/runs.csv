@@ -91,3 +91,11 @@ top_cafe598_nodesign,2026-12-25,lze_top,5_1_grt,-160.6,-31220.7,6.2,0,,181659.2,
 top_cafe598_density60,2026-12-25,lze_top,3_place,-21.1,-21.1,15.6,,,179319.1,66927,placement density 0.60; global route without repair_design
 top_cafe598_density60,2026-12-25,lze_top,4_cts,-67.6,-197.6,2.8,,,180689.7,82591,
 top_cafe598_density60,2026-12-25,lze_top,5_1_grt,-142.2,-36161.8,6.6,0,,182135.9,99953,-160.2 ps before repair; 21479 hold buffers on the route; not adopted
+top_cafe598_route,2026-12-25,lze_top,5_1_grt,-146.6,-29439.4,5.1,0,,,,netlist of cafe598; slices on the M3 pin tracks (spine and slice step on 0.108 um)
+top_cafe598_route,2026-12-25,lze_top,5_2_route,-22.7,-348.0,-22.6,0,0,,92017,178 s; ports at SS alone: dout_ -41.2 cmpl_ -18.6 din_tready +4.7 desc_ +11.3; the ECO stage after it was stopped (overflow 518 after 7135 repair and 3543 hold buffers)
+top_4ada518,2026-12-25,lze_top,4_cts,-35.0,-61.2,-31.3,,,,85558,netlist of 4ada518 (47556 cells); hold repair stopped at its limit after 16431 buffers
+top_4ada518,2026-12-25,lze_top,5_2_route,-110.4,-2409.8,-28.9,0,0,,105882,cmpl_data -108.8 and din_tready -107.4 (registers and logic far from the pins)
+top_4ada518_leaves,2026-12-25,lze_top,3_place,65.3,0.0,18.0,,,179808.3,69498,chains stitched again along the tree's leaves; 556 cells of the west ports' cones in a region beside the pins
+top_4ada518_leaves,2026-12-25,lze_top,4_cts,13.7,0.0,8.5,,,180058.1,74549,6385 hold buffers
+top_4ada518_leaves,2026-12-25,lze_top,5_1_grt,3.7,0.0,6.8,0,,181199.5,87450,
+top_4ada518_leaves,2026-12-25,lze_top,5_2_route,-17.4,-18.9,-4.5,0,0,181199.5,87450,86 s; 7 endpoints from din_tvalid into u_data_dist's credit counters (-13.8 ps alone at SS)

@@ -48,7 +48,7 @@ signoff:
 	  echo "$$1: $${result:-no verdict, log in build/signoff/$$1.log}"; [ "$$result" = "SIGNOFF PASS" ]; }; \
 	step "layout lze_slice" $(MAKE) --no-print-directory route-lze_slice gds-lze_slice views-lze_slice \
 	  && slice_built=1 || slice_built=0; \
-	step "layout lze_top" $(MAKE) --no-print-directory route-lze_top gds-lze_top views-lze_top \
+	step "layout lze_top" $(MAKE) --no-print-directory route-lze_top gds-lze_top views-lze_top check-bumps-lze_top \
 	  && top_built=1 || top_built=0; \
 	if [ $$slice_built = 1 ]; then step "signoff lze_slice" signoff_level lze_slice; fi; \
 	if [ $$top_built = 1 ]; then step "signoff lze_top" signoff_level lze_top; fi; \

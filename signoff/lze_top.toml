@@ -1,4 +1,5 @@
-include = "signoff/lze_top.limits.toml"
+# The supply's feed points: the bumps over the top, written by flow/scripts/bump_sources.tcl from the final layout
+include = ["signoff/lze_top.limits.toml", "signoff/lze_top.power.toml"]
 design = "designs/lze_top.json"
 # The eight slices make the top large: every tool gets more time
 patience = 4

@@ -14,7 +14,9 @@ foreach net [get_nets scan_en_*] {
   unset_dont_touch $net
 }
 
-# Hold and slew on extracted wires. Setup is left to the stages before,
-# whose repair this round would only disturb.
+# Slew, then setup and hold on extracted wires. At the top the route ends a
+# few endpoints short of setup (the din_ port's paths into the credit
+# counters), which sizing mends without many new cells.
 repair_design
+repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin_ps

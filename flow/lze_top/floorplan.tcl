@@ -77,7 +77,7 @@ set west [ports_in_order {din_* desc_* cmpl_ready dout_tready cmpl_* dout_* din_
 set channel_y [expr {($lower_top + $upper_bottom) / 2}]
 place_pins_on_edge $west west [lindex $west [expr {[llength $west] / 2}]] $channel_y $west_pin_layer $pin_pitch_tracks
 source [file join $flow_dir $design_name port_cones.tcl]
-port_cone_region $west $port_cone_depth $margin [expr {$spine - $margin}] $port_cone_density
+port_cone_region [ports_in_order $port_cone_ports] $port_cone_depth $margin [expr {$spine - $margin}] $port_cone_density
 
 set south_pins [ports_in_order {csr_* reg_clk reg_rst_n scan_* eng_rst_n eng_clk}]
 set best_gap 1e9

@@ -21,7 +21,10 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set top_layer M7
 
-# Cells behind the west ports, in a region of the spine beside the pins
+# Cells behind the west ports, in a region of the spine beside the pins. The
+# 512-bit data ports stay out: with their registers in the region too, 1,894
+# nets crowded the channel's mouth and global routing overflowed.
+set port_cone_ports {desc_* cmpl_* din_tvalid din_tlast din_tready dout_tvalid dout_tready dout_tlast dout_tid}
 set port_cone_depth 16
 set port_cone_density 0.5
 

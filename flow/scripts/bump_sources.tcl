@@ -54,6 +54,7 @@ proc inside_die {x y} {
 # bump pitch apart
 set out [open [file join $build_dir power_sources.toml] w]
 puts $out "# Written by flow/scripts/bump_sources.tcl: bumps of each rail on a $bump_pitch_um um grid"
+puts $out "\[power\]"
 set counts {}
 foreach {net parity} {VDD 0 VSS 1} {
   set straps [strap_centres $net $bump_layer]
