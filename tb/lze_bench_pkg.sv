@@ -426,6 +426,7 @@ package lze_bench_pkg;
     int mismatch;
     int decoded_status;
     int decoded_length;
+    byte_queue_t output_bytes;
 
     if (status != cases[c].status)
       fail($sformatf("%s case %0d: status %s, expected %s", job, cases[c].number,
@@ -472,8 +473,10 @@ package lze_bench_pkg;
           fail($sformatf("%s case %0d: compressed byte %0d differs from the first time", job,
                          cases[c].number, mismatch));
       end else if (cases[c].out_length == Unchecked) begin
+        output_bytes = {};
         for (int i = 0; i < length && i < FrameBytesMax; i++)
-          first_output[c].push_back(result[tag][i]);
+          output_bytes.push_back(result[tag][i]);
+        first_output[c] = output_bytes;
       end
     end
   endfunction
