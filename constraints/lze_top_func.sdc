@@ -48,10 +48,16 @@ set_output_delay {*}$register_side -min 0 [get_ports {csr_ack csr_rdata[*]}]
 # Scan data is not loaded in this mode but gets a budget, so that no port is left untimed. The slices'
 # chains pass the top unregistered, over up to 550 um of buffered wire (about 400 ps), and the slices give
 # their scan ports 800 ps, so the pins keep 300 ps. Chain 35 is the reg_clk chain.
-set_input_delay {*}$outside -max 300 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 300 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+set eng_scan_in {}
+set eng_scan_out {}
+for {set chain 0} {$chain < 35} {incr chain} {
+  lappend eng_scan_in "scan_in\[$chain\]"
+  lappend eng_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$outside -max 300 [get_ports $eng_scan_in]
+set_input_delay {*}$outside -min 0 [get_ports $eng_scan_in]
+set_output_delay {*}$outside -max 300 [get_ports $eng_scan_out]
+set_output_delay {*}$outside -min 0 [get_ports $eng_scan_out]
 set_input_delay {*}$register_side -max 300 [get_ports {scan_in[35]}]
 set_input_delay {*}$register_side -min 0 [get_ports {scan_in[35]}]
 set_output_delay {*}$register_side -max 300 [get_ports {scan_out[35]}]

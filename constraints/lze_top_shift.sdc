@@ -48,10 +48,16 @@ set_output_delay {*}$register_side -max 5000 [get_ports {csr_ack csr_rdata[*]}]
 set_output_delay {*}$register_side -min 0 [get_ports {csr_ack csr_rdata[*]}]
 
 # Scan chains. The tester takes 2000 ps of the shift period at the pins. Chain 35 shifts on reg_clk.
-set_input_delay {*}$outside -max 2000 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 2000 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+set eng_scan_in {}
+set eng_scan_out {}
+for {set chain 0} {$chain < 35} {incr chain} {
+  lappend eng_scan_in "scan_in\[$chain\]"
+  lappend eng_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$outside -max 2000 [get_ports $eng_scan_in]
+set_input_delay {*}$outside -min 0 [get_ports $eng_scan_in]
+set_output_delay {*}$outside -max 2000 [get_ports $eng_scan_out]
+set_output_delay {*}$outside -min 0 [get_ports $eng_scan_out]
 set_input_delay {*}$register_side -max 2000 [get_ports {scan_in[35]}]
 set_input_delay {*}$register_side -min 0 [get_ports {scan_in[35]}]
 set_output_delay {*}$register_side -max 2000 [get_ports {scan_out[35]}]

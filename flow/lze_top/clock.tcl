@@ -14,6 +14,17 @@ set slice_clocks [detach_macro_clocks {eng_clk}]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable
 
 set taps [build_block_trunk eng_clk $slice_clocks $trunk_buffer $trunk_spacing_um]
+
+# The tap names keep the backslashes of the slices' escaped instance names,
+# which SPEF readers refuse, so the taps and their nets are renamed
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[string match clktap_* $name] && [string first "\\" $name] >= 0} {
+    set net [[$inst findITerm Y] getNet]
+    $inst rename [string map {"\\" ""} $name]
+    $net rename [string map {"\\" ""} [$net getName]]
+  }
+}
 detailed_placement
 
 # The slice's insertion delay as its own timing views were written, derated

@@ -18,5 +18,5 @@ foreach net [get_nets scan_en_*] {
 # few endpoints short of setup (the din_ port's paths into the credit
 # counters), which sizing mends without many new cells.
 repair_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin_ps
