@@ -10,7 +10,7 @@ from pathlib import Path
 # flop-to-flop path across the boundary then holds without a buffer: see README.rst beside this script.
 BOUNDARY_SKEW_PS = {"FF": 20.0, "SS": 50.0}
 
-SLACK = re.compile(r"^(setup|hold) (inside|across|top) worst (\S+) violations (\d+)(?: from (\S+) to (\S+))?$")
+SLACK = re.compile(r"^(setup|hold) (inside|across|top|ports) worst (\S+) violations (\d+)(?: from (\S+) to (\S+))?$")
 ENDPOINTS = re.compile(r"^(setup|hold) endpoints (\d+)$")
 HOLD_BUFFERS = re.compile(r"^hold_buffers (\S+) (\d+)$")
 VIEW_CLOCK = re.compile(r"^clock (\S+) view_insertion (\S+)$")
@@ -57,7 +57,7 @@ def read_report(path):
                 "spread": float(values[10])})
         else:
             raise ReportError(f"{path}: unread line '{line}'")
-    if "mode" not in report or len(report["slack"]) != 6 or len(report["endpoints"]) != 2:
+    if "mode" not in report or len(report["slack"]) != 8 or len(report["endpoints"]) != 2:
         raise ReportError(f"{path} lacks its header or a slack line")
     return report
 
@@ -70,7 +70,8 @@ def judge_timing(reports):
             shown = "-" if worst is None else f"{worst:.1f}"
             print(f"{report['mode']:<6} {report['corner']:<6} {check:<6} {region:<7} {shown:>9} {count:>10}  "
                   f"{start} -> {end}")
-            if count > 0 or (worst is not None and worst < 0):
+            # Ports are timed against the mean of all registers here, slices included: shown, not judged
+            if region != "ports" and (count > 0 or (worst is not None and worst < 0)):
                 misses += 1
     buffers = reports[0]["hold_buffers"]
     print("hold buffers: " + ", ".join(f"{level} {count}" for level, count in buffers.items()))

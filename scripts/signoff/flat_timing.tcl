@@ -61,6 +61,14 @@ proc region {pin} {
   return $::top
 }
 
+# A path from or to a port of the top is classed apart. The constraints time ports against the mean clock
+# arrival of all registers, which flat includes the slices' own, so these figures are shown but not judged;
+# sign-off times the ports at each level against that level's registers.
+proc is_port {object} {
+  set name [get_full_name $object]
+  return [expr {[string first / $name] < 0 && [llength [get_ports -quiet $name]] > 0}]
+}
+
 # Worst slack and violations by region, each endpoint classed by its worst path
 foreach {check delay} {setup max hold min} {
   set ends [find_timing_paths -path_delay $delay -group_path_count 100000000 -endpoint_path_count 1 \
@@ -68,14 +76,19 @@ foreach {check delay} {setup max hold min} {
   if {[llength $ends] == 0} {
     error "flat: no $check path to time"
   }
-  foreach class {inside across top} {
+  foreach class {inside across top ports} {
     set worst($class) ""
     set count($class) 0
   }
   foreach path_end $ends {
-    set from [region [get_property $path_end startpoint]]
-    set to [region [get_property $path_end endpoint]]
+    set start [get_property $path_end startpoint]
+    set end [get_property $path_end endpoint]
+    set from [region $start]
+    set to [region $end]
     set class [expr {$from ne $to ? "across" : ($from eq $top ? "top" : "inside")}]
+    if {[is_port $start] || [is_port $end]} {
+      set class ports
+    }
     set slack [get_property $path_end slack]
     if {$slack < 0} {
       incr count($class)
@@ -84,7 +97,7 @@ foreach {check delay} {setup max hold min} {
       set worst($class) [list $slack $path_end]
     }
   }
-  foreach class {inside across top} {
+  foreach class {inside across top ports} {
     if {$worst($class) eq ""} {
       puts $out [format "%s %s worst none violations 0" $check $class]
       continue
