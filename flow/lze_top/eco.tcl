@@ -16,7 +16,9 @@ foreach net [get_nets scan_en_*] {
 
 # Slew, then setup and hold on extracted wires. At the top the route ends a
 # few endpoints short of setup (the din_ port's paths into the credit
-# counters), which sizing mends without many new cells.
-repair_design
+# counters), which sizing mends without many new cells. Sign-off's own
+# extraction read five scan_en branch nets up to 13% over the slew limit
+# that the flow's extraction held, hence the margin.
+repair_design -slew_margin 15
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin_ps
