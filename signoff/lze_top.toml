@@ -56,6 +56,14 @@ scheme = "synchroniser"
 from = ["u_csr_cdc.cross_req", "u_csr_cdc.cross_ack"]
 reason = "request and acknowledge of the register port's four-phase handshake"
 
+# The read data leaves the block on csr_rdata: no register of ours takes it in reg_clk, and the host samples it
+# behind csr_ack, which the reg_clk synchroniser raises after the data has settled
+[[crossing]]
+scheme = "other"
+from = ["u_csr_cdc.hold_rdata"]
+to = ["csr_rdata*"]
+reason = "read data loads before csr_ack rises and holds until the next access; the host samples it behind csr_ack (top bench test=registers and test=csr_resets)"
+
 [[crossing]]
 scheme = "qualified"
 from = ["u_csr_cdc.hold_write", "u_csr_cdc.hold_addr", "u_csr_cdc.hold_wdata", "u_csr_cdc.hold_rdata"]
