@@ -26,7 +26,8 @@ CI_STEPS := model-test check-tools-selftest \
             place-lze_slice equiv-lze_slice-flow check-floorplan-lze_slice check-floorplan-selftest \
             ci-early-lze_slice ci-early-lze_top
 
-SIGNOFF_CI_CHECKS := lock,design,bench,mutants
+# Coverage joined at the RTL freeze (doc/plan.rst, RTL freeze)
+SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-signoff-% ci-early-lze_slice ci-early-lze_top check-floorplan-lze_slice
 ci:

@@ -490,3 +490,16 @@ Every flop except the synchronizer stages is a rising-edge ``SDFH`` scan flop, s
 slice has four chains, stitched by location, and the top has three ``eng_clk`` chains and one ``reg_clk`` chain, so no
 chain mixes clocks and none ends on a synchronizer's first stage. ``SDFH`` has only an inverted output, so every chain
 inverts. The slices' chains go straight to the top's scan ports. The clock gates' test enable is ``scan_en``.
+
+At the top the chains are stitched a second time once the clock tree stands. Each chain keeps its strip of flops,
+but takes them leaf by leaf of the tree (the buffer or clock gate that drives the clock pins), so that most shift
+paths start and end on one leaf. Stitched by location only, neighbours hung on different clock gates, and the tree
+stage needed 16,431 hold buffers; along the leaves it needed 6,385 (runs/top_routed_ports.rst).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 4ada518. Both levels' benches, coverage and mutant checks pass on it, and it is the
+RTL of the routed top and of the signed-off slice (whose own files last changed in 64d811d). A later change to
+``rtl/`` needs a reason from a sign-off report, a review or a failing test, named in its commit message and in
+``runs/``.
