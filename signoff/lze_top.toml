@@ -66,8 +66,8 @@ reason = "read data loads before csr_ack rises and holds until the next access; 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_csr_cdc.hold_write", "u_csr_cdc.hold_addr", "u_csr_cdc.hold_wdata", "u_csr_cdc.hold_rdata"]
-reason = "access fields and read data are held stable from the handshake's start until its acknowledge"
+from = ["u_csr_cdc.hold_write", "u_csr_cdc.hold_addr", "u_csr_cdc.hold_wdata"]
+reason = "access fields are held stable from the handshake's start until its acknowledge"
 
 [[crossing]]
 scheme = "reset"
