@@ -99,3 +99,8 @@ top_4ada518_leaves,2026-12-25,lze_top,3_place,65.3,0.0,18.0,,,179808.3,69498,cha
 top_4ada518_leaves,2026-12-25,lze_top,4_cts,13.7,0.0,8.5,,,180058.1,74549,6385 hold buffers
 top_4ada518_leaves,2026-12-25,lze_top,5_1_grt,3.7,0.0,6.8,0,,181199.5,87450,
 top_4ada518_leaves,2026-12-25,lze_top,5_2_route,-17.4,-18.9,-4.5,0,0,181199.5,87450,86 s; 7 endpoints from din_tvalid into u_data_dist's credit counters (-13.8 ps alone at SS)
+top_0a9fcd8,2026-12-25,lze_top,5_3_eco,11.5,0.0,5.9,0,0,,89732,ECO at flow 452b944 (tap names, scan budgets; setup margin 5 ps); sign-off's electrical then found 5 scan_en pins over the slew limit (0.3627 ns)
+top_0a9fcd8,2026-12-25,lze_top,5_3_eco,-3.6,-3.6,5.4,0,0,181368.7,89849,ECO at d834d36 (slew repaired with 15% in hand); the flow's two-corner session; one endpoint (din_tready)
+top_0a9fcd8,2026-12-25,lze_top,6_final SS,7.9,0.0,31.4,0,0,181368.7,89849,one corner a session; insertion delay 517.1 ps; port registers -18.0 to +21.3 ps from the mean
+top_0a9fcd8,2026-12-25,lze_top,6_final TT,150.5,0.0,16.3,0,0,181368.7,89849,insertion delay 386.9 ps
+top_0a9fcd8,2026-12-25,lze_top,6_final FF,248.8,0.0,8.3,0,0,181368.7,89849,insertion delay 313.2 ps; 21300 hold buffers; the current build/flow/lze_top
