@@ -23,7 +23,15 @@ fast corner's latency mixes into the slow one's.
 Result
 ------
 
-The run took over an hour; its checks as they ended:
+The run took 1 hour 35 minutes and ended:
+
+::
+
+  SIGNOFF FAIL lze_top (not signed off): 26 passed; failed: crossings, ir, electrical; not applicable: frozen,
+  antenna, rebuilt, faults, record
+
+Also passed: routing, sdc, constrained, exceptions, clocks (16 of 16), levels and goals; the record wrote 18
+figures to runs/signoff.csv. Its checks as they ended:
 
 ::
 
