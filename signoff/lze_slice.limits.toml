@@ -59,3 +59,8 @@ min = 7.6
 [[goal]]
 figure = "bench_decompress_peak_bytes_per_cycle"
 min = 8.0
+
+# Outline at RTL freeze: the starting utilization of 52% on the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 20701

@@ -87,3 +87,8 @@ max = 4
 figure = "compress_bytes_per_lane_cycle"
 value = "bench_compress_bytes_per_cycle / (8 * bench_hash_lanes)"
 min = 0.9
+
+# Outline at RTL freeze: the L's bounding box around eight slices at 52%
+[[goal]]
+figure = "die_area_um2"
+max = 276602
