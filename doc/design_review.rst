@@ -58,8 +58,8 @@ the RTL was written. The last column names the test or run that covers it.
    * - R9
      - The plan's example slice, 89 by 134 um, has an aspect of 1.506, over the limit of 1.5.
      - moderate
-     - 495 rows (133.65 um) by 90 um, aspect 1.485.
-     - The floorplan check of aspect and utilization.
+     - The slice is sized from its netlist instead, and the outline was fixed at RTL freeze: a core of 644 rows (173.88 um) by 117.234 um, aspect 1.483, 52.0% full (specification, Floorplan).
+     - The floorplan script stops on an aspect over 1.5. The floorplan check of utilization, and sign-off's die-area goal of the slice.
    * - R10
      - The aggregate decompression bar of 57.6 bytes per cycle is only 51.8 GB/s. The channel's 57.6 GB/s is 64 bytes per cycle.
      - moderate

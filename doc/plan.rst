@@ -418,12 +418,16 @@ The slice is a rectangle. Its core holds the cells and the nine macros at the st
     core     (2,481 + 8,200) / 0.52                  = about 20,500 um2
     shape    aspect 1.48, so about 117 um x 174 um
 
-The flow sizes the die from the netlist in the same way (run ``slice_b2ea861_halo2`` in ``runs/``: die 120.7 by
-178.5 um, aspect 1.48, 52.4% at the floorplan). The pins are all on the north edge, which faces the top's channel,
-with ``eng_clk`` and ``eng_rst_n`` in the middle. A column of four 128x64 banks is 134 um, too tall beside the logic,
-so the west edge holds three banks and the staging memory, the east edge three banks, and the last two dictionary
-banks stand back to back on the south edge. The macros' pins (M4, all on one edge) face inward, toward the units that
-use them, and 4 um in front of each pin edge stay half free during global placement for hold buffers.
+The outline was derived once, at RTL freeze, from the frozen netlist in this way, and the floorplan script now
+takes it as a number: a die of 118.314 by 174.960 um (20,701 um2, the specification's die-area goal for the slice),
+a core of 117.234 by 173.880 um inside a 0.54 um margin (2,171 sites by 644 rows, aspect 1.48), 52.0% full with
+scan flops on the netlist of RTL 4ada518. A later netlist is laid out in the same outline.
+
+The pins are all on the north edge, which faces the top's channel, with ``eng_clk`` and ``eng_rst_n`` in the middle. A
+column of four 128x64 banks is 134 um, too tall beside the logic, so the west edge holds three banks and the staging
+memory, the east edge three banks, and the last two dictionary banks stand back to back on the south edge. The macros'
+pins (M4, all on one edge) face inward, toward the units that use them, and 4 um in front of each pin edge stay half
+free during global placement for hold buffers.
 
 Top
 ~~~

@@ -27,16 +27,6 @@ proc netlist_areas {} {
   return [list $cells $macros]
 }
 
-# Core of the given area and aspect (height over width), snapped to whole
-# sites and rows
-proc core_size {area aspect site_width row_height} {
-  set width [expr {sqrt($area / $aspect)}]
-  set sites [expr {int(ceil($width / $site_width))}]
-  set width [expr {$sites * $site_width}]
-  set rows [expr {int(round($area / $width / $row_height))}]
-  return [list $width [expr {$rows * $row_height}] $sites $rows]
-}
-
 # Instances of block masters whose names match a pattern, sorted by name
 proc macros_matching {pattern} {
   set found {}

@@ -1,31 +1,26 @@
 # lze_slice floorplan: macros on three edges, pins on the north edge
 
-# Core size from the netlist area with scan flops, at the starting utilization
-lassign [netlist_areas] cell_area macro_area
-set scan_area [scan_area_increase $sync_modules $sync_name_patterns]
+# The outline was fixed at RTL freeze (specification, Floorplan); the
+# netlist only shows how full it is
 set site_width 0.054
 set row_height 0.270
-set planned_area [expr {($cell_area + $scan_area + $macro_area) / $core_utilization}]
-lassign [core_size $planned_area $core_aspect $site_width $row_height] core_width core_height
-
-# The west column holds three banks and the staging macro, plus a few rows
-set bank_height [to_um [[[ord::get_db] findMaster fakeregfile_128x64] getHeight]]
-set staging_height [to_um [[[ord::get_db] findMaster fakeregfile_64x64] getHeight]]
-set column_height [expr {3 * $bank_height + $staging_height + 3.0}]
-if {$core_height < $column_height} {
-  set core_height [expr {ceil($column_height / $row_height) * $row_height}]
-  set core_width [expr {ceil($core_height / $core_aspect / $site_width) * $site_width}]
-  puts "floorplan: warning: the netlist is too small for the macro columns, so the core is\
-    sized for them and the utilization is below the start value"
+set margin $core_margin_um
+set core_width [expr {$die_width_um - 2 * $margin}]
+set core_height [expr {$die_height_um - 2 * $margin}]
+if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6 ||
+    abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
+  error "floorplan: the core $core_width x $core_height um is not a whole number of sites and rows"
 }
 if {$core_height / $core_width > $aspect_limit} {
   error "floorplan: aspect [expr {$core_height / $core_width}] is over $aspect_limit"
 }
-puts [format "floorplan: cells %.0f um2 (scan %.0f), macros %.0f um2, core %.3f x %.3f um" \
-  $cell_area $scan_area $macro_area $core_width $core_height]
+lassign [netlist_areas] cell_area macro_area
+set scan_area [scan_area_increase $sync_modules $sync_name_patterns]
+puts [format "floorplan: cells %.0f um2 (scan %.0f), macros %.0f um2, core %.3f x %.3f um, %.1f%% full" \
+  $cell_area $scan_area $macro_area $core_width $core_height \
+  [expr {100.0 * ($cell_area + $scan_area + $macro_area) / ($core_width * $core_height)}]]
 
 # A margin keeps the outer rails inside the die, where they get their vias
-set margin $core_margin_um
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
   -core_area [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]]

@@ -2,9 +2,10 @@
 
 set design_name lze_slice
 
-# Floorplan
+# Floorplan: the outline fixed at RTL freeze, 52% full on the frozen netlist
+set die_width_um 118.314
+set die_height_um 174.960
 set core_utilization 0.52
-set core_aspect 1.485
 set aspect_limit 1.5
 set site_name asap7sc7p5t
 set core_margin_um 0.54
