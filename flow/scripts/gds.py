@@ -69,7 +69,10 @@ def main():
     if missing:
         sys.exit(f"gds: no layout for {len(missing)} cells, such as {', '.join(sorted(missing)[:8])}")
 
-    layout.write(args.out)
+    # No time stamps, so that a rebuild from the same database gives the same bytes
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     print(f"gds: {len(used) - 1} cells under {args.top}, without layout: {', '.join(sorted(blank)) or 'none'}")
     print(f"gds: wrote {args.out}")
 
