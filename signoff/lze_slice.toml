@@ -15,11 +15,31 @@ sdc = ["constraints/lze_slice_func.sdc"]
 name = "shift"
 sdc = ["constraints/lze_slice_shift.sdc"]
 
-# Port budgets from the channel stages at the top (specification, Slice port budgets)
+# Scan ports run straight from the top's scan pins (specification, Slice port budgets): the tester's share of the shift
+# period and the wire to the farthest slice in shift mode, and a relaxed budget in functional mode, where
+# scan_en holds them out of every path that counts
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.8]
+output_ns = [0.0, 0.8]
+
+# Port budgets from the channel stages at the top (specification, Slice port budgets), in both modes
 [[timing.port]]
 name = "*"
+modes = ["func", "shift"]
 input_ns = [0.0, 0.18]
 output_ns = [0.0, 0.12]
+
+# The top's channel flop drives each input, and a channel flop and its wire load each output
+[[timing.port]]
+name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 27
 
