@@ -3,7 +3,7 @@ Naxos-LZE interface
 
 The block takes page jobs as descriptors, the pages or compressed frames on an input stream, and returns the results
 on an output stream with one completion per job. Everything here is seen at the ports of ``lze_top`` and is enough to
-verify the block from outside. The inside is described in the specification (``doc/plan.rst``).
+verify the block from outside. The inside is described in the specification (Naxos-LZE specification).
 
 Ports
 -----
@@ -50,6 +50,10 @@ Scan chains 0 to 31 are the slices' own, four per slice (chain 4s + k is chain k
 top's ``eng_clk`` chains and chain 35 is its ``reg_clk`` chain. Every chain inverts, because the scan flops have only
 an inverted output.
 
+The stream, descriptor and completion ports follow the valid and ready rules of AXI4-Stream. A beat or completion,
+once offered, stays unchanged until it is taken, and no ready output depends on the valid input beside it. Only an
+engine reset withdraws an offer (see Resets).
+
 Jobs
 ----
 
@@ -69,6 +73,33 @@ others      \-      Reserved, ignored
 
 The block does not check tags. The host keeps them unique among the jobs in flight if it wants to tell their beats
 apart.
+
+Dispatch
+~~~~~~~~
+
+Accepted descriptors wait in a queue and go to the slices one at a time, in the order in which they were accepted.
+At most four descriptors wait undispatched, and ``desc_ready`` is low while four wait. The descriptor at the head goes
+to a slice that meets all of these:
+
+* its bit of the slice enable in ``CTRL`` is 1, and so is the dispatch enable
+* it is ready (``STATUS``)
+* it holds no job, or it holds one decompression job and the descriptor is a decompression
+
+A slice with no job is taken before a slice with one. Among equal candidates the first slice at or after a rotating
+pointer wins, and the pointer then moves to the slice after it. After an engine reset the pointer is at slice 0. A
+head that no slice can take waits, and every descriptor behind it waits too. Dispatch also waits while 15 dispatched
+jobs still wait for the last beat of their frames.
+
+A slice holds a job from its dispatch until the job's completion has been accepted on ``cmpl_``, so it never holds
+more than two, and its jobs end in dispatch order. The ports do not show the dispatch itself. It always falls after
+the descriptor's handshake and before the first beat of the job's frame is accepted, because ``din_tready`` stays low
+for a frame until its descriptor has gone to a slice, and also while that slice has no room for another beat. Whether
+a slice counts as idle or ready in a given cycle is not visible at the ports either, so where the choice turns on it,
+any slice that these rules allow is correct.
+
+Each port must therefore move on its own. A descriptor must not wait for its frame to be taken, a frame must not wait
+for its job's output or completion, an output beat must not wait for its job's completion, and a completion must not
+wait for anything of a later job. A host that waits the other way round can stall together with the block.
 
 Input frames
 ~~~~~~~~~~~~
@@ -130,7 +161,7 @@ those beats. While ``dout_tready`` is low, no completion of a job with output st
 Throughput
 ~~~~~~~~~~
 
-Each slice compresses ``HASH_LANES`` bytes per cycle (four as built) and decompresses up to eight. The eight slices
+Each slice compresses ``HASH_LANES`` bytes per cycle (three as built) and decompresses up to eight. The eight slices
 together decompress up to 64 bytes per cycle, which is 57.6 GB/s at 900 MHz. A decompressed byte reaches the slice's
 output at most nine cycles after the compressed beat that holds it has entered an idle slice.
 
@@ -140,12 +171,14 @@ Registers
 The register port is a four-phase handshake. The host sets ``csr_we``, ``csr_addr`` and ``csr_wdata`` and raises
 ``csr_req``. The block does the access and raises ``csr_ack``, with ``csr_rdata`` valid for a read. The host then
 drops ``csr_req``, and the block drops ``csr_ack``. The host keeps the request's fields stable while ``csr_req`` is
-high and raises it again only after ``csr_ack`` has fallen. An access takes about ten ``reg_clk`` cycles.
+high and raises it again only after ``csr_ack`` has fallen. With ``eng_clk`` at 900 MHz, ``csr_ack`` rises on the third
+``reg_clk`` edge after the one that first sees ``csr_req`` high, and falls on the first edge that sees it low. The
+access itself is done at one ``eng_clk`` edge between the rise of ``csr_req`` and the rise of ``csr_ack``.
 
 =======  ===============  ======  ==========  =========================================================
 Offset   Name             Access  Reset       Fields
 =======  ===============  ======  ==========  =========================================================
-0x000    ``ID``           RO      0x4C5A0104  31:16 0x4C5A, 15:8 version 1, 3:0 hash lanes
+0x000    ``ID``           RO      0x4C5A0103  31:16 0x4C5A, 15:8 version 1, 3:0 hash lanes (3)
 0x004    ``CTRL``         RW      0x0000FF01  0 dispatch enable, 15:8 slice enable
 0x008    ``STATUS``       RO      \-          7:0 slice busy, 15:8 slice ready, 16 descriptor queue empty,
                                               17 completion queue empty
@@ -161,8 +194,41 @@ once it has returned its credits after reset. With dispatch enable at 0 the bloc
 queue but sends none to a slice, and jobs already sent go on. A slice whose enable bit is 0 gets no new job and
 finishes the ones it has.
 
-A ``CTRL`` write takes effect for the dispatch decisions after the access, and a decision in the same cycle uses the
-old value. A read of a counter in the cycle of an increment returns either value.
+Requests that meet
+------------------
+
+Where two requests can meet on one register, slice or port, the outcome is given below, or it is stated that the
+order is free. Meetings with a reset are under Resets.
+
+=================================  ====================================================================================
+Meeting                            Outcome
+=================================  ====================================================================================
+A ``CTRL`` write while jobs run    The write is done at one ``eng_clk`` edge between the rise of ``csr_req`` and the
+                                   rise of ``csr_ack``, and every dispatch from that edge on uses the new value. A job
+                                   whose descriptor is accepted after ``csr_ack`` rose obeys the new value, and a job
+                                   whose frame's first beat was accepted before ``csr_req`` rose obeys the old one. For
+                                   a job in between, either is correct. A job already dispatched ends on its slice, with
+                                   its output and completion, whatever the write says.
+Dispatch stopped with frames       Frames of jobs already dispatched are taken in full. The next frame waits with
+still to come                      ``din_tready`` low, and ``desc_ready`` falls once four descriptors wait. Nothing is
+                                   lost, and the jobs go on once a slice may take them again. This holds for a dispatch
+                                   enable of 0 and for slice enables that no waiting descriptor can use.
+A frame offered before or with     ``din_tready`` stays low until the descriptor has been dispatched, and the frame is
+its descriptor                     then taken as its slice has room.
+A descriptor for a slice that      It waits at the head of the queue under the rules of Dispatch. No slice ever gets a
+holds jobs                         third job, and a compression never joins a slice that holds one.
+Two jobs that end together         On different slices, their last beats leave one per cycle in an order that the merge
+                                   picks, which is free, and their completions follow that order.
+A read of a register that is       All 32 bits come from the one ``eng_clk`` edge at which the access is done.
+changing                           ``JOBS_DONE`` and ``JOBS_FAILED`` count every completion accepted before ``csr_req``
+                                   rose and none accepted after ``csr_ack`` rose, and a completion in between may or
+                                   may not be counted. A failed completion moves both counters at the same edge, but
+                                   they are read in two accesses, so a pair of reads can fall on either side of one
+                                   completion. ``STATUS`` is a snapshot of one edge in the same way.
+``cmpl_ready`` held low            Completions wait in the order of their last beats. A slice keeps its job until the
+                                   completion is taken, so dispatch stops once every enabled slice holds all the jobs
+                                   it may, while the output of the jobs already running goes on.
+=================================  ====================================================================================
 
 Resets
 ------
@@ -188,18 +254,36 @@ Engine reset alone
 ~~~~~~~~~~~~~~~~~~
 
 ``eng_rst_n`` clears every job, the descriptor and completion queues, all data in flight and the registers. Jobs in
-flight are lost and get no completion. After the reset each slice returns its credits, and the block takes
-descriptors again.
+flight are lost and get no completion. A beat or completion that is offered when the reset asserts is withdrawn at
+once, taken or not. The block keeps nothing of a frame cut by the reset, so the host must not send the rest of it.
+The first beat after the reset starts the frame of the first descriptor accepted after the reset.
 
-A register access whose acknowledge has not reached the ``reg_clk`` half when the engine reset asserts is done after
-the reset ends, with the address and data it started with. The host sees one acknowledge. A write then lands on the
-reset state, and a read returns the value after the reset. An access that was already acknowledged is never done
-again, because the ``reg_clk`` half drops its crossing request as soon as the acknowledge arrives and holds
-``csr_ack`` itself until ``csr_req`` falls.
+After the release each slice returns its credits and shows ready in ``STATUS``, the far slices last. ``desc_ready``
+can rise before any slice is ready. A descriptor accepted then waits in the queue and goes by the rules of Dispatch
+as the slices become ready.
+
+The ``reg_clk`` half of the register port is not cleared by this reset, and the host sees exactly one acknowledge for
+each access. The access itself meets the engine reset in one of three ways:
+
+* An access whose ``csr_ack`` rose before ``eng_rst_n`` asserted was done before the reset and is not done again,
+  even while the host still holds ``csr_req``, because the ``reg_clk`` half drops its crossing request as soon as the
+  acknowledge arrives and holds ``csr_ack`` itself.
+* An access whose ``csr_req`` rose while ``eng_rst_n`` was low waits, is done once after the reset ends, and is
+  acknowledged after that.
+* An access that is open when ``eng_rst_n`` asserts (``csr_req`` high, ``csr_ack`` not yet) may be done before the
+  reset, after it, or both, with the address and data it started with. A write may therefore hold or be lost, whatever
+  its acknowledge, and a read returns the register's value from before the reset, during it, or after it. The host
+  writes again, once the reset has ended, any register that must hold a value.
+
+In one case ``csr_rdata`` changes while ``csr_ack`` is high. When ``eng_rst_n`` asserts one to three ``eng_clk``
+cycles before ``csr_ack`` rises, ``csr_rdata`` can change to the register's value during the reset up to two
+``eng_clk`` cycles after ``csr_ack`` rose. A host that samples it on the ``reg_clk`` edge at which it sees ``csr_ack``
+reads that value.
 
 Register reset alone
 ~~~~~~~~~~~~~~~~~~~~
 
 ``reg_rst_n`` clears the ``reg_clk`` half of the register port. Jobs and registers go on unchanged. An access in flight
-is either done once or not at all, and gets no acknowledge. If the host still holds ``csr_req`` when the reset ends, the
-access starts again, which for a write stores the same value a second time.
+gets no acknowledge. It is done once if the first ``reg_clk`` edge that saw ``csr_req`` came before the reset
+asserted, and not at all otherwise. If the host still holds ``csr_req`` when the reset ends, the access starts again,
+which for a write stores the same value a second time.
