@@ -100,6 +100,14 @@ y+13, so the parse never waits on a short extension:
 
 For example, a match of length 7 at y is followed by seven literals at y+7 to y+13, even if one of them has a candidate.
 
+The tokens do not depend on which unit measures L. The hash search compares the eight bytes after a six-byte
+candidate whenever it gets the page-buffer banks for them, and match select compares the rest, eight bytes a cycle.
+A candidate that the hash search could not measure (its banks were taken, or it lies in another source run than the
+one read for its group) is measured by match select from byte 6, to the same length. For example, a match of 15
+bytes at y whose bytes y+6 to y+13 the hash search found equal reaches match select as known to be 14 bytes or
+longer, and match select compares from y+14 on. The same match left unmeasured is compared from y+6, and both end
+at y+15. Bank arbitration, stalls and backpressure therefore change when a token is coded, never which token.
+
 Tokens to bytes
 ~~~~~~~~~~~~~~~
 

@@ -67,9 +67,11 @@ module lze_compress #(
   wire [11:0]                tok_long_len;
   wire [15:0]                tok_rest;
 
-  // Page-buffer reads: the early extension of the hash search has the first claim on each bank, then the
-  // extension of match select, then the sequential reader
+  // Page-buffer reads: the words that the extension of match select compares next have the first claim on
+  // each bank, then the early extension of the hash search, then the extension's reads further ahead, then
+  // the sequential reader
   wire [3:0]  early_claim;
+  wire [3:0]  extend_need;
   wire [3:0]  search_rd_en;
   wire [27:0] search_rd_addr;
   wire [3:0]  extend_rd_en;
@@ -88,8 +90,9 @@ module lze_compress #(
     .loaded          (loaded),
     .issue_limit     (issue_limit),
     .covered         (covered),
-    .pb_claim        (early_claim),
     .pb_busy         (extend_rd_en),
+    .pb_need         (extend_need),
+    .pb_claim        (early_claim),
     .pb_rd_en        (search_rd_en),
     .pb_rd_addr      (search_rd_addr),
     .pb_rd_data      (pb_rd_data),
@@ -120,7 +123,8 @@ module lze_compress #(
     .cand_byte    (cand_byte),
     .issue_limit  (issue_limit),
     .covered      (covered),
-    .pb_busy      (early_claim),
+    .pb_claim     (early_claim),
+    .pb_need      (extend_need),
     .pb_rd_en     (extend_rd_en),
     .pb_rd_addr   (extend_rd_addr),
     .pb_rd_data   (pb_rd_data),

@@ -3,7 +3,8 @@
 // cycle and give each bank to its lowest requesting lane, which looks up and inserts in the same cycle. A same-cycle
 // read returns the old word, so a group never sees its own inserts and always sees those of earlier groups. The
 // lookup result is checked against the six stored bytes. For the first lane of a group with a six-byte candidate we
-// also compare the next eight bytes, so that match select can code most six-byte matches without waiting.
+// also compare the next eight bytes, and for the later lanes that continue its source run as well, so that match
+// select can code most six-byte matches without waiting.
 
 `include "lze_params.vh"
 
@@ -20,8 +21,9 @@ module lze_hash_search #(
   input  [11:0]                  issue_limit,
   input  [12:0]                  covered,
 
-  output [3:0]                   pb_claim,
   input  [3:0]                   pb_busy,
+  input  [3:0]                   pb_need,
+  output [3:0]                   pb_claim,
   output [3:0]                   pb_rd_en,
   output [27:0]                  pb_rd_addr,
   input  [255:0]                 pb_rd_data,
@@ -43,6 +45,7 @@ module lze_hash_search #(
   localparam N      = HASH_LANES;
   localparam GROUPS = (4096 + N - 1) / N;
   localparam SPAN   = N + 13;
+  localparam RUN_BYTES = N + 7;
   localparam DEPTH  = 6;
   localparam [3:0] LANES = N[3:0];
 
@@ -65,7 +68,8 @@ module lze_hash_search #(
     end
   end
 
-  // Sequential page reader; it takes a bank only when no other reader wants it
+  // Sequential page reader. It takes a bank that no other reader wants, and once its words run low it goes
+  // before the early extension, so hashing never waits for page words.
   reg [9:0]  next_word;
   reg        read_pending;
   reg [1:0]  read_bank;
@@ -79,8 +83,11 @@ module lze_hash_search #(
   wire        beyond_page = next_word[9];
   wire        word_loaded = {next_word, 3'b000} + 13'd8 <= loaded;
   wire [1:0]  next_bank = next_word[1:0];
-  wire [3:0]  taken = pb_busy | pb_claim;
+  wire [3:0]  early_taken;
+  wire [3:0]  taken = pb_busy | early_taken;
   wire        want_read = run && !beyond_page && held < DEPTH[2:0] && word_loaded;
+  wire        running_low = {1'b0, fifo_count} + {3'd0, read_pending} <= 4'd4;
+  wire [3:0]  reader_first = want_read && running_low && !pb_need[next_bank] ? 4'd1 << next_bank : 4'd0;
   wire        do_read = want_read && !taken[next_bank];
   wire        push_zero = run && beyond_page && !read_pending && kept < DEPTH[2:0];
   wire [63:0] arrived = pb_rd_data[64*read_bank +: 64];
@@ -278,6 +285,23 @@ module lze_hash_search #(
   reg  [8*SPAN-1:0] early_span;
   reg  [12:0]       early_room;
 
+  // Later lanes with a six-byte candidate at the same offset read their source bytes from the same two words
+  reg  [11:0]       chosen_offset;
+  reg  [N-1:0]      run_lanes;
+
+  always @(*) begin
+    chosen_offset = 12'd0;
+    for (i = 0; i < N; i = i + 1) begin
+      if (early_lane == i[1:0]) begin
+        chosen_offset = early_offset[12*i +: 12];
+      end
+    end
+    for (i = 0; i < N; i = i + 1) begin
+      run_lanes[i] = i[1:0] >= early_lane && early_len[3*i +: 3] == 3'd6 &&
+                     early_offset[12*i +: 12] == chosen_offset;
+    end
+  end
+
   always @(posedge clk) begin
     if (!rst_n || start || abort) begin
       early_valid <= 1'b0;
@@ -291,16 +315,22 @@ module lze_hash_search #(
     early_lane   <= found_lane;
     early_source <= found_source;
     early_span   <= check_span;
-    early_room   <= 13'd4090 - check_base - {11'd0, found_lane};
+    early_room   <= 13'd4090 - check_base;
   end
 
-  // The word after the last one wraps to word 0; its bytes lie past the page and are never compared
+  // The word after the last one wraps to word 0; its bytes lie past the page and are never compared.
+  // The early extension takes its two banks only when the next compare of match select and a low reader
+  // leave them free. Without them the candidate stays at code 15 and match select extends it itself, to the
+  // same length, so the grant changes only when a token is coded.
   wire [8:0] first_word  = early_source[11:3];
   wire [8:0] second_word = first_word + 9'd1;
+  wire [3:0] early_banks = (4'd1 << first_word[1:0]) | (4'd1 << second_word[1:0]);
+  wire       early_grant = early_found && (early_banks & (pb_need | reader_first)) == 4'd0;
 
-  assign pb_claim   = early_found ? ((4'd1 << first_word[1:0]) | (4'd1 << second_word[1:0])) : 4'd0;
-  assign pb_rd_en   = pb_claim | ({3'b000, do_read} << next_bank);
-  assign pb_rd_addr = (early_found ? ({21'd0, first_word[8:2]} << (7 * first_word[1:0])) |
+  assign early_taken = early_grant ? early_banks : 4'd0;
+  assign pb_claim    = early_taken | reader_first;
+  assign pb_rd_en    = early_taken | ({3'b000, do_read} << next_bank);
+  assign pb_rd_addr = (early_grant ? ({21'd0, first_word[8:2]} << (7 * first_word[1:0])) |
                                      ({21'd0, second_word[8:2]} << (7 * second_word[1:0])) : 28'd0) |
                       ({21'd0, do_read ? next_word[8:2] : 7'd0} << (7 * next_bank));
 
@@ -312,7 +342,8 @@ module lze_hash_search #(
   reg  [1:0]        compare_lane;
   reg  [2:0]        compare_phase;
   reg  [1:0]        compare_bank;
-  reg  [63:0]       compare_bytes;
+  reg  [N-1:0]      compare_run;
+  reg  [8*RUN_BYTES-1:0] compare_bytes;
   reg  [12:0]       compare_room;
 
   always @(posedge clk) begin
@@ -321,7 +352,7 @@ module lze_hash_search #(
       compare_found <= 1'b0;
     end else begin
       compare_valid <= early_valid;
-      compare_found <= early_found;
+      compare_found <= early_grant;
     end
     compare_len    <= early_len;
     compare_offset <= early_offset;
@@ -329,41 +360,52 @@ module lze_hash_search #(
     compare_lane   <= early_lane;
     compare_phase  <= early_source[2:0];
     compare_bank   <= first_word[1:0];
-    compare_bytes  <= early_span[8*({3'd0, early_lane} + 5'd6) +: 64];
+    compare_run    <= run_lanes;
+    compare_bytes  <= early_span[8*6 +: 8*RUN_BYTES];
     compare_room   <= early_room;
   end
 
-  // Candidate code: 0 no match, 3 to 5 a short match, 6 to 10 or 13 a six-byte match that ends there, 15 a
-  // six-byte match that match select must extend itself. Lengths 11 and 12 stay at 15 because a released
-  // nibble would code their last one or two bytes as literals, which match select then reads from the page.
-  wire [1:0]   compare_next = compare_bank + 2'd1;
-  wire [127:0] source_pair  = {pb_rd_data[64*compare_next +: 64], pb_rd_data[64*compare_bank +: 64]};
-  wire [63:0]  source_bytes = source_pair[8*compare_phase +: 64];
+  // Candidate code: 0 no match, 3 to 5 a short match, 6 to 10 or 13 a six-byte match that ends there, 14 a
+  // match of 14 bytes or more, 15 a six-byte match of unknown length. Match select extends 14 and 15 itself,
+  // from the 15th byte on for 14. Lengths 11 and 12 stay at 15 because a released nibble would code their
+  // last one or two bytes as literals, which match select then reads from the page.
+  // The source words are lined up with the lanes, so byte i of source_run is the source byte after lane i's
+  // first six. A later lane whose eight bytes pass the end of the two words stays at code 15.
+  wire [1:0]        compare_next = compare_bank + 2'd1;
+  wire [127:0]      source_pair  = {pb_rd_data[64*compare_next +: 64], pb_rd_data[64*compare_bank +: 64]};
+  wire [4:0]        source_at    = {2'd0, compare_phase} + 5'd3 - {3'd0, compare_lane};
+  wire [151:0]      source_shift = {source_pair, 24'd0} >> (8 * source_at);
+  wire [8*RUN_BYTES-1:0] source_run = source_shift[8*RUN_BYTES-1:0];
 
   reg  [3:0]     lead;
   reg            same;
   reg  [4*N-1:0] code;
 
   always @(*) begin
-    lead = 4'd0;
-    same = 1'b1;
-    for (k = 0; k < 8; k = k + 1) begin
-      same = same && source_bytes[8*k +: 8] == compare_bytes[8*k +: 8] && compare_room > k[12:0];
-      if (same) begin
-        lead = k[3:0] + 4'd1;
-      end
-    end
-
     code = {4*N{1'b0}};
     for (i = 0; i < N; i = i + 1) begin
+      lead = 4'd0;
+      same = 1'b1;
+      for (k = 0; k < 8; k = k + 1) begin
+        same = same && source_run[8*(i+k) +: 8] == compare_bytes[8*(i+k) +: 8] &&
+               compare_room > i[12:0] + k[12:0];
+        if (same) begin
+          lead = k[3:0] + 4'd1;
+        end
+      end
+
       if (compare_len[3*i +: 3] >= 3'd3) begin
         code[4*i +: 4] = {1'b0, compare_len[3*i +: 3]};
       end
       if (compare_len[3*i +: 3] == 3'd6) begin
         code[4*i +: 4] = 4'd15;
       end
-      if (compare_found && compare_lane == i[1:0] && !lead[3] && lead != 4'd5 && lead != 4'd6) begin
-        code[4*i +: 4] = 4'd6 + lead;
+      if (compare_found && compare_run[i] && source_at + i[4:0] <= 5'd11) begin
+        if (lead[3]) begin
+          code[4*i +: 4] = 4'd14;
+        end else if (lead != 4'd5 && lead != 4'd6) begin
+          code[4*i +: 4] = 4'd6 + lead;
+        end
       end
     end
   end

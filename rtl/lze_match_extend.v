@@ -1,7 +1,9 @@
 // Extension of six-byte matches, eight bytes per step from two page-buffer read streams.
 // One stream follows the match source and one the current position. Each keeps four words, so the next words
 // are fetched while the current pair is compared, and a stream that loses a bank to the other one stays a word
-// behind it instead of colliding again on every step. The unit yields banks only to the early extension.
+// behind it instead of colliding again on every step. Reads for the next compare go before every other reader,
+// and reads further ahead yield to the early extension of the hash search. The step that finds the end is
+// reported as it happens, so that match select resumes in the same cycle.
 
 // The port name abort is fixed by the slice boundary and only clashes with a C++ name in the lint model.
 /* verilator lint_off SYMRSVDWORD */
@@ -12,20 +14,23 @@ module lze_match_extend #(
   input              rst_n,
   input              abort,
   input  [12:0]      loaded,
-  input  [3:0]       pb_busy,
+  input  [3:0]       pb_claim,
 
   input              req,
   input  [12:0]      req_next,
+  input              req_known,
   input  [12:0]      req_source,
 
+  output reg [3:0]   pb_need,
   output [3:0]       pb_rd_en,
   output [27:0]      pb_rd_addr,
   input  [255:0]     pb_rd_data,
 
-  output reg         done,
-  output reg [11:0]  length,
-  output reg [15:0]  rest_bytes,
-  output reg [12:0]  safe_end
+  output             finish,
+  output [2:0]       last_bytes,
+  output [12:0]      position,
+  output [11:0]      known_bytes,
+  output [15:0]      rest_bytes
 );
 
   integer i;
@@ -38,7 +43,7 @@ module lze_match_extend #(
   reg  [2:0]  source_phase;
   reg  [12:0] next_pos;
   reg  [11:0] matched;
-  reg  [12:0] match_start;
+  reg  [15:0] rest_held;
   reg  [9:0]  base [0:1];
   reg  [63:0] data [0:1][0:SLOTS-1];
   reg  [SLOTS-1:0] have [0:1];
@@ -62,7 +67,7 @@ module lze_match_extend #(
       cur_flight[0] = {SLOTS{1'b0}};
       cur_flight[1] = {SLOTS{1'b0}};
       cur_pos       = req_next;
-      cur_matched   = 12'd6;
+      cur_matched   = req_known ? 12'd14 : 12'd6;
     end else begin
       cur_base[0]   = base[0];
       cur_base[1]   = base[1];
@@ -75,42 +80,80 @@ module lze_match_extend #(
     end
   end
 
-  // Word reads, current position first; words past the page read as zero without a read.
+  // Word reads, current position first; words past the page read as zero without a read. The two words of
+  // the next compare take their banks first. The words further ahead take what the hash search leaves.
   // Fields are written by constant index or by shift, because Yosys writes a variable-index store as a
   // part-select with a negative base, which Verilator reads as zero.
-  reg  [3:0]  bank_used;
-  reg  [27:0] bank_addr;
-  reg  [SLOTS-1:0] issue [0:1];
+  reg  [SLOTS-1:0] wanted [0:1];
   reg  [SLOTS-1:0] zero_fill [0:1];
+  reg  [1:0]  slot_bank [0:1][0:SLOTS-1];
+  reg  [6:0]  slot_addr [0:1][0:SLOTS-1];
   reg  [9:0]  word;
 
   always @(*) begin
-    bank_used = 4'd0;
-    bank_addr = 28'd0;
     for (k = 0; k < SLOTS; k = k + 1) begin
       for (i = 0; i < 2; i = i + 1) begin
         word            = cur_base[i] + k[9:0];
-        issue[i][k]     = 1'b0;
-        zero_fill[i][k] = 1'b0;
-        if (running && !cur_have[i][k] && !cur_flight[i][k]) begin
-          if (word[9]) begin
-            zero_fill[i][k] = 1'b1;
-          end else begin
-            for (b = 0; b < 4; b = b + 1) begin
-              if (word[1:0] == b[1:0] && {word, 3'b000} + 13'd8 <= loaded && !bank_used[b] && !pb_busy[b]) begin
-                issue[i][k]         = 1'b1;
-                bank_used[b]        = 1'b1;
-                bank_addr[7*b +: 7] = word[8:2];
-              end
-            end
+        slot_bank[i][k] = word[1:0];
+        slot_addr[i][k] = word[8:2];
+        zero_fill[i][k] = running && !cur_have[i][k] && !cur_flight[i][k] && word[9];
+        wanted[i][k]    = running && !cur_have[i][k] && !cur_flight[i][k] && !word[9] &&
+                          {word, 3'b000} + 13'd8 <= loaded;
+      end
+    end
+  end
+
+  reg  [1:0]  issue_need [0:1];
+  reg  [27:0] need_addr;
+
+  always @(*) begin
+    pb_need   = 4'd0;
+    need_addr = 28'd0;
+    for (k = 0; k < 2; k = k + 1) begin
+      for (i = 0; i < 2; i = i + 1) begin
+        issue_need[i][k] = 1'b0;
+        for (b = 0; b < 4; b = b + 1) begin
+          if (wanted[i][k] && slot_bank[i][k] == b[1:0] && !pb_need[b]) begin
+            issue_need[i][k]    = 1'b1;
+            pb_need[b]          = 1'b1;
+            need_addr[7*b +: 7] = slot_addr[i][k];
           end
         end
       end
     end
   end
 
-  assign pb_rd_en   = bank_used;
-  assign pb_rd_addr = bank_addr;
+  reg  [SLOTS-3:0] issue_ahead [0:1];
+  reg  [3:0]  ahead_used;
+  reg  [27:0] ahead_addr;
+
+  always @(*) begin
+    ahead_used = 4'd0;
+    ahead_addr = 28'd0;
+    for (k = 2; k < SLOTS; k = k + 1) begin
+      for (i = 0; i < 2; i = i + 1) begin
+        issue_ahead[i][k-2] = 1'b0;
+        for (b = 0; b < 4; b = b + 1) begin
+          if (wanted[i][k] && slot_bank[i][k] == b[1:0] && !pb_need[b] && !pb_claim[b] && !ahead_used[b]) begin
+            issue_ahead[i][k-2]  = 1'b1;
+            ahead_used[b]        = 1'b1;
+            ahead_addr[7*b +: 7] = slot_addr[i][k];
+          end
+        end
+      end
+    end
+  end
+
+  reg  [SLOTS-1:0] issue [0:1];
+
+  always @(*) begin
+    for (i = 0; i < 2; i = i + 1) begin
+      issue[i] = {issue_ahead[i], issue_need[i]};
+    end
+  end
+
+  assign pb_rd_en   = pb_need | ahead_used;
+  assign pb_rd_addr = need_addr | ahead_addr;
 
   // Words of each stream as they stand after this cycle's arrivals. A request cycle never steps, so the
   // compare works from the registered state alone.
@@ -154,36 +197,37 @@ module lze_match_extend #(
     end
   end
 
-  wire finish = step && !lead[3];
+  // The match ends in this step after last_bytes more equal bytes, at position + last_bytes. Bytes 10 and
+  // 11 of the match are kept for a released nibble. A match known to reach 14 bytes starts past them and
+  // never needs them.
+  assign finish      = step && !lead[3];
+  assign last_bytes  = lead[2:0];
+  assign position    = next_pos;
+  assign known_bytes = matched;
+  assign rest_bytes  = first ? current_bytes[47:32] : rest_held;
 
-  // State update; a step moves both streams on by one word
+  // State update; a step moves both streams on by one word, and the last step leaves the position at its
+  // start
   always @(posedge clk) begin
     if (!rst_n || abort) begin
       active <= 1'b0;
-      done   <= 1'b0;
     end else begin
       active <= running && !finish;
-      done   <= finish;
     end
 
     if (req) begin
       first        <= 1'b1;
-      match_start  <= req_next - 13'd6;
       source_phase <= req_source[2:0];
     end else if (step) begin
       first <= 1'b0;
     end
 
     if (step && first) begin
-      rest_bytes <= current_bytes[47:32];
+      rest_held <= current_bytes[47:32];
     end
 
-    if (finish) begin
-      length <= matched + {8'd0, lead};
-    end
-
-    next_pos <= step ? cur_pos + 13'd8 : cur_pos;
-    matched  <= step ? cur_matched + 12'd8 : cur_matched;
+    next_pos <= step && lead[3] ? cur_pos + 13'd8 : cur_pos;
+    matched  <= step && lead[3] ? cur_matched + 12'd8 : cur_matched;
 
     for (i = 0; i < 2; i = i + 1) begin
       base[i] <= step ? cur_base[i] + 10'd1 : cur_base[i];
@@ -201,15 +245,6 @@ module lze_match_extend #(
           data[i][k]   <= zero_fill[i][k] ? 64'd0 : view[i][k];
         end
       end
-    end
-  end
-
-  // Positions below safe_end are inside the match once it reaches the end of the extension window
-  always @(posedge clk) begin
-    if (!rst_n || req || abort) begin
-      safe_end <= 13'd0;
-    end else if (step && lead[3] && cur_matched + 12'd8 >= 12'd14) begin
-      safe_end <= match_start + {1'b0, cur_matched} + 13'd8;
     end
   end
 

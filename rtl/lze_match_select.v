@@ -1,8 +1,9 @@
 // Match select of the compression engine.
 // Candidate groups from the hash search wait in a ring of sixteen groups. Every cycle the greedy parse takes the
 // HASH_LANES positions from the next token start on, so a cycle with matches moves further than one group. A
-// six-byte candidate at a token start stops the parse until the extension unit returns the match length; the
-// ring is drained behind the extension meanwhile so the hash search keeps running.
+// six-byte candidate of unknown length at a token start stops the parse until the extension unit finds the end
+// of the match, and the parse resumes in the cycle of that last compare. Meanwhile the ring is drained up to the
+// extension's position, so the hash search keeps running.
 
 `include "lze_params.vh"
 
@@ -24,7 +25,8 @@ module lze_match_select #(
   output [11:0]                  issue_limit,
   output [12:0]                  covered,
 
-  input  [3:0]                   pb_busy,
+  input  [3:0]                   pb_claim,
+  output [3:0]                   pb_need,
   output [3:0]                   pb_rd_en,
   output [27:0]                  pb_rd_addr,
   input  [255:0]                 pb_rd_data,
@@ -93,17 +95,21 @@ module lze_match_select #(
   reg  [12:0] offset_in_head;
   reg  [12:0] remain;
   reg  [3:0]  force_left;
-  reg  [12:0] wait_start;
-  reg  [11:0] wait_offset;
+  reg  [11:0] match_offset;
   reg         have_length;
   reg  [11:0] long_length;
+  reg  [12:0] long_end;
   reg  [15:0] long_rest;
 
   reg         ext_req;
-  wire        ext_done;
-  wire [11:0] ext_length;
+  reg  [12:0] ext_next;
+  reg         ext_known;
+  reg  [12:0] ext_source;
+  wire        ext_finish;
+  wire [2:0]  ext_last;
+  wire [12:0] ext_position;
+  wire [11:0] ext_known_bytes;
   wire [15:0] ext_rest;
-  wire [12:0] safe_end;
 
   // Window of two groups from the head
   wire [10:0]          second = head + 11'd1;
@@ -125,6 +131,7 @@ module lze_match_select #(
   reg               has_long;
   reg  [2:0]        long_lane;
   reg  [11:0]       long_offset;
+  reg               long_known;
   reg  [N-1:0]      lane_token;
   reg  [N-1:0]      lane_match;
   reg  [8*N-1:0]    lane_byte;
@@ -141,6 +148,7 @@ module lze_match_select #(
     has_long    = 1'b0;
     long_lane   = 3'd0;
     long_offset = 12'd0;
+    long_known  = 1'b0;
     lane_token  = {N{1'b0}};
     lane_match  = {N{1'b0}};
     lane_byte   = {8*N{1'b0}};
@@ -158,17 +166,18 @@ module lze_match_select #(
       if (!stop && reach == j[4:0]) begin
         if ({8'd0, j[4:0]} >= remain) begin
           stop = 1'b1;
-        end else if (!forced && code >= 4'd6 && code != 4'd15) begin
+        end else if (!forced && code >= 4'd6 && code <= 4'd13) begin
           lane_token[j] = 1'b1;
           lane_match[j] = 1'b1;
           has_short     = 1'b1;
           short_len     = code;
           reach         = reach + {1'b0, code};
-        end else if (!forced && code == 4'd15) begin
+        end else if (!forced && code >= 4'd14) begin
           stop        = 1'b1;
           has_long    = 1'b1;
           long_lane   = j[2:0];
           long_offset = entry[19:8];
+          long_known  = !code[0];
         end else begin
           lane_token[j] = 1'b1;
           if (!forced && code >= 4'd3) begin
@@ -182,14 +191,16 @@ module lze_match_select #(
     end
   end
 
-  // Source position of each lane's extension, computed beside the parse and picked by the lane that stops it
+  // Source position of each lane's extension, computed beside the parse and picked by the lane that stops it.
+  // A match known to reach 14 bytes is extended from its 15th byte.
   reg  [12:0] lane_source;
   reg  [12:0] long_source;
+  wire [12:0] long_skip = long_known ? 13'd14 : 13'd6;
 
   always @(*) begin
     long_source = 13'd0;
     for (j = 0; j < N; j = j + 1) begin
-      lane_source = next_start + j[12:0] + 13'd6 - {1'b0, lane_offset[12*j +: 12]};
+      lane_source = next_start + j[12:0] + (lane_len[4*j] ? 13'd6 : 13'd14) - {1'b0, lane_offset[12*j +: 12]};
       if (long_lane == j[2:0]) begin
         long_source = lane_source;
       end
@@ -213,22 +224,61 @@ module lze_match_select #(
     end
   end
 
-  wire [1:0]  skip_pops = offset_in_head >= 13'd2 * GROUP ? 2'd2 : 2'd1;
+  // Whole groups below an offset from the head, up to four
+  function [2:0] group_pops;
+    input [12:0] offset;
+    begin
+      group_pops = offset >= 13'd4 * GROUP ? 3'd4 :
+                   offset >= 13'd3 * GROUP ? 3'd3 :
+                   offset >= 13'd2 * GROUP ? 3'd2 :
+                   offset >= GROUP ? 3'd1 : 3'd0;
+    end
+  endfunction
+
+  wire [2:0]  skip_pops = group_pops(offset_in_head);
 
   wire at_end   = mode == RUN && !skipping && remain == 13'd0;
   wire parse_go = mode == RUN && !skipping && remain != 13'd0 && head_landed && second_landed && out_free;
   wire skip_go  = mode == RUN && skipping;
-  wire resume   = mode == WAIT && (have_length || ext_done) && out_free;
-  wire [11:0] found_length = have_length ? long_length : ext_length;
-  wire [15:0] found_rest   = have_length ? long_rest : ext_rest;
-  // The extension clears its safe end when it takes the request, so the request cycle must not pop
-  wire [1:0] wait_pops = mode != WAIT || resume || ext_req ? 2'd0 :
-                         head_pos + 13'd2 * GROUP <= safe_end ? 2'd2 :
-                         head_pos + GROUP <= safe_end ? 2'd1 : 2'd0;
 
-  assign covered = mode == WAIT ? safe_end : 13'd0;
+  // While the extension runs, the head follows its position, since no token starts inside a match
+  wire [12:0] wait_target = ext_req ? ext_next : ext_position;
+  wire [12:0] wait_offset = wait_target - head_pos;
 
-  wire [12:0] resume_start = wait_start + {1'b0, found_length};
+  assign covered = mode == WAIT ? wait_target : 13'd0;
+
+  // The extension's last step resumes the parse in its own cycle. Its pops and offset for each count of
+  // equal bytes in that step are worked out from registers beside the compare, and the count picks one.
+  // A gap of 16 or more, or a match that ended while the output was held, resumes without pops and skips.
+  wire [11:0] step_length = ext_known_bytes + {9'd0, ext_last};
+  wire [12:0] step_end    = ext_position + {10'd0, ext_last};
+  wire [12:0] gap_base    = ext_position - head_pos;
+  wire        gap_small   = gap_base < 13'd16;
+  reg  [4:0]  gap;
+  reg  [2:0]  step_pops [0:7];
+  reg  [4:0]  step_left [0:7];
+
+  always @(*) begin
+    for (j = 0; j < 8; j = j + 1) begin
+      gap          = gap_base[4:0] + j[4:0];
+      step_pops[j] = gap_small ? group_pops({8'd0, gap}) : 3'd0;
+      step_left[j] = gap - step_pops[j] * GROUP[4:0];
+    end
+  end
+
+  wire resume_now  = mode == WAIT && ext_finish && out_free;
+  wire resume_late = mode == WAIT && have_length && out_free;
+  wire resume      = resume_now || resume_late;
+
+  wire [11:0] found_length  = have_length ? long_length : step_length;
+  wire [15:0] found_rest    = have_length ? long_rest : ext_rest;
+  wire [12:0] resume_start  = have_length ? long_end : step_end;
+  wire [12:0] resume_remain = have_length ? 13'd4096 - long_end : 13'd4096 - ext_position - {10'd0, ext_last};
+  wire [2:0]  resume_pops   = have_length ? 3'd0 : step_pops[ext_last];
+  wire [12:0] resume_offset = have_length ? long_end - head_pos :
+                              gap_small ? {8'd0, step_left[ext_last]} : gap_base + {10'd0, ext_last};
+  wire [3:0]  resume_force  = found_length < 12'd14 ? 4'd14 - found_length[3:0] : 4'd0;
+  wire [2:0]  wait_pops     = mode != WAIT || resume ? 3'd0 : group_pops(wait_offset);
 
   always @(posedge clk) begin
     if (!rst_n || abort) begin
@@ -259,65 +309,68 @@ module lze_match_select #(
       force_left     <= has_short ? 4'd14 - short_len :
                         {1'b0, force_left} > consumed ? force_left - consumed[3:0] : 4'd0;
     end else if (skip_go) begin
-      head           <= head + {9'd0, skip_pops};
-      head_pos       <= head_pos + {11'd0, skip_pops} * GROUP;
-      offset_in_head <= offset_in_head - {11'd0, skip_pops} * GROUP;
+      head           <= head + {8'd0, skip_pops};
+      head_pos       <= head_pos + {10'd0, skip_pops} * GROUP;
+      offset_in_head <= offset_in_head - {10'd0, skip_pops} * GROUP;
     end else if (resume) begin
+      head           <= head + {8'd0, resume_pops};
+      head_pos       <= head_pos + {10'd0, resume_pops} * GROUP;
       next_start     <= resume_start;
-      offset_in_head <= resume_start - head_pos;
-      remain         <= 13'd4096 - resume_start;
-      force_left     <= found_length < 12'd14 ? 4'd14 - found_length[3:0] : 4'd0;
-    end else if (wait_pops != 2'd0) begin
-      head     <= head + {9'd0, wait_pops};
-      head_pos <= head_pos + {11'd0, wait_pops} * GROUP;
+      offset_in_head <= resume_offset;
+      remain         <= resume_remain;
+      force_left     <= resume_force;
+    end else if (wait_pops != 3'd0) begin
+      head     <= head + {8'd0, wait_pops};
+      head_pos <= head_pos + {10'd0, wait_pops} * GROUP;
     end
 
     if (parse_go && has_long) begin
-      wait_start  <= next_start + {10'd0, long_lane};
-      wait_offset <= long_offset;
+      match_offset <= long_offset;
     end
 
     if (!rst_n || start || resume) begin
       have_length <= 1'b0;
-    end else if (ext_done) begin
+    end else if (mode == WAIT && ext_finish) begin
       have_length <= 1'b1;
     end
-    if (ext_done) begin
-      long_length <= ext_length;
+    if (ext_finish) begin
+      long_length <= step_length;
+      long_end    <= step_end;
       long_rest   <= ext_rest;
     end
   end
 
   // Extension requests
-  reg  [12:0] ext_next;
-  reg  [12:0] ext_source;
-
   always @(posedge clk) begin
     if (!rst_n || abort) begin
       ext_req <= 1'b0;
     end else begin
       ext_req <= parse_go && has_long;
     end
-    ext_next   <= next_start + {10'd0, long_lane} + 13'd6;
+    ext_next   <= next_start + {10'd0, long_lane} + long_skip;
+    ext_known  <= long_known;
     ext_source <= long_source;
   end
 
   lze_match_extend u_extend (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .abort      (abort),
-    .loaded     (loaded),
-    .pb_busy    (pb_busy),
-    .req        (ext_req),
-    .req_next   (ext_next),
-    .req_source (ext_source),
-    .pb_rd_en   (pb_rd_en),
-    .pb_rd_addr (pb_rd_addr),
-    .pb_rd_data (pb_rd_data),
-    .done       (ext_done),
-    .length     (ext_length),
-    .rest_bytes (ext_rest),
-    .safe_end   (safe_end)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .abort       (abort),
+    .loaded      (loaded),
+    .pb_claim    (pb_claim),
+    .pb_need     (pb_need),
+    .req         (ext_req),
+    .req_next    (ext_next),
+    .req_known   (ext_known),
+    .req_source  (ext_source),
+    .pb_rd_en    (pb_rd_en),
+    .pb_rd_addr  (pb_rd_addr),
+    .pb_rd_data  (pb_rd_data),
+    .finish      (ext_finish),
+    .last_bytes  (ext_last),
+    .position    (ext_position),
+    .known_bytes (ext_known_bytes),
+    .rest_bytes  (ext_rest)
   );
 
   // Token bundles to the packer
@@ -334,7 +387,7 @@ module lze_match_select #(
       tok_match    <= parse_go ? lane_match : {{N-1{1'b0}}, resume};
       tok_byte     <= lane_byte;
       tok_len      <= lane_len;
-      tok_offset   <= resume ? {{12*(N-1){1'b0}}, wait_offset} : lane_offset;
+      tok_offset   <= resume ? {{12*(N-1){1'b0}}, match_offset} : lane_offset;
       tok_long_len <= found_length;
       tok_rest     <= found_rest;
     end
