@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements alone, in passes that each looked for one kind of fault: ordinary
 operation, then limits, errors and mode changes, then the budgets. A second review read the plan and the requirements
 again and raised the cases S1 to S5. Every fault below was shown with a failing case, and the plan was fixed before
-the RTL was written. The last column names the test or run that covers it.
+the RTL was written. Two faults came later and were fixed in the RTL after the freeze: the parse rate on pages dense
+in long matches (the second half of S3), which a bench run found, and S6, which a reading of the interface document
+against the RTL found. The last column names the test or run that covers each.
 
 .. list-table::
    :header-rows: 1
@@ -91,10 +93,10 @@ the RTL was written. The last column names the test or run that covers it.
      - The first bytes leave at once as a partial word. Words carry their start lane, and the top places bytes by lane.
      - Slice ``workload`` run, latency also measured on a literal-first page.
    * - S3
-     - The greedy parse needs a page-buffer read inside its one-cycle loop, or every match of 7 to 9 bytes stalls it.
+     - The greedy parse needs a page-buffer read inside its one-cycle loop, or every match of 7 to 9 bytes stalls it. With the window in place, pages dense in matches of 14 bytes or more still compressed at 1.51 to 2.64 bytes a cycle on the slice, against 0.95 x 3 = 2.85. Each such match held the parse 8 to 13 cycles, because the hash search's early extension took the page-buffer banks first, so match select compared only every other cycle, and a request, a result register and a skip over the covered groups came on top.
      - serious
-     - Extension window: after a six-byte hit at y no match starts at y+6 to y+13, and the positions there that the match does not cover are literals.
-     - Model tests of the window. Slice bench run ``test=lengths`` with 7-byte matches.
+     - Extension window: after a six-byte hit at y no match starts at y+6 to y+13, and the positions there that the match does not cover are literals. Match select's next compare has the first claim on the banks, and the hash search's reader goes before the early extension when its words run low. The hash search marks matches known to reach 14 bytes and measures every lane of the source run it reads. The parse resumes in the cycle of the last compare with the covered groups popped. The tokens are unchanged.
+     - Model tests of the window. Slice bench run ``test=lengths`` with 7-byte matches. Every slice and top bench run, whose pages must give the model's bytes. The rates of 22 page classes at both levels in the run record "Compression parse on pages dense in matches" (section Figures), from pages built for that run outside the repository: 2.897 bytes a cycle or more on the slice and 22.677 or more at the top.
    * - S4
      - Output credits sent while a far slice is still in reset are lost, and with few buffer words the slice hangs.
      - moderate
@@ -105,3 +107,8 @@ the RTL was written. The last column names the test or run that covers it.
      - moderate
      - The ``reg_clk`` half drops its crossing request when the acknowledge arrives and holds ``csr_ack`` until ``csr_req`` falls.
      - Top bench run ``test=csr_resets``: an engine reset after the acknowledge while ``csr_req`` stays high.
+   * - S6
+     - An engine reset that asserts while a register access crosses clears the ``eng_clk`` half's answer while the request is still up. The access is then done again in every cycle of the reset and once after it, and ``csr_rdata`` changes while ``csr_ack`` is high: a read of ``JOBS_DONE`` (5) turned to 0 up to 1.6 ns after ``csr_ack`` rose, with a 40-cycle reset asserted 1.5 to 2.8 ns before it.
+     - moderate
+     - The ``eng_clk`` half does no access while the engine reset is asserted, and keeps its answer to a request that is still up, so each access is done exactly once and ``csr_rdata`` holds while ``csr_ack`` is high.
+     - Top bench run ``test=csr_resets``: reads and writes of ``CTRL`` across engine resets of 8, 40 and 200 cycles asserted in every cycle of the access, with ``csr_rdata`` sampled at every ``reg_clk`` edge while ``csr_ack`` is high.

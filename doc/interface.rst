@@ -270,15 +270,15 @@ each access. The access itself meets the engine reset in one of three ways:
   acknowledge arrives and holds ``csr_ack`` itself.
 * An access whose ``csr_req`` rose while ``eng_rst_n`` was low waits, is done once after the reset ends, and is
   acknowledged after that.
-* An access that is open when ``eng_rst_n`` asserts (``csr_req`` high, ``csr_ack`` not yet) may be done before the
-  reset, after it, or both, with the address and data it started with. A write may therefore hold or be lost, whatever
-  its acknowledge, and a read returns the register's value from before the reset, during it, or after it. The host
+* An access that is open when ``eng_rst_n`` asserts (``csr_req`` high, ``csr_ack`` not yet) is done exactly once,
+  with the address and data it started with: before the reset, if the ``eng_clk`` half had already taken it, and
+  otherwise after the reset ends. A write done before the reset is then cleared by it, like every register, and a
+  read returns the register's value from before the reset or from after it, never one from during it. The host
   writes again, once the reset has ended, any register that must hold a value.
 
-In one case ``csr_rdata`` changes while ``csr_ack`` is high. When ``eng_rst_n`` asserts one to three ``eng_clk``
-cycles before ``csr_ack`` rises, ``csr_rdata`` can change to the register's value during the reset up to two
-``eng_clk`` cycles after ``csr_ack`` rose. A host that samples it on the ``reg_clk`` edge at which it sees ``csr_ack``
-reads that value.
+``csr_rdata`` holds its value from the rise of ``csr_ack`` until the next access, whatever the engine reset does,
+because the ``eng_clk`` half does no access while the engine reset is asserted and keeps its answer to a request
+that is still up.
 
 Register reset alone
 ~~~~~~~~~~~~~~~~~~~~

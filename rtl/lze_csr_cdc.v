@@ -3,6 +3,9 @@
 // until the host drops csr_req. The eng_clk half does the access once per request and
 // answers until the request falls. The holding registers have no reset and load only
 // when a handshake starts, so a reset on either side never tears an access in flight.
+// An engine reset neither does an access nor forgets one that was done: it keeps the
+// answer of a request that is still up, so the access is not repeated after the reset
+// and the read data stays as it was while csr_ack is high.
 
 module lze_csr_cdc (
   input         reg_clk,
@@ -70,7 +73,7 @@ module lze_csr_cdc (
   reg [31:0] hold_rdata;
 
   wire req_sync;
-  wire fire = req_sync && !cross_ack;
+  wire fire = req_sync && !cross_ack && eng_rst_n;
 
   lze_sync u_req_sync (
     .clk (eng_clk),
@@ -80,7 +83,7 @@ module lze_csr_cdc (
 
   always @(posedge eng_clk) begin
     if (!eng_rst_n) begin
-      cross_ack <= 1'b0;
+      cross_ack <= cross_ack && req_sync;
     end else if (fire) begin
       cross_ack <= 1'b1;
     end else if (!req_sync) begin
