@@ -152,6 +152,55 @@ proc buffer_macro_output {net_name master_name} {
   return 1
 }
 
+# A buffer beside a macro's input pins on the net, which then drive them
+# alone; the net reaches the buffer instead of a row of pins in between
+# the macro's supply pins
+proc buffer_macro_inputs {net_name master_name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $net_name]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+    return 0
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      lappend pins $iterm
+    }
+  }
+  if {[llength $pins] == 0} {
+    return 0
+  }
+  set macro [[[lindex $pins 0] getInst] getBBox]
+  set low [[[lindex $pins 0] getBBox] yMin]
+  set high $low
+  foreach iterm $pins {
+    set low [expr {min($low, [[$iterm getBBox] yMin])}]
+    set high [expr {max($high, [[$iterm getBBox] yMax])}]
+  }
+  set box [[lindex $pins 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set x [expr {$x < ([$macro xMin] + [$macro xMax]) / 2 ? [$macro xMin] - [um 1.0] : [$macro xMax] + [um 1.0]}]
+  set master [find_master $master_name]
+  set name "macro_in_buffer_[$net getId]"
+  set inst [odb::dbInst_create $block $master $name]
+  set out [odb::dbNet_create $block "${name}_out"]
+  $inst setLocation $x [expr {($low + $high) / 2}]
+  $inst setPlacementStatus PLACED
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $out
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $net
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $out
+    }
+  }
+  return 1
+}
+
 # Parasitics for timing a routed stage. The extractor refuses a layout with
 # shorts, which the router may leave for the ECO stage to close, so such a
 # stage is timed on placement estimates and says so.

@@ -1,12 +1,13 @@
 # lze_slice ECO edits on the routed database
 
-# A register file output that the router could not reach without a
-# violation gets a buffer beside its pin, so the pin keeps a short net
+# A register file pin that the router could not reach without a
+# violation gets a buffer beside it, so the pin keeps a short net
 set buffered 0
 foreach net [router_violation_nets [report_file 5_2_route.drc.rpt]] {
   incr buffered [buffer_macro_output $net $macro_output_buffer]
+  incr buffered [buffer_macro_inputs $net $macro_output_buffer]
 }
-puts "eco: $buffered register file outputs buffered at the pin"
+puts "eco: $buffered register file pins buffered"
 
 # The scan_en tree was kept from repair while placement and the clock tree
 # were timed. Its long branches now get their slew repaired with the rest.
