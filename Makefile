@@ -10,6 +10,7 @@ export FLOW_HOME PDK_ROOT
 include tools/tools.mk
 include flow/synth.mk
 include flow/flow.mk
+include flow/handoff.mk
 include model/model.mk
 -include tb/bench.mk
 -include scripts/signoff.mk
@@ -19,6 +20,9 @@ include model/model.mk
 help:
 	@echo "make ci        checks that run on every landing"
 	@echo "make signoff   every level from RTL to GDS, then sign-off"
+	@echo "make handoff   hand-off views of both levels in build/handoff, with their manifest"
+	@echo "make handoff-check   the hand-off files in a plain timer, against the flow's own timing"
+	@echo "make cell-report   cells of every netlist of both levels, into runs/cell_report.rst"
 
 # Checks of every landing, in order; each step's log is in build/ci/
 CI_STEPS := model-test check-tools-selftest \

@@ -1,0 +1,95 @@
+Hand-off views and their check
+==============================
+
+Run ``handoff_6deb42f``: ``make handoff``, ``make handoff-check`` and the self-tests at commit 6deb42f with the
+hand-off scripts added, on the final databases of both levels (slice of 2026-12-25 22:14 UTC, top of 22:18 UTC).
+These are the layouts of the record "Top: whole sign-off run on the final top": the GDS of both levels and the
+slice's LEF and Liberty that sign-off read there have the same sha256 as the hand-off copies in the manifest.
+``make handoff`` took 185 s from an empty hand-off folder, ``make handoff-check`` 579 s (12 sessions at 4 threads).
+
+Port delays as numbers
+----------------------
+
+The project's constraints set every port delay against the register nearest the clock's mean arrival, so the
+timer adds that register's clock arrival to each port path. With the 5% derates the arrival has two values. At SS
+on the top, ``eng_clk`` reaches ``u_data_dist.g_tap[1].tap_q[433]`` at 479.2 ps early and 554.9 ps late, around
+a mean of 517.1 ps. The hand-off constraints write these in, one file per mode and corner. An input's ``-max 444``
+becomes 998.9 ps and its ``-min 0`` 479.2 ps, and an output's ``-max 444`` becomes -35.2 ps and its ``-min 0``
+-554.9 ps. The register and its arrivals are listed in a comment of each file.
+
+That was not enough for the outputs. Timed against a register pin, an output path gets back the pessimism of the
+clock path that its own register shares with that register, which a number can't carry. Without it the top's
+worst setup slack at SS read -2.1 ps in place of the flow's +7.9 ps (``din_tready``, 16.8 ps of credit). A
+second session therefore times the numbers, and each output gets its own credit in a block at the end of the
+file (up to 35.9 ps at SS, 48.6 ps at TT and 26.0 ps at FF on the top, up to 8.5 ps on the slice). A third
+session times the finished files as the flow's final report does. In all 12 sessions (two levels, two modes,
+three corners) every port came within 0.05 ps of its slack under the project's constraints, and check_setup
+found nothing.
+
+Plain timer check
+-----------------
+
+``make handoff-check`` reads each level's hand-off netlist, SPEF and constraints in OpenSTA (sta 3.1.0), with
+the kit's own Liberty, the register files' and, at the top, the slice's hand-off Liberty, one session per mode
+and corner. Every session read without an error or an unmatched object, and the only warnings were 30 from the
+kit's Liberty (1212, timing groups on output pins). The 50 drivers of the top and 20 of the slice without
+parasitics all drive nothing (such as unused carry outputs of adders and tie cells). In the functional mode check_setup found no
+unconstrained endpoint, and the worst slacks agree with the flow's final report:
+
+======  ============  ======================  ======================  ======================
+Level   Corner        Final report (ps)       Hand-off in sta (ps)    Difference (ps)
+======  ============  ======================  ======================  ======================
+top     SS            setup 7.9, hold 31.4    setup 7.8, hold 31.4    0.1, 0.0
+top     TT            setup 150.5, hold 16.3  setup 150.5, hold 16.7  0.0, 0.4
+top     FF            setup 248.8, hold 8.3   setup 248.9, hold 8.3   0.1, 0.0
+slice   SS            setup 24.1, hold 33.6   setup 25.1, hold 33.6   1.0, 0.0
+slice   TT            setup 112.0, hold 19.4  setup 112.0, hold 19.4  0.0, 0.0
+slice   FF            setup 158.5, hold 9.6   setup 158.5, hold 9.6   0.0, 0.0
+======  ============  ======================  ======================  ======================
+
+The check fails beyond 3 ps. Port by port the two timers agree within 0.9 ps on the slice, and on the top within
+10.2 ps, on a few inputs of high fanout such as ``din_tkeep[15]`` (hold at TT). The same spread shows when sta
+reads the project's own constraints (``desc_valid`` hold at SS: 182.7 ps in the flow's timer, 189.9 ps in sta
+under the project's constraints, 188.9 ps under the hand-off ones), so it comes from the timers and is shown,
+not judged. Unread inputs (the reserved bits) carry no slack in the flow's timer and are left out.
+
+Two findings concern the integrator. In shift mode ``scan_en`` holds every clock gate open through its test
+enable, and OpenSTA then passes no rising edge through the kit's ICG cells: 20,179 registers of the top go
+untimed there, with 36,727 unconstrained endpoints. The check accepts that only in shift mode and only where
+every untimed register sits behind a clock gate, and it does not compare those slacks. The flow's timer times
+these registers, and its third session above found the shift constraints complete. The slice has no such
+register. Second, OpenSTA reads an output delay against a register pin more leniently than the flow's timer:
+under the project's constraints sta gave most of the top's outputs about 52 ps more slack at SS than the flow's
+timer (up to 75 ps on the scan outputs), and sign-off's own timing gave ``din_tready`` 75.8 ps of output setup
+slack against the flow's 14.7 ps. The hand-off numbers follow the flow's timer, the stricter reading.
+
+Abstracts, GDS and register files
+---------------------------------
+
+The abstract check reads each LEF against its final DEF. The top's size is the die's box (665.226 x 415.8 um),
+its blockage on M1 to M9 covers exactly the L, and the northeast notch (38,790 um2) is free. The 1,518 signal
+pins all sit on outer edges, none on the notch's two edges. The slice is blocked on M1 to M5 only, since the top
+routes over it on M6 and M7. The kit's technology LEF defines no overlap layer, so the L is given by the blockage
+alone, and a placer that keeps macro boxes apart keeps the notch empty too.
+
+The top's GDS has one top cell and the eight slices merged with their own layout. The only empty cells are the
+register files, ``fakeregfile_128x64`` (64 placements) and ``fakeregfile_64x64`` (8), which the kit ships without
+layout, and the integrator must merge them. Their timing view is typical only, so slack on paths to and from
+them is an estimate: inside the slice, in the functional mode, the worst is 44.2 ps setup and 82.1 ps hold at SS,
+275.5 and 40.8 ps at TT, 397.5 and 12.9 ps at FF. The manifest's header says so.
+
+Self-tests and sign-off
+-----------------------
+
+``make handoff-selftest`` appends an output delay on ``dout_tvaild`` to the top's constraints at SS, and the
+check fails on ``Warning 366 ... port 'dout_tvaild' not found``. It also reads an abstract of the top blocked
+over its whole box, which fails on every layer (``blockage covers parts outside the die, such as the notch``).
+``make cell-report-selftest`` fails on the off-list cells of the case netlist.
+
+Sign-off's help offers no way to point a run at other files and has no views check of its own: a block's views
+are judged in its macros and corners checks through the paths of the top's configuration. No sign-off run was
+made for this record. Its whole run of the top read the same slice views and GDS files and passed macros (LEF,
+Liberty and model of ``lze_slice``, no differences), corners, DRC and LVS.
+
+Not checked: the files in the integrator's own tools, the shift-mode slack of the gated registers in OpenSTA, and
+the top's Liberty model against flat timing. The kit has one set of RC rules, so one SPEF serves every corner.
