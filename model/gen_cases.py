@@ -24,6 +24,25 @@ TOP_MIXED = 1 << 6
 GROUP_NAMES = ['basic', 'lengths', 'offsets', 'errors', 'workload-compress',
                'workload-decompress', 'top-mixed']
 
+# Page classes that the workload runs time, one group bit each from bit 8 up. Bit 7 stays free for
+# the pages that the benches draw themselves.
+CLASS_FIRST = 8
+CLASSES = [
+    ('random', 'random bytes, all literals (the random pages of groups basic and workload-compress)'),
+    ('text', 'text-like pages (the text pages of group workload-compress)'),
+    ('dense_14_20', 'matches of 14 to 20 bytes, each after 0 to 3 literals'),
+    ('dense_long', 'copies of 30 to 160 bytes from 16 to 512 bytes back, each after 0 to 3 literals'),
+    ('exact_6', 'six-byte matches, each followed by the eight literals of its extension window'),
+    ('dense_7_13', 'matches of 7 to 13 bytes back to back, so the next one starts inside the window'),
+    ('exact_14', 'matches of exactly 14 bytes back to back'),
+    ('long_near_far', 'copies of 30 to 80 bytes back to back, from 1 to 16 and 300 to 1000 bytes back in turn'),
+    ('end_before_candidate', 'matches of 14 to 40 bytes, each ending one literal before the next six-byte candidate'),
+    ('lane_aligned', 'long matches back to back, all at lane 0 (15 bytes at three lanes), slowest on the '
+                     'RTL of 4ada518'),
+    ('repeated_byte', 'one byte repeated (the zero page of group basic, then bytes ff, 41 and 5a)'),
+]
+CLASS_NAMES = [name for name, _ in CLASSES]
+
 COMPRESS = 0
 DECOMPRESS = 1
 NOT_CHECKED = 0xFFFFFFFF
@@ -172,6 +191,111 @@ def window_page(seed, lengths, lanes):
     raise RuntimeError(f'no seed gives the window matches {lengths}')
 
 
+def copy_page(seed, copies):
+    """Random lead bytes, then copies of earlier bytes, each after a gap of fresh random bytes.
+
+    copies(rng) yields the gap, distance and length of every copy in turn. A gap byte next to a copy
+    differs from the byte at that copy's distance, so a copy that the search finds is a match of
+    exactly its length. A copy that follows another with no gap is drawn again until its first byte
+    ends the copy before it.
+    """
+    rng = random.Random(seed)
+    page = bytearray(random_page(rng, 64))
+    drawn = copies(rng)
+    before = None
+    while len(page) < PAGE:
+        end = len(page)
+        for _ in range(20):
+            gap, distance, length = next(drawn)
+            start = end + gap
+            distance = min(distance, start)
+            if gap or before is None or page[start - distance] != page[start - before]:
+                break
+        else:
+            start = end + 1
+
+        for at in range(end, start):
+            avoid = set()
+            if at == end and before is not None:
+                avoid.add(page[at - before])
+            if at == start - 1 and at >= distance:
+                avoid.add(page[at - distance])
+            value = rng.getrandbits(8)
+            while value in avoid:
+                value = rng.getrandbits(8)
+            page.append(value)
+
+        for _ in range(length):
+            page.append(page[-distance])
+        before = distance
+    return bytes(page[:PAGE])
+
+
+def block_page(seed, lengths, gaps, pool):
+    """Blocks from a small pool of random blocks, each followed by a gap of fresh random bytes.
+
+    After the pool's first showing, every block repeats one seen a few blocks back, which the
+    dictionary usually still holds, so the repeat is a match from its first byte. A block is never
+    followed by the block that followed its last showing, so with no gap the match ends exactly at
+    the end of the block. Lengths and gaps are drawn per block, both ends included. A gap of None
+    fills the extension window after the block.
+    """
+    rng = random.Random(seed)
+    firsts = rng.sample(range(256), pool)
+    blocks = [bytes([first]) + random_page(rng, lengths[1] - 1) for first in firsts]
+    page = bytearray()
+    follower = {}
+    current = None
+    order = list(range(pool))
+    while len(page) < PAGE:
+        if order:
+            pick = order.pop(0)
+        else:
+            pick = rng.choice([k for k in range(pool) if k != current and k != follower.get(current)])
+        if current is not None:
+            follower[current] = pick
+        length = rng.randint(*lengths)
+        page += blocks[pick][:length]
+        gap = model.WINDOW - length if gaps is None else rng.randint(*gaps)
+        page += random_page(rng, max(gap, 0))
+        current = pick
+    return bytes(page[:PAGE])
+
+
+def aligned_page(seed, pool, lanes):
+    """Blocks back to back, each as long as the shortest multiple of the lane count past the window.
+
+    Every repeat is then a long match that starts at lane 0. A block whose first three bytes share a
+    dictionary word with bytes of another block loses its matches, so seeds are tried until 98% of
+    the repeats show as matches of the block length at lane 0.
+    """
+    length = -(-model.WINDOW // lanes) * lanes
+    repeats = PAGE // length - pool
+    for attempt in range(100):
+        page = block_page(seed * 100 + attempt, (length, length), (0, 0), pool)
+        tokens, _ = model.parse(page, lanes)
+        found = sum(1 for token in tokens
+                    if token[0] == 'match' and token[3] == length and token[1] % lanes == 0)
+        if found >= 0.98 * repeats:
+            return page
+    raise RuntimeError(f'no seed gives aligned matches from a pool of {pool}')
+
+
+def drawn_copies(gaps, distances, lengths):
+    """Copies whose gap, distance and length are drawn from the given ranges, both ends included."""
+    def copies(rng):
+        while True:
+            yield rng.randint(*gaps), rng.randint(*distances), rng.randint(*lengths)
+    return copies
+
+
+def near_far_copies(rng):
+    """Long copies back to back, from 1 to 16 bytes back and from 300 to 1000 bytes back in turn."""
+    while True:
+        yield 0, rng.randint(1, 16), rng.randint(30, 80)
+        yield 0, rng.randint(300, 1000), rng.randint(30, 80)
+
+
 # Frames written token by token, independent of the model's packer
 
 def write_frame(tokens, final_flags=True):
@@ -291,6 +415,12 @@ class Cases:
             'out_length': len(expect) if expect is not None else NOT_CHECKED,
             'groups': groups, 'tokens': tokens})
         return expect
+
+    def join(self, name, groups):
+        """Add group bits to the case of this name."""
+        found = [case for case in self.cases if case['name'] == name]
+        assert len(found) == 1, name
+        found[0]['groups'] |= groups
 
     def pair(self, name, page, groups):
         frame = self.add(f'{name} compress', COMPRESS, page, groups, expect_status=0)
@@ -461,7 +591,51 @@ def build(lanes):
         cases.add(f'long-match page, offset {offset}', DECOMPRESS, frame, groups, expect_status=0,
                   expect=plain)
 
+    add_classes(cases)
     return cases
+
+
+# The random, text and zero pages are earlier cases. Every other class has four pages of its own,
+# page i from the class's seed plus i.
+CLASS_BUILDERS = {
+    'dense_14_20': (1300, lambda seed: block_page(seed, (14, 20), (0, 3), 6)),
+    'dense_long': (1400, lambda seed: copy_page(seed, drawn_copies((0, 3), (16, 512), (30, 160)))),
+    'exact_6': (1500, lambda seed: block_page(seed, (6, 6), (8, 8), 6)),
+    'dense_7_13': (1600, lambda seed: block_page(seed, (7, 13), (0, 0), 6)),
+    'exact_14': (1700, lambda seed: block_page(seed, (14, 14), (0, 0), 4)),
+    'long_near_far': (1800, lambda seed: copy_page(seed, near_far_copies)),
+    'end_before_candidate': (1900, lambda seed: block_page(seed, (14, 40), (1, 1), 6)),
+}
+CLASS_PAGES = 4
+
+# The slowest kind of page on the RTL of 4ada518, from pools of four to seven blocks
+ALIGNED_POOLS = (4, 5, 6, 7)
+
+
+def class_bit(name):
+    return 1 << (CLASS_FIRST + CLASS_NAMES.index(name))
+
+
+def add_classes(cases):
+    cases.join('random page compress', class_bit('random'))
+    for index in (0, 8):
+        cases.join(f'workload page {index} (random_page)', class_bit('random'))
+    for index in (1, 5, 9, 13):
+        cases.join(f'workload page {index} (text_page)', class_bit('text'))
+
+    cases.join('zero page compress', class_bit('repeated_byte'))
+    for value in (0xFF, 0x41, 0x5A):
+        cases.add(f'repeated byte {value:02x}', COMPRESS, bytes([value]) * PAGE, class_bit('repeated_byte'),
+                  expect_status=0)
+
+    for name, (seed, builder) in CLASS_BUILDERS.items():
+        for index in range(CLASS_PAGES):
+            cases.add(f'{name} page {index}', COMPRESS, builder(seed + index), class_bit(name), expect_status=0)
+
+    for index, pool in enumerate(ALIGNED_POOLS):
+        page = aligned_page(20 + index, pool, cases.lanes)
+        cases.add(f'lane_aligned page {index}, pool of {pool}', COMPRESS, page, class_bit('lane_aligned'),
+                  expect_status=0)
 
 
 def cut_inside_match(page, lanes):
@@ -495,9 +669,11 @@ def write_outputs(cases, out_dir):
 
 
 def readme(cases):
+    group_names = dict(enumerate(GROUP_NAMES))
+    group_names.update((CLASS_FIRST + number, name) for number, name in enumerate(CLASS_NAMES))
     rows = []
     for case in cases.cases:
-        groups = ' '.join(name for bit, name in enumerate(GROUP_NAMES) if case['groups'] >> bit & 1)
+        groups = ' '.join(name for bit, name in group_names.items() if case['groups'] >> bit & 1)
         out_length = '-' if case['out_length'] == NOT_CHECKED else str(case['out_length'])
         rows.append((str(case['number']), case['name'], 'C' if case['kind'] == COMPRESS else 'D',
                      str(case['status']), str(case['in_length']), out_length, str(case['tokens']),
@@ -510,6 +686,16 @@ def readme(cases):
         return '  '.join(cell.ljust(width) for cell, width in zip(cells, widths)).rstrip()
 
     table = [rule, line(heads), rule] + [line(row) for row in rows] + [rule]
+
+    name_width = max(len('Class'), *(len(name) for name in CLASS_NAMES))
+    text_width = max(len(text) for _, text in CLASSES)
+    pages = {name: sum(1 for case in cases.cases if case['groups'] >> (CLASS_FIRST + number) & 1)
+             for number, name in enumerate(CLASS_NAMES)}
+    class_rule = f"===  {'=' * name_width}  =====  {'=' * text_width}"
+    class_table = [class_rule, f"{'Bit':3}  {'Class':{name_width}}  Pages  Pages built as", class_rule]
+    class_table += [f"{CLASS_FIRST + number:<3}  {name:{name_width}}  {pages[name]:<5}  {text}"
+                    for number, (name, text) in enumerate(CLASSES)]
+    class_table.append(class_rule)
     return f'''.. {HEADER_LINE}
 
 Page case vectors
@@ -533,7 +719,7 @@ w1    input offset in ``bytes.hex``
 w2    input length in bytes (the frame, 0 only for the empty frame)
 w3    expected output offset in ``bytes.hex``
 w4    expected output length, ``ffffffff`` when the output is not checked (frame status 5)
-w5    groups, one bit per bench run (below)
+w5    groups and page classes, one bit each (below)
 w6    tokens in the compressed page (for a failed decompression, the tokens before the error)
 w7    0
 ====  ======================================================================================
@@ -553,7 +739,13 @@ Bit  Group                Cases
 6    top-mixed            compression and decompression mixed, with errors
 ===  ===================  ===============================================================
 
-In the table, In and Out are lengths in bytes, and C and D stand for compress and decompress.
+Bits {CLASS_FIRST} to {CLASS_FIRST + len(CLASSES) - 1} sort compression pages into the page classes whose rates the
+``workload`` runs of both benches print, one class for each page. Bit 7 is never set here, since the
+benches mark the pages that they draw themselves with it.
+
+{chr(10).join(class_table)}
+
+In the table below, In and Out are lengths in bytes, and C and D stand for compress and decompress.
 
 {chr(10).join(table)}
 '''

@@ -292,7 +292,9 @@ class CaseFiles(unittest.TestCase):
                     follower = cases[number + 1]
                     self.assertEqual(follower[0] >> 8 & 0xFF, 0)
                     self.assertEqual(follower[5] & group, group)
-        self.assertEqual(groups, 0x7F)
+        every_group = (1 << len(gen_cases.GROUP_NAMES)) - 1
+        every_group |= ((1 << len(gen_cases.CLASSES)) - 1) << gen_cases.CLASS_FIRST
+        self.assertEqual(groups, every_group)
         self.assertEqual(statuses, {0, 1, 2, 3, 4, 5})
 
 

@@ -26,6 +26,11 @@ package lze_bench_pkg;
   localparam int GroupTopMixed = 6;
   localparam int GroupDrawn = 7;
 
+  // Page classes of the workload run, one group bit each from GroupClassFirst up, with the names of the
+  // case README
+  localparam int GroupClassFirst = 8;
+  localparam int ClassCount = 11;
+
   localparam int Unchecked = 32'hFFFF_FFFF;
 
   typedef struct {
@@ -130,6 +135,89 @@ package lze_bench_pkg;
       if ((cases[c].groups & group_mask) != 0 && kind_mask[cases[c].kind])
         list.push_back(c);
     return list.size();
+  endfunction
+
+  function automatic string class_name(int index);
+    case (index)
+      0: return "random";
+      1: return "text";
+      2: return "dense_14_20";
+      3: return "dense_long";
+      4: return "exact_6";
+      5: return "dense_7_13";
+      6: return "exact_14";
+      7: return "long_near_far";
+      8: return "end_before_candidate";
+      9: return "lane_aligned";
+      10: return "repeated_byte";
+      default: return $sformatf("class_%0d", index);
+    endcase
+  endfunction
+
+  // Class of a case: -1 for none, -2 for more than one class or a class bit that has no name
+  function automatic int page_class(int c);
+    int found;
+    found = -1;
+    for (int bit_index = GroupClassFirst; bit_index < 32; bit_index++)
+      if (cases[c].groups[bit_index]) begin
+        if (bit_index >= GroupClassFirst + ClassCount || found != -1)
+          return -2;
+        found = bit_index - GroupClassFirst;
+      end
+    return found;
+  endfunction
+
+  function automatic void check_classes();
+    for (int c = 0; c < case_count; c++)
+      if (page_class(c) == -2)
+        fail($sformatf("case %0d has class bits %h: two classes, or one the bench has no name for",
+                       cases[c].number, cases[c].groups >> GroupClassFirst));
+  endfunction
+
+  // Good compression pages of one class
+  function automatic int class_pages(int index, ref int list [$]);
+    list.delete();
+    for (int c = 0; c < case_count; c++)
+      if (page_class(c) == index && cases[c].kind == 0 && cases[c].status == StatusOk)
+        list.push_back(c);
+    if (list.size() == 0)
+      fail($sformatf("no compression page in class %s", class_name(index)));
+    return list.size();
+  endfunction
+
+  // Rate of every class from the cycles that each of its pages took, one RATE line a class. The scale is
+  // the number of slices at work side by side. Returns the lowest class rate.
+  function automatic real class_rates(int case_of [$], longint cycles_of [$], int scale);
+    longint cycles [ClassCount];
+    int pages [ClassCount];
+    int index;
+    real rate;
+    real lowest;
+
+    for (int k = 0; k < ClassCount; k++) begin
+      cycles[k] = 0;
+      pages[k] = 0;
+    end
+    foreach (case_of[i]) begin
+      index = page_class(case_of[i]);
+      if (index < 0)
+        continue;
+      cycles[index] += cycles_of[i];
+      pages[index]++;
+    end
+
+    lowest = -1.0;
+    for (int k = 0; k < ClassCount; k++) begin
+      if (pages[k] == 0 || cycles[k] <= 0) begin
+        fail($sformatf("no page of class %s was timed", class_name(k)));
+        continue;
+      end
+      rate = real'(scale) * real'(PageBytes) * real'(pages[k]) / real'(cycles[k]);
+      $display("RATE class=%s bytes_per_cycle=%0.3f pages=%0d", class_name(k), rate, pages[k]);
+      if (lowest < 0.0 || rate < lowest)
+        lowest = rate;
+    end
+    return lowest < 0.0 ? 0.0 : lowest;
   endfunction
 
   // Plain LZ77 decoding of [MS-XCA] section 2.4, bounded to one page. A frame ends where a flag word or a

@@ -585,15 +585,39 @@ module lze_slice_tb;
     int latency;
     int first;
     int last;
-    real compress_rate;
+    int list [$];
+    int case_of [$];
+    longint cycles_of [$];
+    real mean_rate;
+    real lowest_rate;
     real decompress_rate;
     real peak;
 
     set_traffic(0, 0, 0, 0, 0, 0);
     measure_latency(1 << GroupBasic | 1 << GroupLengths | 1 << GroupWorkDecompress, 6, latency);
 
-    back_to_back(1 << GroupWorkCompress, 2'b01, 8, first, last);
-    compress_rate = job_rate(first, last, 1'b0);
+    // Eight workload pages, then every page of every class, as one stream
+    check_classes();
+    if (select_cases(1 << GroupWorkCompress, 2'b01, list) == 0)
+      fail("no workload compression page");
+    first = job_count;
+    for (int i = 0; i < 8 && list.size() > 0; i++)
+      submit(list[i % list.size()]);
+    for (int k = 0; k < ClassCount; k++) begin
+      void'(class_pages(k, list));
+      foreach (list[i])
+        submit(list[i]);
+    end
+    last = job_count - 1;
+    wait_done(400000);
+    mean_rate = job_rate(first, first + 7, 1'b0);
+
+    // A class page takes the cycles from the completion before it to its own
+    for (int j = first + 8; j <= last; j++) begin
+      case_of.push_back(jobs[j].case_index);
+      cycles_of.push_back(jobs[j].done_edge - jobs[j - 1].done_edge);
+    end
+    lowest_rate = class_rates(case_of, cycles_of, 1);
 
     wait_idle(20000);
     back_to_back(1 << GroupWorkDecompress, 2'b10, 10, first, last);
@@ -602,7 +626,8 @@ module lze_slice_tb;
     check_credits_home();
 
     $display("FIGURE hash_lanes %0d", `LZE_HASH_LANES);
-    $display("FIGURE compress_bytes_per_cycle %0.3f", compress_rate);
+    $display("FIGURE compress_bytes_per_cycle %0.3f", lowest_rate);
+    $display("FIGURE compress_mean_bytes_per_cycle %0.3f", mean_rate);
     $display("FIGURE decompress_bytes_per_cycle %0.3f", decompress_rate);
     $display("FIGURE decompress_peak_bytes_per_cycle %0.3f", peak);
     $display("FIGURE decode_latency_cycles %0d", latency);

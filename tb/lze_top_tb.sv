@@ -1405,15 +1405,43 @@ module lze_top_tb;
   task automatic run_workload();
     int first;
     int last;
-    real compress_rate;
+    int list [$];
+    int case_of [$];
+    longint cycles_of [$];
+    longint last_done [Slices];
+    int s;
+    real mean_rate;
+    real lowest_rate;
     real decompress_rate;
     real peak;
 
+    // Workload pages spread over the slices, then every class as eight pages in a row, as one stream
+    check_classes();
     set_traffic(0, 0, 0, 100, 100);
     first = job_count;
     submit_spread(1 << GroupWorkCompress, 2'b01, 4);
-    wait_done(200000);
-    compress_rate = slice_rate_sum(first, job_count - 1, 1'b0);
+    last = job_count - 1;
+    for (int k = 0; k < ClassCount; k++)
+      if (class_pages(k, list) > 0)
+        for (int i = 0; i < Slices; i++)
+          submit(list[i % list.size()]);
+    wait_done(400000);
+    mean_rate = slice_rate_sum(first, last, 1'b0);
+
+    // A class page takes the cycles from the completion before it on its own slice
+    for (int k = 0; k < Slices; k++)
+      last_done[k] = -1;
+    for (int j = first; j < job_count; j++) begin
+      if (!jobs[j].finished)
+        continue;
+      s = jobs[j].slice;
+      if (j > last && last_done[s] >= 0) begin
+        case_of.push_back(jobs[j].case_index);
+        cycles_of.push_back(jobs[j].cmpl_edge - last_done[s]);
+      end
+      last_done[s] = jobs[j].cmpl_edge;
+    end
+    lowest_rate = class_rates(case_of, cycles_of, Slices);
 
     first = job_count;
     submit_repeated(1 << GroupWorkDecompress, 2'b10, 6 * Slices);
@@ -1427,7 +1455,8 @@ module lze_top_tb;
     check_counters("workload");
 
     $display("FIGURE hash_lanes %0d", `LZE_HASH_LANES);
-    $display("FIGURE compress_bytes_per_cycle %0.3f", compress_rate);
+    $display("FIGURE compress_bytes_per_cycle %0.3f", lowest_rate);
+    $display("FIGURE compress_mean_bytes_per_cycle %0.3f", mean_rate);
     $display("FIGURE decompress_bytes_per_cycle %0.3f", decompress_rate);
     $display("FIGURE decompress_peak_bytes_per_cycle %0.3f", peak);
   endtask
