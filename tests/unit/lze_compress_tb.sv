@@ -5,7 +5,7 @@
 module lze_compress_tb;
 
   parameter HASH_LANES = 4;
-  parameter MAX_PAGES  = 32;
+  parameter MAX_PAGES  = 80;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
