@@ -508,6 +508,28 @@ but takes them leaf by leaf of the tree (the buffer or clock gate that drives th
 paths start and end on one leaf. Stitched by location only, neighbours hung on different clock gates, and the tree
 stage needed 16,431 hold buffers; along the leaves it needed 6,385 (runs/top_routed_ports.rst).
 
+The ``scan_en`` tree runs from a root at the port through a trunk, which the layout repairs like any long net, to
+branch buffers and leaves. The scan stage bins the flops before the final placement moves them, so the top's ECO
+stage builds the levels below the branch buffers again on the placed flops. A leaf takes at most 24 ``SE`` pins within
+8 um, and a group buffer takes at most 8 leaves within 20 um and hangs on the nearest branch buffer. Branch and trunk
+buffers that are left without loads are removed. The new nets are sized before the router draws them, so the flow
+reads them on its wire estimate, while the trunk nets that keep their wires are read on the flow's extraction. On the
+routed top of run ``top_0a9fcd8``, sign-off's slew on the tree's nets came out at most the factor below times the
+flow's reading of the same layout. Each kind of net is held to the 320 ps limit at SS divided by its factor:
+
+==============================================  ===============  ============================  ========
+Nets                                            Flow's reading   Sign-off / flow, worst        Budget
+==============================================  ===============  ============================  ========
+Leaf and group nets, routed under 50 um         estimate         1.28                          250 ps
+Branch nets, and trunk nets that lost a load    estimate         2.17 (routed over 100 um)     147 ps
+Trunk nets that keep their wires                extraction       1.05                          305 ps
+==============================================  ===============  ============================  ========
+
+The extraction's factor is taken over the nets whose sign-off slew exceeded 150 ps, since only those come near the
+limit. Nets that the estimate reads within 50 um are not safe by their span alone: a route that detours can double
+their length, so the short-net factor holds only where the routed length stays under 50 um. The run record "Top: slew
+on the scan_en tree" checks this on the rebuilt tree (section Result).
+
 RTL freeze
 ----------
 

@@ -8,17 +8,242 @@ foreach net [router_violation_nets [report_file 5_2_route.drc.rpt]] {
 }
 puts "eco: $buffered register file outputs buffered at the pin"
 
-# The scan_en tree was kept from repair while placement and the clock tree
-# were timed. Its long branches now get their slew repaired with the rest.
-foreach net [get_nets scan_en_*] {
-  unset_dont_touch $net
+# The scan_en tree is built again below its branch buffers, on the placed
+# flops. The scan stage binned the flops before the final placement moved
+# them, and repairing those leaves here, on estimates of wires not yet
+# drawn, left SE pins over the limit at sign-off. The new nets are read on
+# the flow's estimate and the trunk nets that keep their wires on its
+# extraction. Each is held to the limit divided by the worst ratio of
+# sign-off's slew to that reading on such nets of the routed top: 1.28 for
+# short new nets, 2.17 for long ones, 1.05 for the extraction.
+set scan_slew_limit_ps 320
+set short_net_budget_ps [expr {$scan_slew_limit_ps / 1.28}]
+set long_net_budget_ps [expr {$scan_slew_limit_ps / 2.17}]
+set routed_net_budget_ps [expr {$scan_slew_limit_ps / 1.05}]
+set scan_buffer_sizes {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+# Buffers and sink pins below the given buffers, down to those named stop
+proc scan_tree_below {tops {stop ""}} {
+  set buffers {}
+  set sinks {}
+  set stopped {}
+  set nets [lmap inst $tops {[$inst findITerm Y] getNet}]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {$stop ne "" && [string match $stop [$inst getName]]} {
+        lappend stopped $inst
+      } elseif {[regexp {^(BUF|HB)} $master]} {
+        lappend buffers $inst
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[regexp {^INV} $master]} {
+        error "eco: inverter [$inst getName] in the scan_en tree"
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return [list $buffers $sinks $stopped]
+}
+
+# Median cuts of {x y object} points down to count points within span
+proc split_points {points count span} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $points] <= $count && $width <= $span && $height <= $span} {
+    return [list $points]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_points [lrange $sorted 0 $half-1] $count $span] \
+    [split_points [lrange $sorted $half end] $count $span]]
+}
+
+# A buffer at the centre of each group, on a net of its own
+proc buffer_groups {iterms count span_um master prefix} {
+  set block [ord::get_db_block]
+  set points {}
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    lappend points [list [$box xCenter] [$box yCenter] $iterm]
+  }
+  set buffers {}
+  foreach group [split_points $points $count [um $span_um]] {
+    set sum_x 0
+    set sum_y 0
+    foreach point $group {
+      incr sum_x [lindex $point 0]
+      incr sum_y [lindex $point 1]
+    }
+    set buffer [odb::dbInst_create $block $master ${prefix}_buf_[llength $buffers]]
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    set net [new_net ${prefix}_[llength $buffers]]
+    [$buffer findITerm Y] connect $net
+    foreach point $group {
+      [lindex $point 2] connect $net
+    }
+    lappend buffers $buffer
+  }
+  return $buffers
+}
+
+proc worst_load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set worst [expr {max($worst, [get_property [sta::find_pin [$iterm getName]] slew_max])}]
+    }
+  }
+  return $worst
+}
+
+proc drive_strength {master} {
+  set strength 0
+  regexp {x(\d+)} $master -> strength
+  return $strength
+}
+
+# Old leaves out
+set block [ord::get_db_block]
+set root [$block findInst scan_en_root]
+set trunk [scan_tree_below [list $root] scan_en_branch_buf_*]
+set trunk_buffers [lindex $trunk 0]
+set branch_buffers [lindex $trunk 2]
+lassign [scan_tree_below $branch_buffers] old_buffers sinks
+foreach inst [concat $branch_buffers $old_buffers] {
+  [[$inst findITerm Y] getNet] setDoNotTouch 0
+}
+foreach inst $old_buffers {
+  odb::dbNet_destroy [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+}
+foreach iterm $sinks {
+  $iterm disconnect
+}
+foreach branch_buffer $branch_buffers {
+  set net [[$branch_buffer findITerm Y] getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+# New leaves and groups
+set leaves [buffer_groups $sinks 24 8.0 [find_master $scan_leaf_pattern] scan_en_leaf]
+set groups [buffer_groups [lmap inst $leaves {$inst findITerm A}] 8 20.0 [find_master $scan_branch_pattern] \
+  scan_en_group]
+foreach group $groups {
+  lassign [instance_center $group] x y
+  set nearest ""
+  foreach branch_buffer $branch_buffers {
+    lassign [instance_center $branch_buffer] branch_x branch_y
+    set distance [expr {abs($branch_x - $x) + abs($branch_y - $y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $branch_buffer
+      set nearest_distance $distance
+    }
+  }
+  [$group findITerm A] connect [[$nearest findITerm Y] getNet]
+}
+
+# Idle branch and trunk buffers out
+set upper [concat $trunk_buffers $branch_buffers]
+set removed 0
+while {1} {
+  set idle {}
+  foreach inst $upper {
+    set loads 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      incr loads [$iterm isInputSignal]
+    }
+    if {$loads == 0} {
+      lappend idle $inst
+    }
+  }
+  if {[llength $idle] == 0} {
+    break
+  }
+  foreach inst $idle {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    if {[$input getWire] ne "NULL"} {
+      odb::dbWire_destroy [$input getWire]
+    }
+    set upper [lsearch -all -inline -not -exact $upper $inst]
+    incr removed
+  }
+}
+puts "eco: scan_en leaves rebuilt: [llength $old_buffers] buffers out, [llength $sinks] pins on\
+  [llength $leaves] leaves and [llength $groups] groups; $removed branch and trunk buffers left idle are out"
+
+# Drivers grown to their budgets. The tree is then held, so that no later
+# repair resizes or rebuffers it.
+set budgets {}
+foreach inst [concat [list $root] $upper] {
+  set net [[$inst findITerm Y] getNet]
+  lappend budgets $inst [expr {[$net getWire] ne "NULL" ? $routed_net_budget_ps : $long_net_budget_ps}]
+}
+foreach inst [concat $groups $leaves] {
+  lappend budgets $inst $short_net_budget_ps
+}
+for {set round 0} {$round < 8} {incr round} {
+  set grown 0
+  foreach {inst budget} $budgets {
+    if {[worst_load_slew [[$inst findITerm Y] getNet]] <= $budget} {
+      continue
+    }
+    set strength [drive_strength [[$inst getMaster] getName]]
+    foreach size $scan_buffer_sizes {
+      if {[drive_strength $size] > $strength} {
+        $inst swapMaster [find_master $size]
+        incr grown
+        break
+      }
+    }
+  }
+  if {$grown == 0} {
+    break
+  }
+}
+set worst {0.0 0.0 ""}
+set over {}
+foreach {inst budget} $budgets {
+  set net [[$inst findITerm Y] getNet]
+  set slew [worst_load_slew $net]
+  if {$slew / $budget > [lindex $worst 0] / max([lindex $worst 1], 1.0)} {
+    set worst [list $slew $budget [$net getName]]
+  }
+  if {$slew > $budget} {
+    lappend over [format "%s (%s, %.1f ps against %.1f)" [$inst getName] [[$inst getMaster] getName] $slew $budget]
+  }
+  $net setDoNotTouch 1
+  $inst setDoNotTouch 1
+}
+puts [format "eco: scan_en tree of %d buffers; nearest its budget %.1f ps against %.1f ps on %s" \
+  [expr {[llength $budgets] / 2}] {*}$worst]
+if {[llength $over] > 0} {
+  error "eco: scan_en tree nets over their slew budget, driven by [join $over {, }]"
 }
 
 # Slew, then setup and hold on extracted wires. At the top the route ends a
 # few endpoints short of setup (the din_ port's paths into the credit
-# counters), which sizing mends without many new cells. Sign-off's own
-# extraction read five scan_en branch nets up to 13% over the slew limit
-# that the flow's extraction held, hence the margin.
+# counters), which sizing mends without many new cells. The slew margin
+# covers the estimates of the nets that the repair itself makes.
 repair_design -slew_margin 15
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin $eco_hold_margin_ps
+
+# Hold buffers leave 40 ps of setup in hand. This two-corner session reads
+# the port budgets some 18 ps looser than sign-off's SS session, and the
+# route took about 13 ps more from dout_tready's path to its clock gate,
+# which with two hold buffers on it then missed setup at sign-off by 1.4 ps.
+repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin 40
