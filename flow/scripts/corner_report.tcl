@@ -109,4 +109,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "flow: 6_final_$corner hold buffers $hold_buffers"
 report_clock_skew > [report_file 6_final_$corner.skew]
+# Held at 0, the scan_en tree has no slew to report, so it is freed for the
+# electrical report alone
+free_scan_enable
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_file 6_final_$corner.electrical]
