@@ -6,7 +6,9 @@ operation, then limits, errors and mode changes, then the budgets. A second revi
 again and raised the cases S1 to S5. Every fault below was shown with a failing case, and the plan was fixed before
 the RTL was written. Two faults came later and were fixed in the RTL after the freeze: the parse rate on pages dense
 in long matches (the second half of S3), which a bench run found, and S6, which a reading of the interface document
-against the RTL found. The last column names the test or run that covers each.
+against the RTL found. The changed parse was then reviewed again from the requirements and the changed section
+alone, which raised S7 to S11. The RTL already behaved as those rows require, so only the specification changed.
+The last column names the test or run that covers each.
 
 .. list-table::
    :header-rows: 1
@@ -112,3 +114,28 @@ against the RTL found. The last column names the test or run that covers each.
      - moderate
      - The ``eng_clk`` half does no access while the engine reset is asserted, and keeps its answer to a request that is still up, so each access is done exactly once and ``csr_rdata`` holds while ``csr_ack`` is high.
      - Top bench run ``test=csr_resets``: reads and writes of ``CTRL`` across engine resets of 8, 40 and 200 cycles asserted in every cycle of the access, with ``csr_rdata`` sampled at every ``reg_clk`` edge while ``csr_ack`` is high.
+   * - S7
+     - The window literals ran to y+13 even at the page end. A page of bytes 01 to ff with 11 22 33 44 55 66 at 4000 and at 4090 has a six-byte match at 4090 (group 1363, lane 1). As written, positions 4096 to 4103 became eight zero literals, and the page gave 4,607 bytes that decode to 4,104.
+     - serious
+     - The literals stop at min(y+13, 4095) and the next token starts at min(y+14, 4096) (specification, Compression, Parse). The model and the RTL already stopped there. Both give that page as 4,599 bytes that decode to it (model, and the compression unit bench at three lanes).
+     - Case pages "match from 4083, 4086, 4088 and 4090 to the page end" of group ``lengths`` (slice bench runs ``test=lengths``, ``test=stalls`` and ``test=backpressure``, top bench run ``test=basic``) and the same pages in the compression unit bench at three and four lanes. The model tests fail on a model whose window runs past the page.
+   * - S8
+     - The pre-measure compared bytes past the page end, which read as zero. On the S7 page the source at 4000 is followed by zeros at 4006 to 4013, so the candidate at 4090 would pass as 14 bytes or more. It became a 14-byte match, and the page gave 4,600 bytes that decode to 4,104.
+     - serious
+     - Bytes past the page read as zero only in the hash and the stored bytes, and no compare reads them, so a candidate at 4083 or later never gets code 14 (specification, Compression, Pre-measure). The hash search already stopped its compare at the page end and passes code 6 for the candidate at 4090 (cycle trace of the compression unit bench).
+     - The S7 case pages. With the page-end stop removed from the hash search, the compression unit bench hangs on each of them, while its former pages all pass.
+   * - S9
+     - No rule held compares behind the write pointer or the next page's load. The page buffer still holds a zero page, the new page is 32 zero bytes and then bytes 01 to ff, and the loader stops after its first 32 bytes. The candidate at 3 gives a match of 29 bytes, but compares that read the old zeros from byte 32 on make it longer, and the page decodes wrong.
+     - serious
+     - A word counts as written from the cycle after its write. The sequential reader and the extension read only written words and wait for the rest, the pre-measure reads only bytes that the group's own words cover, and the next page's first write waits until the engine is idle (specification, Compression, Page-buffer reads). The RTL already did so.
+     - Held run of the compression unit bench, which loads that page over the zero page and stops the loader for 40 cycles after its first write. With the extension's write-pointer check removed, that page gives 4,273 bytes instead of 4,582 in the held run. The stalled run, whose loader pauses at random, already failed that change on other pages.
+   * - S10
+     - The read plan and the loop latency were not stated, so the rate of 2.85 bytes a cycle was not shown. A page of 283 back-to-back 14-byte matches, 237 of them at offsets whose two sides share banks, took 1,456 cycles (2.81 bytes a cycle) in a cycle model of the text with a three-cycle loop.
+     - serious
+     - The read order, the write-pointer rule and the loop are stated as built (specification, Compression, Page-buffer reads). The extension's next compare reads first, the pre-measure takes leftover banks, and three cycles pass from a token's last read to the next token's first read. The RTL compresses that page in 1,393 cycles back to back (2.940), bound by the hash search, and pre-measures 172 of its 283 matches (compression unit bench with a cycle trace). No bound is shown for every page.
+     - Pages 4 to 7 of class ``exact_14``, whose matches share banks in both compares. The class gives 2.942 on the slice and 23.044 at the top (runs ``test=workload``), and those four pages alone 2.940 and 23.027. The review's two pages and two pages chosen to slow the RTL gave 2.937 and 22.963 in the same runs with a case folder of their own.
+   * - S11
+     - "Source run" and the result that the pre-measure passes were undefined. For the 14-byte match at 110 (group 36, lane 2) from 19, one reading measures bytes 25 to 32 and another does not. Both give L = 14, but the rate depends on the reading.
+     - minor
+     - The term is gone. The pre-measure measures the group's first six-byte candidate and the later lanes at its offset whose bytes lie in the same two words, and passes code 6 to 10, 13, 14 or 15 (specification, Compression, Pre-measure).
+     - Text only. Every bench page checks its tokens against the model, whichever codes the hash search passes.

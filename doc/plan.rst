@@ -52,9 +52,10 @@ appear, never which bytes. The rules below are exact, and the reference model (`
 Hash and dictionary
 ~~~~~~~~~~~~~~~~~~~
 
-Positions run from 0 to 4095. Group *g* holds positions ``N*g`` to ``N*g + N - 1``, where N is ``HASH_LANES``, and lane
-*i* takes position ``p = N*g + i``. Bytes past the end of the page read as zero wherever a rule below needs them. With three lanes the
-last group reaches past position 4095. Its lanes beyond the page take no part in bank arbitration, lookups or inserts.
+Positions run from 0 to 4095. Group *g* holds positions ``N*g`` to ``N*g + N - 1``, where N is ``HASH_LANES``, and
+lane *i* takes position ``p = N*g + i``. Bytes past the end of the page read as zero in the hash and in the six bytes
+stored with a position. No compare reads them. With three lanes the last group reaches past position 4095. Its lanes
+beyond the page take no part in bank arbitration, lookups or inserts.
 
 The lane hashes the three bytes at p, p+1 and p+2::
 
@@ -96,17 +97,74 @@ therefore fix an *extension window* E = 8. After a six-byte candidate at y, no m
 y+13, so the parse never waits on a short extension:
 
 * If L >= 14, the next token starts at y + L.
-* If L < 14, positions y+L to y+13 are coded as literals, and the next token starts at y + 14.
+* If L < 14, positions y+L to min(y+13, 4095) are coded as literals, and the next token starts at min(y+14, 4096).
 
 For example, a match of length 7 at y is followed by seven literals at y+7 to y+13, even if one of them has a candidate.
+Near the end the window is cut at the page: a six-byte match at 4090, or a match of 10 at 4086, is the last token of
+the page, with no literal after it.
 
-The tokens do not depend on which unit measures L. The hash search compares the eight bytes after a six-byte
-candidate whenever it gets the page-buffer banks for them, and match select compares the rest, eight bytes a cycle.
-A candidate that the hash search could not measure (its banks were taken, or it lies in another source run than the
-one read for its group) is measured by match select from byte 6, to the same length. For example, a match of 15
-bytes at y whose bytes y+6 to y+13 the hash search found equal reaches match select as known to be 14 bytes or
-longer, and match select compares from y+14 on. The same match left unmeasured is compared from y+6, and both end
-at y+15. Bank arbitration, stalls and backpressure therefore change when a token is coded, never which token.
+Pre-measure
+~~~~~~~~~~~
+
+The tokens do not depend on which unit measures L. The hash search compares the eight bytes after the first six-byte
+candidate of each group, ``b[q+6..q+13]`` with ``b[p+6..p+13]``, and passes its candidate to match select with one of
+these codes:
+
+==========  ========================================================================================
+Code        Meaning
+==========  ========================================================================================
+6 to 10     L is the code, so match select needs no page-buffer read
+13          L is 13
+14          L is 14 or more, and match select compares from byte 14 on
+15          Not measured, and match select compares from byte 6 on
+==========  ========================================================================================
+
+Lengths 11 and 12 are passed as 15, because a released nibble codes their last one or two bytes as literals, which
+match select then reads from the page. The compare stops at the page end like L itself, so a candidate at 4083 or
+later never gets code 14. A candidate at 4090 whose source is followed by zeros gets code 6.
+
+The pre-measure takes its current-side bytes from the three words that the hash search holds for the group, and
+reads the two words that hold ``q+6`` to ``q+13``. Every later lane of the group with a six-byte candidate at the
+same offset is measured from the same two words, when its eight bytes lie in them. Every other six-byte candidate
+gets code 15: a lane at another offset, a group whose two banks are taken (see Page-buffer reads), and a group that
+lies wholly inside the match being extended.
+
+For example, a match of 15 bytes at y whose bytes y+6 to y+13 the hash search found equal reaches match select with
+code 14, and match select compares from y+14 on. The same match with code 15 is compared from y+6, and both end at
+y+15. Bank arbitration, stalls and backpressure therefore change when a token is coded, never which token.
+
+Page-buffer reads
+~~~~~~~~~~~~~~~~~
+
+Three units read the page buffer during compression. The hash search's sequential reader reads every page word once,
+in order, into a queue of six words, from which the hash and the current side of the pre-measure take their bytes.
+The pre-measure reads two source words. Match select's extension reads both of its sides itself, eight bytes a
+compare, and keeps four words of each side. Each bank serves one read a cycle and goes to the first of:
+
+#. The extension's next compare, two words of the current side and two of the source side
+#. The sequential reader, while it holds four words or fewer
+#. The pre-measure, when both of its banks are free, or else its candidate gets code 15
+#. The extension's next two words of each side
+#. The sequential reader otherwise
+
+A word counts as written from the cycle after the loader writes it. The sequential reader and the extension read only
+written words and wait for the others, so no compare sees a byte of the previous page. The pre-measure needs no such
+check, because its words hold bytes that the group's three words already cover. The page buffer holds one page, and
+the next page's first write waits until the engine is idle after the current page's last output word, which comes
+after its last page-buffer read.
+
+The parse stops at a token start with code 14 or 15 in cycle A. The extension sends its reads in A+1 and compares in
+A+2, and the parse resumes in the cycle of the last compare, so after a single compare it takes the next token in A+3.
+From a token's last read to the next token's first read is therefore three cycles. A match with code 14 takes three
+cycles when its four words lie in four banks, and a match of 14 to 21 bytes with code 15 takes four, which needs the
+words of its second compare read ahead. Every word that waits for its bank adds a cycle. Two consecutive words never
+share a bank, but the current side and the source side share one whenever their first words are not two apart mod 4.
+
+At three lanes a match of 14 bytes has 14 / 3 = 4.7 cycles of hashing, and the parse can fall behind for a while,
+since the ring of sixteen groups keeps the hash search running. Class ``exact_14`` of the benches, whose pages 4 to 7
+are back-to-back 14-byte matches whose sides share banks in both compares, runs at 2.942 bytes a cycle on the slice,
+the pace of the hash search (slice bench run ``test=workload``). The read order above gives no bound for every page,
+so the rate rests on the page classes of the benches.
 
 Tokens to bytes
 ~~~~~~~~~~~~~~~
@@ -139,8 +197,9 @@ End of page
 ~~~~~~~~~~~
 
 After position 4095 the last flag word is completed with ones, and a still pending nibble byte keeps its zero upper
-nibble. The job's output is the whole byte stream, in order. A compression frame that is not exactly 4096 bytes ends the
-job with the frame status (see Errors).
+nibble. The job's output is the whole byte stream, in order. A page of 4096 literals gives the largest output, 4612
+bytes, which end in the all-ones flag word that follows a full last group. A compression frame that is not exactly
+4096 bytes ends the job with the frame status (see Errors).
 
 Decompression
 -------------

@@ -34,7 +34,8 @@ CLASSES = [
     ('dense_long', 'copies of 30 to 160 bytes from 16 to 512 bytes back, each after 0 to 3 literals'),
     ('exact_6', 'six-byte matches, each followed by the eight literals of its extension window'),
     ('dense_7_13', 'matches of 7 to 13 bytes back to back, so the next one starts inside the window'),
-    ('exact_14', 'matches of exactly 14 bytes back to back'),
+    ('exact_14', 'matches of exactly 14 bytes back to back, from a pool of four blocks, then from sources '
+                 'whose words share page-buffer banks with the match (pages 4 to 7)'),
     ('long_near_far', 'copies of 30 to 80 bytes back to back, from 1 to 16 and 300 to 1000 bytes back in turn'),
     ('end_before_candidate', 'matches of 14 to 40 bytes, each ending one literal before the next six-byte candidate'),
     ('lane_aligned', 'long matches back to back, all at lane 0 (15 bytes at three lanes), slowest on the '
@@ -191,6 +192,25 @@ def window_page(seed, lengths, lanes):
     raise RuntimeError(f'no seed gives the window matches {lengths}')
 
 
+def page_end_page(seed, start, lanes):
+    """Random bytes 01 to ff, with a copy from start to the page end whose source is followed by eight zeros.
+
+    Past the page nothing is compared and no literal is coded, so the match ends at the page end. A compare
+    that read zeros there would find 14 bytes or more, and a window that ran on would add literals. Seeds
+    are tried until the parse shows the copy as one match.
+    """
+    length = PAGE - start
+    for attempt in range(200):
+        rng = random.Random(seed * 1000 + attempt)
+        page = bytearray(rng.randrange(1, 256) for _ in range(PAGE))
+        source = start - rng.randrange(64, 256)
+        page[start:] = page[source:source + length]
+        page[source + length:source + length + 8] = bytes(8)
+        if ('match', start, start - source, length) in model.parse(bytes(page), lanes)[0]:
+            return bytes(page)
+    raise RuntimeError(f'no seed gives a match from {start} to the page end')
+
+
 def copy_page(seed, copies):
     """Random lead bytes, then copies of earlier bytes, each after a gap of fresh random bytes.
 
@@ -279,6 +299,46 @@ def aligned_page(seed, pool, lanes):
         if found >= 0.98 * repeats:
             return page
     raise RuntimeError(f'no seed gives aligned matches from a pool of {pool}')
+
+
+def shared_bank_page(seed, lanes, length=14):
+    """Matches of exactly `length` bytes back to back, from sources whose words share page-buffer banks.
+
+    Word w sits in bank w mod 4, so the two source words and the two current words of a compare step
+    fall in four different banks only when their first words lie 2 apart mod 4. Every match here has a
+    source for which neither compare step of a six-byte candidate (bytes 6 to 13 and 14 to 21) gets that
+    spacing, so each step needs two cycles of reads. A source is drawn among the last 512 positions that
+    were the latest with their hash, because the dictionary holds the latest one. The parse has the last
+    word, since a lane can still lose its bank.
+    """
+    def shared(start, distance):
+        return all((((start - distance + step) >> 3) - ((start + step) >> 3)) & 3 != 2 for step in (6, 14))
+
+    rng = random.Random(seed)
+    page = random_page(rng, 96)
+    fill = random_page(rng)
+    latest = {}
+    hashed = 0
+    while len(page) + 2 * length < PAGE - 16:
+        start = len(page)
+        for position in range(hashed, start - 2):
+            latest[model.lane_hash(page, position)] = position
+        hashed = start - 2
+
+        sources = [source for source in range(max(0, start - 512), start - 20)
+                   if latest[model.lane_hash(page, source)] == source and shared(start, start - source)]
+        rng.shuffle(sources)
+        for source in sources[:8]:
+            trial = page + page[source:source + length]
+
+            # Bytes after the match cannot change the tokens before it, so a short tail is enough
+            tokens = model.parse(bytes(trial + fill[len(trial):len(trial) + 32]), lanes)[0]
+            if ('match', start, start - source, length) in tokens:
+                page = trial
+                break
+        else:
+            page.append(rng.getrandbits(8))
+    return bytes(page + fill[len(page):])
 
 
 def drawn_copies(gaps, distances, lengths):
@@ -470,6 +530,10 @@ def build(lanes):
 
     cases.pair('extension window page', window_page(6, (7, 6, 8, 9, 7, 10, 11, 12), lanes), LENGTHS)
 
+    # Six-byte candidates whose matches reach the page end, so their windows are cut at position 4095
+    for start in (4083, 4086, 4088, 4090):
+        cases.pair(f'match from {start} to the page end', page_end_page(start, start, lanes), LENGTHS)
+
     # The 16-bit form also reaches lengths 25 to 279 (values 22 and up); the second token
     # takes the upper nibble 15 of the first one's nibble byte
     tokens = [('lit', 0x41), ('match', 1, 25), ('match', 1, 279), ('match', 1, 280), ('match', 1, 10)]
@@ -631,6 +695,11 @@ def add_classes(cases):
     for name, (seed, builder) in CLASS_BUILDERS.items():
         for index in range(CLASS_PAGES):
             cases.add(f'{name} page {index}', COMPRESS, builder(seed + index), class_bit(name), expect_status=0)
+
+    for index in range(CLASS_PAGES):
+        page = shared_bank_page(1750 + index, cases.lanes)
+        cases.add(f'exact_14 page {CLASS_PAGES + index}, sources in shared banks', COMPRESS, page,
+                  class_bit('exact_14'), expect_status=0)
 
     for index, pool in enumerate(ALIGNED_POOLS):
         page = aligned_page(20 + index, pool, cases.lanes)

@@ -7,7 +7,7 @@ import random
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), '..', '..'))
-from model import lze_model  # noqa: E402
+from model import gen_cases, lze_model  # noqa: E402
 
 PAGE = 4096
 WORDS = [b'the', b'page', b'engine', b'slice', b'match', b'literal', b'offset', b'length', b'nibble',
@@ -54,6 +54,11 @@ def mixed_page(rng):
         else:
             out += bytes([rng.randrange(256)]) * rng.randint(1, 50)
     return bytes(out[:PAGE])
+
+
+def zero_led_page(rng):
+    """32 zero bytes, then bytes 01 to ff."""
+    return bytes(32) + bytes(rng.randrange(1, 256) for _ in range(PAGE - 32))
 
 
 def release_page(rng, rest_length):
@@ -120,8 +125,14 @@ def main():
         write_cases(args, pages, workload_first)
         return
 
-    pages = [bytes(PAGE), bytes(rng.randrange(256) for _ in range(PAGE)), text_page(rng),
-             periodic_page(rng), long_match_page(rng), long_match_page(rng), bytes([0x41]) * PAGE]
+    # The held run of the bench loads page 1 over page 0, so these two stay first
+    pages = [bytes(PAGE), zero_led_page(random.Random(args.seed + 1))]
+    pages += [bytes(rng.randrange(256) for _ in range(PAGE)), text_page(rng), periodic_page(rng),
+              long_match_page(rng), long_match_page(rng), bytes([0x41]) * PAGE]
+
+    # Matches that reach the page end, the last one six bytes long
+    for start in (4083, 4086, 4088, 4090):
+        pages.append(gen_cases.page_end_page(start, start, args.lanes))
 
     # Released nibbles followed by matches of 10, 11, 12, 13, 25 and 300 bytes
     for length in (10, 11, 12, 13, 25, 300):

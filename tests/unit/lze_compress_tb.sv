@@ -99,6 +99,8 @@ module lze_compress_tb;
   bit  loading = 1'b0;
   bit  load_gaps = 1'b0;
   bit  load_slow = 1'b0;
+  int  load_hold = 0;
+  int  held = 0;
   int  load_limit = 4096;
   int  load_word;
 
@@ -108,8 +110,10 @@ module lze_compress_tb;
   always @(posedge clk) begin
     loaded   <= loaded_written;
     pb_wr_en <= 4'd0;
-    if (loading && load_word * 8 < load_limit && !(load_gaps && $urandom_range(3) == 0) &&
-        !(load_slow && $urandom_range(15) != 0)) begin
+    if (loading && load_word == 4 && held < load_hold) begin
+      held <= held + 1;
+    end else if (loading && load_word * 8 < load_limit && !(load_gaps && $urandom_range(3) == 0) &&
+                 !(load_slow && $urandom_range(15) != 0)) begin
       for (int k = 0; k < 4; k++) begin
         int w;
         w = load_word + k;
@@ -200,6 +204,7 @@ module lze_compress_tb;
     out_pos    = 0;
     lasts      = 0;
     load_word  = 0;
+    held       = 0;
     loaded         = 13'd0;
     loaded_written = 13'd0;
     start          = 1'b1;
@@ -272,6 +277,16 @@ module lze_compress_tb;
     ready_long = 1'b0;
     $display("slow run: %0d pages checked", workload_first);
 
+    // Page 1 loaded over page 0, with the loader stopped for 40 cycles after its first 32 bytes. With the
+    // case script's pages (the zero page, then 32 zero bytes and no other zero), the page buffer holds
+    // zeros past the write pointer, and a compare that read them would lengthen the page's first match.
+    run_page(0);
+    load_hold = 40;
+    run_page(1);
+    load_hold = 0;
+    @(posedge clk);
+    $display("held run: 2 pages checked");
+
     // Aborts at several points of a short frame, each followed by a good page on the same engine
     load_gaps  = 1'b0;
     ready_gaps = 1'b0;
@@ -279,7 +294,7 @@ module lze_compress_tb;
       expect_abort = 1'b1;
       load_limit   = abort_limit[n];
       fork
-        run_page(2);
+        run_page(3);
         begin
           repeat (abort_at[n]) @(posedge clk);
           abort = 1'b1;
@@ -290,7 +305,7 @@ module lze_compress_tb;
       @(posedge clk);
       expect_abort = 1'b0;
       load_limit   = 4096;
-      run_page(3);
+      run_page(4);
     end
     $display("abort runs: %0d", $size(abort_at));
 
