@@ -1,22 +1,23 @@
 name,figure,value
-lze_slice,bench_compress_bytes_per_cycle,2.915
+lze_slice,bench_compress_bytes_per_cycle,2.897
+lze_slice,bench_compress_mean_bytes_per_cycle,2.942
 lze_slice,bench_decode_latency_cycles,6
 lze_slice,bench_decompress_bytes_per_cycle,7.877
 lze_slice,bench_decompress_peak_bytes_per_cycle,8
 lze_slice,bench_hash_lanes,3
-lze_slice,cell_area_um2,8795.15
-lze_slice,compress_bytes_per_lane_cycle,0.971667
+lze_slice,cell_area_um2,8940.24
+lze_slice,compress_bytes_per_lane_cycle,0.965667
 lze_slice,core_area_um2,20384.6
 lze_slice,die_area_um2,20700.2
 lze_slice,excepted_endpoints,0
 lze_slice,exceptions,2
-lze_slice,hold_slack_ns,0.009852
+lze_slice,hold_slack_ns,0.010888
 lze_slice,period_ns,1.111
-lze_slice,power_mw,75.9891
-lze_slice,setup_slack_ns,0.036039
-lze_slice,synth_cells,55487
-lze_slice,timed_endpoints,41422
-lze_slice,wire_length_um,447994
+lze_slice,power_mw,77.6819
+lze_slice,setup_slack_ns,0.037019
+lze_slice,synth_cells,56043
+lze_slice,timed_endpoints,41346
+lze_slice,wire_length_um,452092
 lze_top,bench_compress_bytes_per_cycle,22.735
 lze_top,bench_decompress_bytes_per_cycle,61.692
 lze_top,bench_decompress_peak_bytes_per_cycle,64
