@@ -8,6 +8,7 @@ the RTL was written. Two faults came later and were fixed in the RTL after the f
 in long matches (the second half of S3), which a bench run found, and S6, which a reading of the interface document
 against the RTL found. The changed parse was then reviewed again from the requirements and the changed section
 alone, which raised S7 to S11. The RTL already behaved as those rows require, so only the specification changed.
+Running the cases of that review at four lanes then showed the packer fault S12, which was fixed in the RTL.
 The last column names the test or run that covers each.
 
 .. list-table::
@@ -139,3 +140,8 @@ The last column names the test or run that covers each.
      - minor
      - The term is gone. The pre-measure measures the group's first six-byte candidate and the later lanes at its offset whose bytes lie in the same two words, and passes code 6 to 10, 13, 14 or 15 (specification, Compression, Pre-measure).
      - Text only. Every bench page checks its tokens against the model, whichever codes the hash search passes.
+   * - S12
+     - A long match that opens a new nibble byte, such as the 30-byte rest of a released 40-byte match, while the output is held and the old nibble byte's word has already left, over about 530 bytes back. The pending-nibble hold still names the old word until compose runs, and compose waits for staging room that only a release can free, so the engine hangs. The compression unit bench hung at four lanes on "nibble release page 1" for 7 of 40 seeds, and at three lanes on pages of released 40-byte copies 900 bytes apart for 10 of 40.
+     - serious
+     - While compose holds a bundle that opens a nibble byte, the pending-nibble hold is dropped, since the new byte lies past every word in staging. The packed bytes are unchanged (run record "Token packer deadlock under held output").
+     - Compression unit bench at four and three lanes over seeds 1 to 40 (``LZE_COMPRESS_SEED``), and the case pages "released chain page 1 and 2" of group ``lengths`` in the slice runs ``test=stalls`` and ``test=backpressure``.

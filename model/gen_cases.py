@@ -211,6 +211,26 @@ def page_end_page(seed, start, lanes):
     raise RuntimeError(f'no seed gives a match from {start} to the page end')
 
 
+def released_chain_page(rng, gap, length=40):
+    """A 40-byte copy of the first bytes, then every gap random bytes another 40-byte copy from 100 to 250 back.
+
+    The copies lie far enough apart that each pending nibble byte is released before the next long match,
+    whose rest of 30 bytes then opens a new nibble byte while the output of the old one has already left.
+    """
+    page = bytearray(rng.randrange(256) for _ in range(64))
+    page += page[:length]
+    page.append(page[-1] ^ 0x55)
+    while len(page) + gap + length + 1 <= PAGE:
+        page += bytes(rng.randrange(256) for _ in range(gap))
+        source = len(page) - rng.randint(100, 250)
+        for index in range(length):
+            page.append(page[source + index])
+        page.append(page[-1] ^ 0x55)
+    while len(page) < PAGE:
+        page.append(rng.randrange(256))
+    return bytes(page[:PAGE])
+
+
 def copy_page(seed, copies):
     """Random lead bytes, then copies of earlier bytes, each after a gap of fresh random bytes.
 
@@ -529,6 +549,12 @@ def build(lanes):
     cases.pair('nibble release page 2', planted_page(5, release, lanes), LENGTHS)
 
     cases.pair('extension window page', window_page(6, (7, 6, 8, 9, 7, 10, 11, 12), lanes), LENGTHS)
+
+    # Released long matches far apart, each rest opening a new nibble byte: with the output held, the
+    # packer once kept waiting on the word of a nibble byte that had already left
+    chain = random.Random(7)
+    for index in (1, 2):
+        cases.pair(f'released chain page {index}', released_chain_page(chain, 900), LENGTHS)
 
     # Six-byte candidates whose matches reach the page end, so their windows are cut at position 4095
     for start in (4083, 4086, 4088, 4090):

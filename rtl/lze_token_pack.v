@@ -599,8 +599,13 @@ module lze_token_pack #(
   assign hold_words[3] = asm_nibble_pos[12:3];
   assign hold_words[4] = nibble_reg_pos[12:3];
   assign hold_words[5] = flag_reg_pos[12:3];
+
+  // While compose still has to place a newly opened nibble byte, nibble_pos names the previous one, which may
+  // already be out. The new byte lies past every written word, so the pending hold is dropped until compose.
+  wire nibble_placing = comp_valid && comp_nibble_new;
+
   assign hold_on[0] = !(ended && !comp_valid && !in_valid);
-  assign hold_on[1] = (pending && !ended && !gap[8]) || (comp_valid && comp_nibble_fill);
+  assign hold_on[1] = (pending && !ended && !gap[8] && !nibble_placing) || (comp_valid && comp_nibble_fill);
   assign hold_on[2] = asm_valid && asm_flag_patch;
   assign hold_on[3] = asm_valid && asm_nibble_patch;
   assign hold_on[4] = nibble_reg;

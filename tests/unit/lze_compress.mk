@@ -6,6 +6,10 @@ LZE_COMPRESS_RTL := rtl/lze_compress.v rtl/lze_hash_search.v rtl/lze_match_selec
 LZE_COMPRESS_MEMORIES := rtl/lze_ram_128x64.v rtl/lze_ram_64x64.v macros/fakeregfile_128x64.v macros/fakeregfile_64x64.v
 LZE_COMPRESS_SOURCES := $(LZE_COMPRESS_RTL) $(LZE_COMPRESS_MEMORIES)
 
+# Seed of the bench's random loader and output gaps (LZE_COMPRESS_SEED=N); empty keeps the simulator's default
+LZE_COMPRESS_SEED ?=
+LZE_COMPRESS_SEED_ARG := $(if $(LZE_COMPRESS_SEED),+verilator+seed+$(LZE_COMPRESS_SEED))
+
 .PHONY: unit-lze_compress unit-lze_compress-3 unit-lze_compress-4 unit-lze_compress-vectors unit-lze_compress-netlist
 
 unit-lze_compress: unit-lze_compress-4 unit-lze_compress-3 unit-lze_compress-vectors unit-lze_compress-netlist
@@ -17,14 +21,14 @@ unit-lze_compress-3 unit-lze_compress-4: unit-lze_compress-%:
 	verilator --binary --timing -Wno-fatal -j 4 -Irtl --top-module lze_compress_tb -GHASH_LANES=$* \
 	  --Mdir $(LZE_COMPRESS_UNIT_DIR)/lanes$* -o sim tests/unit/lze_compress_tb.sv $(LZE_COMPRESS_SOURCES) \
 	  > $(LZE_COMPRESS_UNIT_DIR)/lanes$*/build.log 2>&1 || (tail -20 $(LZE_COMPRESS_UNIT_DIR)/lanes$*/build.log; exit 1)
-	$(LZE_COMPRESS_UNIT_DIR)/lanes$*/sim +cases=$(LZE_COMPRESS_UNIT_DIR)/lanes$*/cases \
+	$(LZE_COMPRESS_UNIT_DIR)/lanes$*/sim +cases=$(LZE_COMPRESS_UNIT_DIR)/lanes$*/cases $(LZE_COMPRESS_SEED_ARG) \
 	  > $(LZE_COMPRESS_UNIT_DIR)/lanes$*/sim.log 2>&1 || (tail -20 $(LZE_COMPRESS_UNIT_DIR)/lanes$*/sim.log; exit 1)
 	@grep -E "^FIGURE|^PASS lze_compress:" $(LZE_COMPRESS_UNIT_DIR)/lanes$*/sim.log
 
 # The good compression pages of the case vectors, their back-to-back group last, at four lanes
 unit-lze_compress-vectors: unit-lze_compress-4
 	python3 tests/unit/lze_compress_cases.py --lanes 4 --vectors tests/cases --out $(LZE_COMPRESS_UNIT_DIR)/lanes4/vectors
-	$(LZE_COMPRESS_UNIT_DIR)/lanes4/sim +cases=$(LZE_COMPRESS_UNIT_DIR)/lanes4/vectors \
+	$(LZE_COMPRESS_UNIT_DIR)/lanes4/sim +cases=$(LZE_COMPRESS_UNIT_DIR)/lanes4/vectors $(LZE_COMPRESS_SEED_ARG) \
 	  > $(LZE_COMPRESS_UNIT_DIR)/lanes4/vectors.log 2>&1 || (tail -20 $(LZE_COMPRESS_UNIT_DIR)/lanes4/vectors.log; exit 1)
 	@grep -E "^FIGURE|^PASS lze_compress:" $(LZE_COMPRESS_UNIT_DIR)/lanes4/vectors.log
 
@@ -33,7 +37,7 @@ unit-lze_compress-vectors: unit-lze_compress-4
 unit-lze_compress-netlist:
 	@mkdir -p $(LZE_COMPRESS_UNIT_DIR)/netlist
 	python3 tests/unit/lze_compress_cases.py --lanes 4 --out $(LZE_COMPRESS_UNIT_DIR)/netlist/cases
-	yosys -q -l $(LZE_COMPRESS_UNIT_DIR)/netlist/yosys.log -p "read_slang -Irtl --top lze_compress $(LZE_COMPRESS_RTL); \
+	yosys -q -l $(LZE_COMPRESS_UNIT_DIR)/netlist/yosys.log -p "read_slang -Irtl -G HASH_LANES=4 --top lze_compress $(LZE_COMPRESS_RTL); \
 	  proc; flatten; bwmuxmap; write_verilog -noattr $(LZE_COMPRESS_UNIT_DIR)/netlist/lze_compress.v"
 	sed -i 's/^module lze_compress(/module lze_compress #(parameter HASH_LANES = 4) (/' \
 	  $(LZE_COMPRESS_UNIT_DIR)/netlist/lze_compress.v
@@ -41,6 +45,6 @@ unit-lze_compress-netlist:
 	  --Mdir $(LZE_COMPRESS_UNIT_DIR)/netlist -o sim tests/unit/lze_compress_tb.sv \
 	  $(LZE_COMPRESS_UNIT_DIR)/netlist/lze_compress.v $(LZE_COMPRESS_MEMORIES) \
 	  > $(LZE_COMPRESS_UNIT_DIR)/netlist/build.log 2>&1 || (tail -20 $(LZE_COMPRESS_UNIT_DIR)/netlist/build.log; exit 1)
-	$(LZE_COMPRESS_UNIT_DIR)/netlist/sim +cases=$(LZE_COMPRESS_UNIT_DIR)/netlist/cases \
+	$(LZE_COMPRESS_UNIT_DIR)/netlist/sim +cases=$(LZE_COMPRESS_UNIT_DIR)/netlist/cases $(LZE_COMPRESS_SEED_ARG) \
 	  > $(LZE_COMPRESS_UNIT_DIR)/netlist/sim.log 2>&1 || (tail -20 $(LZE_COMPRESS_UNIT_DIR)/netlist/sim.log; exit 1)
 	@grep -E "^FIGURE|^PASS lze_compress:" $(LZE_COMPRESS_UNIT_DIR)/netlist/sim.log
