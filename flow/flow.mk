@@ -48,7 +48,8 @@ flow_environment = DESIGN=$(1) BUILD_DIR=$(abspath $(FLOW_BUILD)/$(1)) THREADS=$
   $(foreach corner,$(FLOW_CORNERS),MACRO_LIBS_$(corner)="$(abspath $(KIT_MACRO_LIB) $(FLOW_MACRO_LIBS_$(1)_$(corner)))") \
   BLOCK_VIEWS="$(abspath $(FLOW_BLOCK_VIEWS_$(1)))" \
   KIT_RC_TCL="$(KIT_RC_TCL)" KIT_TRACKS_TCL="$(KIT_TRACKS_TCL)" KIT_RCX_RULES="$(KIT_RCX_RULES)" \
-  FLOW_DONT_USE="$(KIT_DONT_USE_CELLS)" PNR_SETTINGS="$(if $(PNR_SETTINGS),$(abspath $(PNR_SETTINGS)))"
+  FLOW_DONT_USE="$(KIT_DONT_USE_CELLS)" PNR_SETTINGS="$(if $(PNR_SETTINGS),$(abspath $(PNR_SETTINGS)))" \
+  ECO_INPUT=$(call flow_eco_input,$(1))
 
 # $(1) level, $(2) stage, $(3) script, $(4) further inputs
 define flow_stage
@@ -84,16 +85,21 @@ FLOW_CTS_LEVELS := $(patsubst flow/%/clock.tcl,%,$(wildcard $(foreach level,$(FL
 $(foreach level,$(FLOW_CTS_LEVELS),$(eval $(call flow_stage,$(level),4_cts,flow/scripts/cts.tcl,$(FLOW_BUILD)/$(level)/3_place.odb $(call flow_level_inputs,$(level)))))
 
 # Routing, the ECO round on the routed database and the final database, for
-# each level that has its clock tree
+# each level that has its clock tree. A level whose blocks hang on a trunk
+# of taps has the trunk set again on the routed wires before its ECO round.
+FLOW_TRUNK_LEVELS := lze_top
+flow_eco_input = $(if $(filter $(1),$(FLOW_TRUNK_LEVELS)),5_2_trunk,5_2_route)
 $(foreach level,$(FLOW_CTS_LEVELS),$(eval $(call flow_stage,$(level),5_1_grt,flow/scripts/global_route.tcl,$(FLOW_BUILD)/$(level)/4_cts.odb $(call flow_level_inputs,$(level)))))
 $(foreach level,$(FLOW_CTS_LEVELS),$(eval $(call flow_stage,$(level),5_2_route,flow/scripts/route.tcl,$(FLOW_BUILD)/$(level)/5_1_grt.odb $(call flow_level_inputs,$(level)))))
-$(foreach level,$(FLOW_CTS_LEVELS),$(eval $(call flow_stage,$(level),5_3_eco,flow/scripts/eco.tcl,flow/$(level)/eco.tcl $(FLOW_BUILD)/$(level)/5_2_route.odb $(call flow_level_inputs,$(level)))))
+$(foreach level,$(FLOW_TRUNK_LEVELS),$(eval $(call flow_stage,$(level),5_2_trunk,flow/scripts/trunk.tcl,$(FLOW_BUILD)/$(level)/5_2_route.odb $(call flow_level_inputs,$(level)))))
+$(foreach level,$(FLOW_CTS_LEVELS),$(eval $(call flow_stage,$(level),5_3_eco,flow/scripts/eco.tcl,flow/$(level)/eco.tcl $(FLOW_BUILD)/$(level)/$(call flow_eco_input,$(level)).odb $(call flow_level_inputs,$(level)))))
 $(foreach level,$(FLOW_CTS_LEVELS),$(eval $(call flow_stage,$(level),6_final,flow/scripts/final.tcl,$(FLOW_BUILD)/$(level)/5_3_eco.odb $(call flow_level_inputs,$(level)))))
 
 .PHONY: $(foreach level,$(FLOW_LEVELS),floorplan-$(level) place-$(level) cts-$(level) route-$(level) eco-$(level) \
-  final-$(level) report-$(level) gds-$(level) views-$(level))
+  final-$(level) report-$(level) gds-$(level) views-$(level)) $(foreach level,$(FLOW_TRUNK_LEVELS),trunk-$(level))
 $(foreach level,$(FLOW_CTS_LEVELS),$(eval cts-$(level): $(FLOW_BUILD)/$(level)/4_cts.odb))
 $(foreach level,$(FLOW_CTS_LEVELS),$(eval route-$(level): $(FLOW_BUILD)/$(level)/5_2_route.odb))
+$(foreach level,$(FLOW_TRUNK_LEVELS),$(eval trunk-$(level): $(FLOW_BUILD)/$(level)/5_2_trunk.odb))
 $(foreach level,$(FLOW_CTS_LEVELS),$(eval eco-$(level): $(FLOW_BUILD)/$(level)/5_3_eco.odb))
 $(foreach level,$(FLOW_CTS_LEVELS),$(eval final-$(level): $(FLOW_BUILD)/$(level)/6_final.odb))
 $(foreach level,$(FLOW_LEVELS),$(eval floorplan-$(level): $(FLOW_BUILD)/$(level)/2_floorplan.odb))

@@ -1,20 +1,29 @@
 # Scan chains stitched again once the clock tree stands
 
-# The chains are first stitched by place, before the tree exists, so that
-# neighbours in a chain often hang on differently gated branches, and the
-# shift paths between them asked for some 16,000 hold buffers. Here each
-# chain takes the same strip of flops as at the first stitch, but the flops
-# go leaf by leaf of the tree (the buffer or clock gate that drives their
-# clock pin), with the leaves in serpentine order of their centres, so that
-# most shift paths start and end on one leaf.
+# Each chain keeps its strip of flops from the first stitch but walks the
+# clock tree depth first, so that a shift path from one leaf to the next
+# starts and ends under their nearest common branch. The two clock paths
+# then part late and the derates cost little hold. In serpentine order of
+# the leaves, neighbours often hung on different clock gates, and those
+# shift paths took hold buffers.
 
-proc clock_leaf_of {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    return [$net getName]
+# Clock tree nodes from the root to the flop's leaf
+proc clock_ancestry {inst} {
+  set path {}
+  set pin [$inst findITerm CLK]
+  while {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+    set driver [[$pin getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set node [$driver getInst]
+    set path [linsert $path 0 [$node getName]]
+    set pin [$node findITerm CLK]
+    if {$pin eq "NULL"} {
+      set pin [$node findITerm A]
+    }
   }
-  return [[$driver getInst] getName]
+  return $path
 }
 
 proc is_buffer {inst} {
@@ -71,8 +80,85 @@ proc remove_dangling_buffers {} {
   return $removed
 }
 
-proc restitch_by_leaf {chains band_um} {
-  set band [um $band_um]
+# Flops in depth-first order of the tree, from (x, y). The nearest child
+# comes next at each branch, and the nearest flop within a leaf.
+proc tree_order {flops x y} {
+  set children [dict create]
+  set leaf_flops [dict create]
+  set sums [dict create]
+  set root ""
+  foreach inst $flops {
+    set path [clock_ancestry $inst]
+    if {$root eq ""} {
+      set root [lindex $path 0]
+    } elseif {[lindex $path 0] ne $root} {
+      error "scan: [$inst getName] hangs on another clock root than $root"
+    }
+    foreach parent [lrange $path 0 end-1] child [lrange $path 1 end] {
+      dict set children $parent $child 1
+    }
+    lassign [instance_center $inst] flop_x flop_y
+    foreach node $path {
+      if {[dict exists $sums $node]} {
+        lassign [dict get $sums $node] sum_x sum_y count
+        dict set sums $node [list [expr {$sum_x + $flop_x}] [expr {$sum_y + $flop_y}] [expr {$count + 1}]]
+      } else {
+        dict set sums $node [list $flop_x $flop_y 1]
+      }
+    }
+    dict lappend leaf_flops [lindex $path end] [list $flop_x $flop_y $inst]
+  }
+  set ::tree_at [list $x $y]
+  set ::tree_walked {}
+  walk_tree $root $children $leaf_flops $sums
+  return $::tree_walked
+}
+
+proc walk_tree {node children leaf_flops sums} {
+  if {[dict exists $leaf_flops $node]} {
+    set rest [dict get $leaf_flops $node]
+    while {[llength $rest] > 0} {
+      set index [nearest_item $rest]
+      lassign [lindex $rest $index] x y inst
+      set rest [lreplace $rest $index $index]
+      set ::tree_at [list $x $y]
+      lappend ::tree_walked $inst
+    }
+  }
+  if {![dict exists $children $node]} {
+    return
+  }
+  set rest {}
+  foreach child [dict keys [dict get $children $node]] {
+    lassign [dict get $sums $child] sum_x sum_y count
+    lappend rest [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $child]
+  }
+  while {[llength $rest] > 0} {
+    set index [nearest_item $rest]
+    set child [lindex $rest $index 2]
+    set rest [lreplace $rest $index $index]
+    walk_tree $child $children $leaf_flops $sums
+  }
+}
+
+# Item nearest to where the walk stands
+proc nearest_item {items} {
+  lassign $::tree_at x y
+  set best 0
+  set best_distance -1
+  set index 0
+  foreach item $items {
+    set distance [expr {abs([lindex $item 0] - $x) + abs([lindex $item 1] - $y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return $best
+}
+
+proc restitch_by_tree {chains} {
   set by_clock [dict create]
   foreach inst [scan_flops] {
     dict lappend by_clock [clock_port_of $inst] $inst
@@ -97,42 +183,36 @@ proc restitch_by_leaf {chains band_um} {
     set total [llength $by_x]
     set strip [lrange $by_x [expr {$position * $total / [llength $members]}] \
       [expr {($position + 1) * $total / [llength $members] - 1}]]
-
-    # Leaves in serpentine order of their centres
-    set leaves [dict create]
-    foreach inst $strip {
-      dict lappend leaves [clock_leaf_of $inst] $inst
+    set start [chain_start_net $index]
+    set driver [$start getFirstOutput]
+    if {$driver ne "NULL"} {
+      lassign [instance_center [$driver getInst]] x y
+    } else {
+      set box [[lindex [$start getBTerms] 0] getBBox]
+      set x [$box xMin]
+      set y [$box yMin]
     }
-    set keyed {}
-    dict for {leaf flops} $leaves {
-      set sum_x 0
-      set sum_y 0
-      foreach inst $flops {
-        lassign [instance_center $inst] x y
-        incr sum_x $x
-        incr sum_y $y
-      }
-      set x [expr {$sum_x / [llength $flops]}]
-      set row [expr {$sum_y / [llength $flops] / $band}]
-      lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $leaf]
-    }
-    set order {}
-    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-      lappend order {*}[serpentine_order [dict get $leaves [lindex $item 2]] $band]
-    }
+    set order [tree_order $strip $x $y]
 
     set end [chain_end_term $index]
     $end disconnect
-    set previous [chain_start_net $index]
+    set previous $start
+    set leaves 0
+    set last_leaf ""
     foreach inst $order {
       set si [$inst findITerm SI]
       $si disconnect
       $si connect $previous
       set previous [[$inst findITerm QN] getNet]
+      set leaf [[[$inst findITerm CLK] getNet] getName]
+      if {$leaf ne $last_leaf} {
+        incr leaves
+        set last_leaf $leaf
+      }
     }
     $end connect $previous
     lappend lengths [llength $order]
-    puts "scan: chain $index stitched again over [dict size $leaves] clock leaves"
+    puts "scan: chain $index stitched again along the clock tree, $leaves runs of one leaf"
   }
   puts "scan: [remove_dangling_buffers] buffers of the first stitch removed"
   return $lengths

@@ -5,11 +5,12 @@ set flow_dir [file normalize [file join [file dirname [info script]] ..]]
 source [file join $flow_dir lib common.tcl]
 start_stage
 set clock_tree_built 1
-open_stage 5_2_route $timing_corners
+set routed_stage [flow_env ECO_INPUT 5_2_route]
+open_stage $routed_stage $timing_corners
 set_propagated_clock [all_clocks]
 set_dont_use $placement_dont_use
 
-report_router_violations 5_2_route [report_file 5_2_route.drc.rpt]
+report_router_violations $routed_stage [report_file $routed_stage.drc.rpt]
 parasitics_for_routed [file join $build_dir 5_3_eco_before.spef] $router_violations
 report_stage_timing 5_3_eco_before
 
