@@ -5,19 +5,19 @@ lze_slice,bench_decode_latency_cycles,6
 lze_slice,bench_decompress_bytes_per_cycle,7.877
 lze_slice,bench_decompress_peak_bytes_per_cycle,8
 lze_slice,bench_hash_lanes,3
-lze_slice,cell_area_um2,8940.24
+lze_slice,cell_area_um2,8924.7
 lze_slice,compress_bytes_per_lane_cycle,0.965667
 lze_slice,core_area_um2,20384.6
 lze_slice,die_area_um2,20700.2
 lze_slice,excepted_endpoints,0
 lze_slice,exceptions,2
-lze_slice,hold_slack_ns,0.010888
+lze_slice,hold_slack_ns,0.00883
 lze_slice,period_ns,1.111
-lze_slice,power_mw,77.6819
-lze_slice,setup_slack_ns,0.037019
-lze_slice,synth_cells,56043
+lze_slice,power_mw,77.8727
+lze_slice,setup_slack_ns,0.037334
+lze_slice,synth_cells,55853
 lze_slice,timed_endpoints,41346
-lze_slice,wire_length_um,452092
+lze_slice,wire_length_um,451375
 lze_top,bench_compress_bytes_per_cycle,22.735
 lze_top,bench_decompress_bytes_per_cycle,61.692
 lze_top,bench_decompress_peak_bytes_per_cycle,64

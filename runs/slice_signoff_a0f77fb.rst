@@ -34,3 +34,18 @@ The figures are in ``runs/signoff.csv``. Power and IR drop rest on the register 
 timing views, so they are estimates. The page cases added after a0f77fb (3886415) were not part of this run.
 The surviving mutants are listed by the run: 22 (the early extension's bank claim stuck at 1, which only costs
 rate), 94 and 99 (control).
+
+Run on the packer fix (137c40b)
+-------------------------------
+
+The token packer fix (design review S12) and the released-chain case pages followed. The slice was synthesized and
+laid out again, and a second whole run on a clean clone of commit 137c40b gave the same verdict in 15 minutes:
+
+::
+
+    SIGNOFF PASS lze_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Synthesis gave 55,853 cells, setup +37.3 ps, hold +8.8 ps, 77.9 mW, IR drop 0.39%, the same compression figures
+(lowest class 2.897, mean 2.942) and the same coverage and mutant counts. The ECO stage of the slice was run again
+later for a change of the ECO script that does not touch the slice, and gave the same database, DEF and GDS (GDS
+sha256 9b0522b0...), so this run stands for the slice of that commit too.
