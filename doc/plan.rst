@@ -347,8 +347,11 @@ Command already queued in the slice               0
 Total                                             42
 ================================================  =======
 
-The slice bench measures 2.915 bytes per cycle at three lanes on back-to-back pages (run ``test=workload``), 0.97 of
-the lane count.
+The rate must hold whatever the data, so the benches measure it on eleven page classes back to back (run
+``test=workload``): random bytes, text, one repeated byte, dense copies of 7 to 13, 14 to 20 and 30 bytes and more,
+exact 6 and 14-byte copies, copies that end one byte before a candidate and 15-byte copies aligned to lane 0. At three
+lanes the slowest class on the slice is random bytes at 2.897 bytes per cycle (0.966 of the lane count), and the
+workload's mean is 2.942 (run record "Compression rate by page class").
 
 Top
 ---
@@ -592,7 +595,9 @@ on the scan_en tree" checks this on the rebuilt tree (section Result).
 RTL freeze
 ----------
 
-The RTL is frozen at commit 4ada518. Both levels' benches, coverage and mutant checks pass on it, and it is the
-RTL of the routed top and of the signed-off slice (whose own files last changed in 64d811d). A later change to
-``rtl/`` needs a reason from a sign-off report, a review or a failing test, named in its commit message and in
-``runs/``.
+The RTL was frozen at commit 4ada518 and the outline of each level was derived from that netlist. Three faults then
+changed it, each with its failing figure or case: the parse rate on pages dense in matches (70ae1b0, run record
+"Compression parse on pages dense in matches"), the register crossing during an engine reset (51bc24a, design review
+S6) and a token packer hang under held output (137c40b, design review S12). The RTL is frozen again at 137c40b, the
+RTL of the signed-off slice. A later change to ``rtl/`` needs a reason from a sign-off report, a review or a failing
+test, named in its commit message and in ``runs/``.

@@ -104,3 +104,6 @@ top_0a9fcd8,2026-12-25,lze_top,5_3_eco,-3.6,-3.6,5.4,0,0,181368.7,89849,ECO at d
 top_0a9fcd8,2026-12-25,lze_top,6_final SS,7.9,0.0,31.4,0,0,181368.7,89849,one corner a session; insertion delay 517.1 ps; port registers -18.0 to +21.3 ps from the mean
 top_0a9fcd8,2026-12-25,lze_top,6_final TT,150.5,0.0,16.3,0,0,181368.7,89849,insertion delay 386.9 ps
 top_0a9fcd8,2026-12-25,lze_top,6_final FF,248.8,0.0,8.3,0,0,181368.7,89849,insertion delay 313.2 ps; 21300 hold buffers; the current build/flow/lze_top
+top_c4d0db0,2026-12-26,lze_top,6_final SS,30.7,0.0,30.9,0,0,180301.2,76676,one corner a session; new slice (137c40b); trunk stage and scan_en rebuild; insertion delay 585.8 ps; sign-off setup +49.9 ps
+top_c4d0db0,2026-12-26,lze_top,6_final TT,219.5,0.0,15.2,0,0,180301.2,76676,insertion delay 436.2 ps
+top_c4d0db0,2026-12-26,lze_top,6_final FF,282.0,0.0,7.6,0,0,180301.2,76676,insertion delay 350.8 ps; 8497 hold buffers; sign-off hold +7.7 ps; own clock report boundary skew -5.4 to +2.7 ps

@@ -6,54 +6,56 @@ compresses and decompresses 4 KB pages in the Plain LZ77 format of [MS-XCA] (Xpr
 ASAP7 with an approved cell list (no drive below x1, no gate of more than five inputs), at 900 MHz. Each slice holds
 nine SRAM macros, 72 in the block.
 
-![The slice after routing](runs/lze_slice_routed.png)
+![The top after routing: five slices in the lower row, three in the upper row, the notch at the northeast](runs/lze_top_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
-[doc/interface.rst](doc/interface.rst), and the design review is in [doc/design_review.rst](doc/design_review.rst).
+[doc/interface.rst](doc/interface.rst), the design review is in [doc/design_review.rst](doc/design_review.rst), and
+the chip team's notes are in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The block is **not signed off**. The slice (`lze_slice`) gives SIGNOFF PASS on its own. The top (`lze_top`) is
-routed, has a GDS with the eight slices merged and hand-off views, and has had whole sign-off runs. Its timing
-(setup and hold in both modes at every corner), DRC, LVS, equivalence and function checks pass; it misses the
-static IR drop (7.6% against 2%) and the slew of 17 scan-enable pins, and the project's own clock report misses
-its boundary skew at FF. Every open item is in [signoff/pending](signoff/pending), and the last run's verdict is
-in `runs/top_signoff.rst`. The RTL is
-frozen at commit 4ada518 (`doc/plan.rst`, RTL freeze). The runs that give the figures below are recorded in
-[runs/](runs/), with pictures of both routed levels.
+The block is **not signed off**. The slice (`lze_slice`) gives SIGNOFF PASS on the current RTL
+(`runs/slice_signoff_a0f77fb.rst`, runs on commits a0f77fb and 137c40b). The top (`lze_top`) was laid out again on
+that slice at c4d0db0, and the checks that the last changes move pass on it: sign-off's slack, electrical,
+parasitics and corners, and all the project's own checks (`runs/top_integrated_c4d0db0.rst`). That layout has not
+had a whole sign-off run yet. The top's last whole run (`runs/top_signoff.rst`, RTL 4ada518) failed the static IR
+drop, which is still open in [signoff/pending](signoff/pending), and two items that are fixed since: the scan_en
+slew and a configuration fault in crossings. One clean `make signoff` of both levels has not been run.
 
-![The top after routing](runs/lze_top_routed.png)
+The RTL changed after the freeze at 4ada518 for three faults, each with its failing figure or case: the parse rate
+on pages dense in matches (70ae1b0), the register crossing during an engine reset (51bc24a, design review S6) and a
+token packer hang under held output (137c40b, S12), and the RTL is frozen again at 137c40b (`doc/plan.rst`, RTL
+freeze). The outline of each level is fixed as a number (`doc/plan.rst`, Floorplan).
 
 | Target | Limit | `lze_slice` | `lze_top` |
 |---|---|---|---|
-| Clock `eng_clk` | 1,111 ps at SS, 5% OCV, 33/8 ps uncertainty | setup +36.0 ps, hold +9.9 ps (sign-off, all corners) | setup +11.2 ps, hold +6.3 ps (sign-off, all corners, top paths timed against the slices' views) |
+| Clock `eng_clk` | 1,111 ps at SS, 5% OCV, 33/8 ps uncertainty | setup +37.3 ps, hold +8.8 ps (sign-off, all corners) | setup +49.9 ps, hold +7.7 ps (sign-off `--only slack`, all corners, slices timed by their views) |
 | Hash lanes (`HASH_LANES`) | 3 to 4 | 3 | 3 |
-| Compression | 0.95 x lanes per slice, 0.9 x 8 x lanes for the block | 2.915 bytes/cycle (0.97) | 22.735 bytes/cycle (0.95) |
-| Decompression | 7.6 per slice, 60.8 for the block | 7.877 bytes/cycle | 61.692 bytes/cycle |
+| Compression, lowest of 11 page classes | 0.95 x lanes per slice, 0.9 x 8 x lanes for the block | 2.897 bytes/cycle (0.966 a lane; mean 2.942) | 22.645 bytes/cycle (0.944 a lane; mean 22.900), bench at HEAD |
+| Decompression | 7.6 per slice, 60.8 for the block | 7.877 bytes/cycle | 61.692 bytes/cycle (last whole run) |
 | Peak decompression | 8 per slice, 64 for the block | 8.0 | 64.0 |
 | Decode latency | at most 9 cycles | 6 cycles | |
-| Cells | about 26,000 a slice, 16,000 top (estimates) | 55,487 synthesized, 62,015 placed | 47,506 synthesized (sign-off's count, at most 48,000), 89,849 placed |
-| SLVT share | at most 25% | 0.68% of the routed slice | 0.02% of the routed top |
-| Approved cell list | no off-list cell | pass, routed netlist | pass, routed netlist |
-| Static IR drop | 1.0% slice, 2.0% top | 0.39% | 7.58% VDD, 7.92% VSS (open, see pending) |
-| DRC, LVS | no error beyond a stock block's | pass | pass (258 rules, no marker; 91,481 nets, none open) |
-| Coverage | 90% lines and branches | 99.6% / 99.1% | 99.6% / 99.0% |
-| Mutants | 85% all, 70% control | 30 of 30 / 16 of 20 | 27 of 30 / 18 of 20 |
+| Die area | the outline at RTL freeze | 20,700 um2 (goal 20,701) | 276,601 um2 bounding box (goal 276,602) |
+| Cells | about 26,000 a slice, 16,000 top (estimates) | 55,853 synthesized | 47,484 synthesized, 76,676 placed |
+| SLVT share | at most 25% | 0.70% of the routed slice | 0.02% of the routed top |
+| Approved cell list | no off-list cell | pass, routed and ECO netlists | pass, routed and ECO netlists |
+| Static IR drop | 1.0% slice, 2.0% top | 0.39% | 7.58% VDD, 7.92% VSS in the last whole run (open) |
+| DRC, LVS | no error beyond a stock block's | pass | pass in the last whole run, not run on c4d0db0 |
+| Coverage | 90% lines and branches | 99.6% / 99.1% | 99.6% / 99.0% (last whole run) |
+| Mutants | 85% all, 70% control | 29 of 30 / 16 of 20 | 27 of 30 / 18 of 20 (last whole run) |
 
-Slice figures are from the fourth sign-off run in `runs/slice_signoff_f0ab4d4.rst` (RTL 64d811d, flow 376aa43,
-figures in `runs/signoff.csv`); the slice's mutant figures are from the bench of commit cfd3583. Top figures are
-from the whole sign-off run in `runs/top_signoff.rst` (RTL 4ada518, flow d834d36). The register files' timing
-views are typical only, and the top times the slices by their views, so slack on paths through them is an
-estimate.
+Slice figures are from the whole sign-off run on 137c40b (`runs/slice_signoff_a0f77fb.rst`, figures in
+`runs/signoff.csv`). Top timing, slew and cell figures are from the layout of c4d0db0; the top's IR drop, DRC, LVS,
+coverage and mutant figures are from its last whole run on RTL 4ada518 (`runs/top_signoff.rst`). The register files'
+timing views are typical only, and the top times the slices by their views, so slack on paths through them is an
+estimate, and so are power and IR drop, which rest on the register files' stated power.
 
 Known weaknesses, found but not fixed:
 
-- Compression keeps `HASH_LANES` positions a cycle on the workload pages, but pages dense in long matches
-  compressed at 2.38 to 2.69 bytes a cycle in a bench run that is not in the repository, below 0.95 x 3. The
-  specification sets the figure for the workload only; the architecture asks for it whatever the data.
-- The top's clock trunk, led by the slices' insertion delay on placement estimates, reaches the slice pins 17 to
-  39 ps later once routed, so the project's own clock report misses its 20 ps boundary skew at FF, although
-  flat hold across the boundary holds (`signoff/pending`).
+- The top's static IR drop is 3.8 to 4 times its share in the last whole run. A grid with more M6 and M7 straps over
+  the slices and a denser bump pattern is being laid out.
+- OpenSTA reads the output delays of the project's constraints about 50 ps more leniently than the layout flow's
+  timer at SS, so sign-off's output slack is optimistic against the flow's (`runs/handoff.rst`).
 
 ## Building and testing
 
@@ -68,6 +70,8 @@ Verilator, KLayout and Python 3, with the ASAP7 platform of OpenROAD-flow-script
 | `make synth-lze_slice`, `make synth-lze_top` | Synthesis of each level |
 | `make place-lze_slice`, `make gds-lze_slice`, `make views-lze_slice` | The layout stages of the slice (the same targets exist for the top) |
 | `make signoff` | Every level from a clean checkout to GDS, the sign-off command on each, and the project's own checks |
+| `make handoff`, `make handoff-check` | The hand-off views of both levels with their manifest in `build/handoff/`, and their check in a plain timer |
+| `make cell-report` | Cells of every synthesized, ECO and final netlist by family, into `runs/cell_report.rst` |
 
 `build/` holds every result and is never committed. The sign-off command checks everything it can, and the
 project's own scripts under `scripts/signoff/` cover only what it does not measure: flat timing across the levels,
