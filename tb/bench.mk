@@ -22,10 +22,12 @@ SLICE_RUNS := test=basic test=lengths test=offsets test=errors test=stalls test=
 TOP_RUNS := test=basic test=lengths test=errors test=stalls test=registers test=resets \
             test=csr_resets test=fair test=mixed,seed=2 test=workload
 
-# Random start state in every run, as the gate-level runs of sign-off do
+# Random start state in every run, as the gate-level runs of sign-off do. Verilator also looks for
+# modules in the -I folders, in the order given, so the RTL folders come first and a copy of the RTL
+# named in BENCH_RTL_DIRS is not shadowed by rtl/.
 BENCH_VFLAGS := --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
-                --x-assign unique --x-initial unique -Irtl -Itb \
-                $(addprefix -y ,$(BENCH_RTL_DIRS)) +libext+.v+.sv $(addprefix -v ,$(BENCH_KIT_MODELS))
+                --x-assign unique --x-initial unique $(addprefix -y ,$(BENCH_RTL_DIRS)) -Irtl -Itb \
+                +libext+.v+.sv $(addprefix -v ,$(BENCH_KIT_MODELS))
 
 .PHONY: bench-lze_slice bench-lze_top bench
 

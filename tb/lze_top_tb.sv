@@ -132,6 +132,11 @@ module lze_top_tb;
     return int'(random_word() % limit);
   endfunction
 
+  // Two string literals under ?: are taken as bit vectors and the shorter is padded with spaces
+  function automatic string choose(bit condition, string when_true, string when_false);
+    return condition ? when_true : when_false;
+  endfunction
+
   // Jobs in descriptor order
   typedef struct {
     int case_index;
@@ -142,8 +147,10 @@ module lze_top_tb;
     bit lost;
     bit finished;
     int out_bytes;
+    int position;
     int slice;
     longint desc_edge;
+    longint first_beat_edge;
     longint last_beat_edge;
     longint tlast_edge;
     longint cmpl_edge;
@@ -155,10 +162,17 @@ module lze_top_tb;
   int frame_job;
   int frame_beat;
   int next_tag;
-  int tag_job [256];
-  int tag_position [256];
   int tlast_order [$];
   int open_jobs;
+
+  // Jobs by tag. The beats of a tag belong to its oldest job whose last beat has not left. A tag may be
+  // given to several jobs at once, and a shared tag then has only its bytes counted.
+  int tag_job [256];
+  int tag_later [256][$];
+  int tag_open [256];
+  bit tag_shared [256];
+  int shared_bytes [256];
+  int shared_cmpl_bytes [256];
 
   // Traffic settings
   int desc_gap_pct;
@@ -184,6 +198,8 @@ module lze_top_tb;
   bit eng_reset_active;
   bit reg_reset_active;
   longint eng_reset_edge;
+  realtime eng_assert_time;
+  realtime eng_release_time;
 
   function automatic int frame_beats(int c, bit empty_last);
     int length;
@@ -193,19 +209,25 @@ module lze_top_tb;
     return (length + 63) / 64 + ((empty_last && length % 64 == 0) ? 1 : 0);
   endfunction
 
-  function automatic void submit(int c);
+  // Output bytes are kept by job, in the slot of its index modulo 256
+  function automatic void submit(int c, int tag_given = -1);
     bit empty_last;
     int tag;
     if (job_count == JobsMax) begin
       fail("job table full");
       return;
     end
+    if (job_count >= 256 && !jobs[job_count - 256].finished && !jobs[job_count - 256].lost)
+      fail($sformatf("result slot of job %0d still in use", job_count - 256));
 
     // Tags rotate through all 256, so a tag lost in a reset comes back only much later
-    tag = next_tag;
-    next_tag = (next_tag + 1) & 255;
-    if (tag_job[tag] >= 0)
-      fail($sformatf("tag %0d still in flight", tag));
+    if (tag_given < 0) begin
+      tag = next_tag;
+      next_tag = (next_tag + 1) & 255;
+      if (tag_open[tag] > 0)
+        fail($sformatf("tag %0d still in flight", tag));
+    end else
+      tag = tag_given;
     empty_last = random_below(100) < empty_last_pct;
     jobs[job_count].case_index = c;
     jobs[job_count].op = cases[c].kind;
@@ -215,19 +237,27 @@ module lze_top_tb;
     jobs[job_count].lost = 1'b0;
     jobs[job_count].finished = 1'b0;
     jobs[job_count].out_bytes = 0;
+    jobs[job_count].position = 0;
     jobs[job_count].slice = -1;
     jobs[job_count].desc_edge = -1;
+    jobs[job_count].first_beat_edge = -1;
     jobs[job_count].last_beat_edge = -1;
     jobs[job_count].tlast_edge = -1;
     jobs[job_count].cmpl_edge = -1;
-    tag_job[tag] = job_count;
-    tag_position[tag] = 0;
+    if (tag_job[tag] < 0)
+      tag_job[tag] = job_count;
+    else
+      tag_later[tag].push_back(job_count);
+    tag_open[tag]++;
     job_count++;
     open_jobs++;
   endfunction
 
-  // Descriptors
+  // Descriptors. A run can hold them back, and let the frames go ahead of them.
   bit cancel_offer;
+  longint desc_hold_until;
+  longint din_hold_until;
+  bit frames_early;
 
   always @(posedge eng_clk) begin
     if (desc_valid && desc_ready) begin
@@ -242,7 +272,8 @@ module lze_top_tb;
     if (cancel_offer) begin
       desc_valid <= 1'b0;
       cancel_offer = 1'b0;
-    end else if (!(desc_valid && !desc_ready) && desc_next < job_count && random_below(100) >= desc_gap_pct) begin
+    end else if (!(desc_valid && !desc_ready) && desc_next < job_count && cycle >= desc_hold_until
+                 && random_below(100) >= desc_gap_pct) begin
       desc_valid <= 1'b1;
       desc_data <= {random_word(), random_word(), random_word(), random_word()};
       desc_data[0] <= jobs[desc_next].op[0];
@@ -251,15 +282,23 @@ module lze_top_tb;
       desc_valid <= 1'b0;
   end
 
-  // Input frames, each after its descriptor
+  // Input frames, each after its descriptor unless the run sends them early
   always @(posedge eng_clk) begin
     int c;
     int first;
     int count;
+
+    // No frame is taken before its descriptor has gone to a slice, and the dispatch follows the handshake
+    if (din_tready && !eng_reset_active
+        && (frame_job >= job_count || !jobs[frame_job].accepted || jobs[frame_job].desc_edge >= cycle))
+      fail($sformatf("din_tready high while the next frame's descriptor is not yet taken (job %0d)", frame_job));
+
     if (din_tvalid && din_tready) begin
       if (eng_reset_active)
         fail("input beat accepted in reset");
       last_activity = cycle;
+      if (frame_beat == 0)
+        jobs[frame_job].first_beat_edge = cycle;
       if (frame_beat == jobs[frame_job].beats - 1) begin
         jobs[frame_job].last_beat_edge = cycle;
         frame_job++;
@@ -274,7 +313,8 @@ module lze_top_tb;
       frame_job = desc_next;
       frame_beat = 0;
       din_tvalid <= 1'b0;
-    end else if (!(din_tvalid && !din_tready) && frame_job < desc_next && !eng_reset_active
+    end else if (!(din_tvalid && !din_tready) && !eng_reset_active && cycle >= din_hold_until
+                 && (frame_job < desc_next || (frames_early && frame_job < job_count))
                  && random_below(100) >= din_gap_pct) begin
       c = jobs[frame_job].case_index;
       first = 64 * frame_beat;
@@ -325,29 +365,31 @@ module lze_top_tb;
       if (eng_reset_active)
         fail("output beat taken in reset");
       else if (j < 0 || !jobs[j].accepted)
-        fail($sformatf("output beat with tag %0d, which has no job", tag));
-      else if (jobs[j].tlast_edge >= 0)
-        fail($sformatf("output beat with tag %0d after its last beat", tag));
+        fail($sformatf("output beat with tag %0d, which has no job in flight without its last beat", tag));
       else if (count < 64 && dout_tkeep !== (64'd1 << count) - 64'd1)
         fail($sformatf("output beat of tag %0d keeps bytes %h, not the lowest ones", tag, dout_tkeep));
       else if (count < 64 && !dout_tlast)
         fail($sformatf("output beat of tag %0d holds %0d bytes and is not the last", tag, count));
       else begin
-        for (int i = 0; i < count; i++)
-          if (tag_position[tag] + i < FrameBytesMax)
-            result[tag][tag_position[tag] + i] = dout_tdata[8 * i +: 8];
-        tag_position[tag] += count;
+        if (tag_shared[tag])
+          shared_bytes[tag] += count;
+        else
+          for (int i = 0; i < count; i++)
+            if (jobs[j].position + i < FrameBytesMax)
+              result[j % 256][jobs[j].position + i] = dout_tdata[8 * i +: 8];
+        jobs[j].position += count;
         if (bytes_by_cycle.exists(int'(cycle)))
           bytes_by_cycle[int'(cycle)] += count;
         else
           bytes_by_cycle[int'(cycle)] = count;
         if (dout_tlast) begin
-          if (count == 0 && cases[jobs[j].case_index].status == StatusOk)
+          if (count == 0 && cases[jobs[j].case_index].status == StatusOk && !tag_shared[tag])
             fail($sformatf("empty last beat of tag %0d, a job that should succeed (case %0d, %0d bytes before it)", tag,
-                           cases[jobs[j].case_index].number, tag_position[tag]));
-          jobs[j].out_bytes = tag_position[tag];
+                           cases[jobs[j].case_index].number, jobs[j].position));
+          jobs[j].out_bytes = jobs[j].position;
           jobs[j].tlast_edge = cycle;
-          tlast_order.push_back(tag);
+          tlast_order.push_back(j);
+          tag_job[tag] = tag_later[tag].size() > 0 ? tag_later[tag].pop_front() : -1;
         end
         fair_account(tag);
       end
@@ -380,32 +422,46 @@ module lze_top_tb;
     if (cmpl_valid && cmpl_ready) begin
       last_activity = cycle;
       tag = int'(cmpl_data[7:0]);
-      j = tag_job[tag];
       status = int'(cmpl_data[11:9]);
       bytes = int'(cmpl_data[28:16]);
+
+      // The next completion is that of the oldest last beat, and a last beat taken at this edge is too late
+      j = -1;
+      foreach (tlast_order[k])
+        if (j < 0 && jobs[tlast_order[k]].tag == tag && jobs[tlast_order[k]].tlast_edge < cycle)
+          j = tlast_order[k];
       if (eng_reset_active)
         fail("completion taken in reset");
-      else if (j < 0 || !jobs[j].accepted)
+      else if (tag_open[tag] == 0)
         fail($sformatf("completion with tag %0d, which has no job", tag));
-      else if (jobs[j].tlast_edge < 0 || jobs[j].tlast_edge >= cycle)
+      else if (j < 0)
         fail($sformatf("completion of tag %0d before its last output beat", tag));
-      else if (tlast_order.size() == 0 || tlast_order[0] != tag)
+      else if (tlast_order[0] != j)
         fail($sformatf("completion of tag %0d out of the order of last beats (next is tag %0d)", tag,
-                       tlast_order.size() > 0 ? tlast_order[0] : -1));
+                       jobs[tlast_order[0]].tag));
       else begin
         void'(tlast_order.pop_front());
         if (cmpl_data[63:29] != 0 || cmpl_data[15] != 1'b0)
           fail($sformatf("completion of tag %0d has reserved bits set: %h", tag, cmpl_data));
         if (int'(cmpl_data[8]) != jobs[j].op)
           fail($sformatf("completion of tag %0d gives op %0d", tag, cmpl_data[8]));
-        if (bytes != jobs[j].out_bytes)
+        if (!tag_shared[tag] && bytes != jobs[j].out_bytes)
           fail($sformatf("completion of tag %0d gives %0d bytes, %0d were sent", tag, bytes, jobs[j].out_bytes));
         jobs[j].slice = int'(cmpl_data[14:12]);
         jobs[j].cmpl_edge = cycle;
         jobs[j].finished = 1'b1;
         slice_jobs[jobs[j].slice]++;
-        check_result(tag, jobs[j].case_index, jobs[j].out_bytes, status, $sformatf("tag %0d", tag));
-        tag_job[tag] = -1;
+
+        // Jobs that share a tag at once run one case, so each completion must give that case's status and count
+        if (tag_shared[tag]) begin
+          shared_cmpl_bytes[tag] += bytes;
+          if (status != cases[jobs[j].case_index].status || bytes != cases[jobs[j].case_index].out_length)
+            fail($sformatf("completion of shared tag %0d: status %s, %0d bytes, expected %s, %0d bytes", tag,
+                           status_name(status), bytes, status_name(cases[jobs[j].case_index].status),
+                           cases[jobs[j].case_index].out_length));
+        end else
+          check_result(j % 256, jobs[j].case_index, jobs[j].out_bytes, status, $sformatf("tag %0d", tag));
+        tag_open[tag]--;
         open_jobs--;
         jobs_done++;
         if (status != StatusOk)
@@ -428,7 +484,7 @@ module lze_top_tb;
     if (fair_wait[tag] > fair_worst)
       fair_worst = fair_wait[tag];
     for (int t = 0; t < 256; t++)
-      if (t != tag && tag_job[t] >= 0 && tag_position[t] > 0 && jobs[tag_job[t]].tlast_edge < 0)
+      if (t != tag && tag_job[t] >= 0 && jobs[tag_job[t]].position > 0)
         fair_wait[t]++;
     fair_wait[tag] = 0;
   endfunction
@@ -454,7 +510,28 @@ module lze_top_tb;
   logic csr_req_seen;
   bit csr_req_open;
 
+  // Times and counts at the rise of the request and of the acknowledge. Completions are counted at engine
+  // edges, so the count at the acknowledge is taken just after it, where an edge at the same instant is in.
+  realtime req_time;
+  realtime req_edge_time;
+  realtime ack_rise_time;
+  longint req_cycle;
+  longint ack_cycle;
+  int done_at_req;
+  int failed_at_req;
+  int done_at_ack;
+  int failed_at_ack;
+
+  // csr_rdata holds from the rise of the acknowledge until the next request, whatever the engine reset does.
+  // Its value is taken just after the rise, since a change within the cycle would escape the edges.
+  logic [31:0] rdata_held;
+  logic [31:0] rdata_at_rise;
+  bit rdata_holding;
+
   always @(posedge reg_clk) begin
+    if (rdata_holding && reg_rst_n && csr_rdata !== rdata_held)
+      fail($sformatf("csr_rdata changed from %h to %h %s csr_ack rose (address %h)", rdata_held, csr_rdata,
+                     choose(csr_ack, "while csr_ack is high, after", "before the next request, after"), csr_addr));
     if (csr_ack && !csr_ack_seen) begin
       if (!csr_req_seen)
         fail("register acknowledge without a request");
@@ -463,11 +540,29 @@ module lze_top_tb;
       csr_req_open = 1'b0;
       csr_acks++;
       csr_ack_time = reg_cycle;
+      rdata_held = rdata_at_rise;
+      rdata_holding = 1'b1;
+      if (reg_rst_n && csr_rdata !== rdata_held)
+        fail($sformatf("csr_rdata changed from %h to %h within the cycle in which csr_ack rose (address %h)",
+                       rdata_held, csr_rdata, csr_addr));
     end
+    if (!reg_rst_n || (csr_req && !csr_req_seen))
+      rdata_holding = 1'b0;
+    if (csr_req && !csr_req_seen)
+      req_edge_time = $realtime;
     if (!reg_rst_n || (csr_req && !csr_req_seen))
       csr_req_open = csr_req;
     csr_ack_seen = csr_ack;
     csr_req_seen = csr_req;
+  end
+
+  always @(posedge csr_ack) begin
+    ack_rise_time = $realtime;
+    #(0.001);
+    rdata_at_rise = csr_rdata;
+    ack_cycle = cycle;
+    done_at_ack = jobs_done;
+    failed_at_ack = jobs_failed;
   end
 
   // The host moves a fifth of a cycle after the register clock's edge, clear of the design's own sampling
@@ -476,15 +571,23 @@ module lze_top_tb;
     #(0.2 * reg_period_ns);
   endtask
 
+  // A request may rise again at the step that saw the last acknowledge fall
+  realtime csr_idle_time;
+
   task automatic csr_start(bit write, logic [11:0] address, logic [31:0] data);
-    reg_step();
+    if ($realtime != csr_idle_time || csr_ack || !reg_rst_n)
+      reg_step();
     csr_we = write;
     csr_addr = address;
     csr_wdata = data;
+    req_time = $realtime;
+    req_cycle = cycle;
+    done_at_req = jobs_done;
+    failed_at_req = jobs_failed;
     csr_req = 1'b1;
   endtask
 
-  task automatic csr_finish(int hold_cycles, output logic [31:0] read_data, output bit acknowledged);
+  task automatic csr_wait_ack(output logic [31:0] read_data, output bit acknowledged);
     int waited;
     waited = 0;
     acknowledged = 1'b0;
@@ -500,8 +603,10 @@ module lze_top_tb;
     end
     acknowledged = 1'b1;
     read_data = csr_rdata;
-    repeat (hold_cycles)
-      reg_step();
+  endtask
+
+  task automatic csr_drop();
+    int waited;
     csr_req = 1'b0;
     waited = 0;
     reg_step();
@@ -511,6 +616,16 @@ module lze_top_tb;
     end
     if (csr_ack)
       fail("register acknowledge stays high after the request fell");
+    csr_idle_time = $realtime;
+  endtask
+
+  task automatic csr_finish(int hold_cycles, output logic [31:0] read_data, output bit acknowledged);
+    csr_wait_ack(read_data, acknowledged);
+    if (!acknowledged)
+      return;
+    repeat (hold_cycles)
+      reg_step();
+    csr_drop();
   endtask
 
   task automatic csr_access(bit write, logic [11:0] address, logic [31:0] data, output logic [31:0] read_data);
@@ -626,6 +741,7 @@ module lze_top_tb;
     eng_rst_n = 1'b0;
     eng_reset_active = 1'b1;
     eng_reset_edge = cycle;
+    eng_assert_time = $realtime;
     #(0.01);
     if (desc_ready || din_tready || dout_tvalid || cmpl_valid)
       fail($sformatf("engine reset at phase %0.2f: ready %b %b, valid %b %b still high", phase, desc_ready,
@@ -636,6 +752,7 @@ module lze_top_tb;
     repeat (length) @(posedge eng_clk);
     #(phase * period_ns);
     eng_rst_n = 1'b1;
+    eng_release_time = $realtime;
     @(posedge eng_clk);
     eng_reset_active = 1'b0;
     last_activity = cycle;
@@ -711,16 +828,17 @@ module lze_top_tb;
     for (int j = 0; j < desc_next; j++)
       if (jobs[j].accepted && !jobs[j].finished && !jobs[j].lost) begin
         jobs[j].lost = 1'b1;
-        tag_job[jobs[j].tag] = -1;
         open_jobs--;
       end
 
     // The host drops its descriptors not yet taken, so the ones it offers next are new
-    for (int j = desc_next; j < job_count; j++) begin
-      tag_job[jobs[j].tag] = -1;
-      open_jobs--;
-    end
+    open_jobs -= job_count - desc_next;
     job_count = desc_next;
+    for (int t = 0; t < 256; t++) begin
+      tag_job[t] = -1;
+      tag_later[t].delete();
+      tag_open[t] = 0;
+    end
     cancel_offer = 1'b1;
     tlast_order.delete();
     jobs_done = 0;
@@ -914,6 +1032,444 @@ module lze_top_tb;
         seen[jobs[j].case_index][jobs[j].slice] = 1'b1;
   endfunction
 
+  // Short jobs for the runs where requests meet: the first case of a kind and outcome whose frame and
+  // output are no longer than given
+  function automatic int pick_case(int kind, bit good, int in_max, int out_max);
+    for (int c = 0; c < case_count; c++)
+      if (cases[c].kind == kind && (cases[c].status == StatusOk) == good && cases[c].in_length <= in_max
+          && cases[c].out_length != Unchecked && cases[c].out_length <= out_max)
+        return c;
+    fail($sformatf("no %s %s case with at most %0d input and %0d output bytes", choose(good, "good", "failed"),
+                   choose(kind == 1, "decompression", "compression"), in_max, out_max));
+    return 0;
+  endfunction
+
+  function automatic int pick_short_compression_frame();
+    for (int c = 0; c < case_count; c++)
+      if (cases[c].kind == 0 && cases[c].status == StatusFrame && cases[c].in_length < PageBytes)
+        return c;
+    fail("no compression frame shorter than a page");
+    return 0;
+  endfunction
+
+  // Events of a job: 0 first beat taken, 1 last beat out, 2 completion taken
+  function automatic bit jobs_reached(int first, int last, int event_index);
+    for (int j = first; j <= last; j++)
+      case (event_index)
+        0: if (jobs[j].first_beat_edge < 0) return 1'b0;
+        1: if (jobs[j].tlast_edge < 0) return 1'b0;
+        default: if (!jobs[j].finished) return 1'b0;
+      endcase
+    return 1'b1;
+  endfunction
+
+  task automatic wait_jobs(int first, int last, int event_index, int limit);
+    longint stop;
+    stop = cycle + limit;
+    while (cycle < stop && !jobs_reached(first, last, event_index) && error_count < ErrorLimit)
+      @(posedge eng_clk);
+    if (!jobs_reached(first, last, event_index))
+      fail($sformatf("jobs %0d to %0d: no %s after %0d cycles", first, last,
+                     choose(event_index == 0, "first beat", choose(event_index == 1, "last beat", "completion")),
+                     limit));
+  endtask
+
+  // STATUS against the jobs around its access. A job whose frame had begun before the request and whose
+  // completion came after the acknowledge kept its slice busy at every edge between, a busy slice holds a
+  // job accepted before the acknowledge, and at most two jobs share a slice.
+  function automatic void check_status(logic [31:0] value, logic [7:0] enabled, string where);
+    int held;
+    int open;
+    int busy;
+    held = 0;
+    open = 0;
+    for (int j = 0; j < job_count; j++) begin
+      if (!jobs[j].accepted || jobs[j].lost || jobs[j].desc_edge >= ack_cycle
+          || (jobs[j].finished && jobs[j].cmpl_edge < req_cycle))
+        continue;
+      open++;
+      if (jobs[j].first_beat_edge >= 0 && jobs[j].first_beat_edge < req_cycle
+          && !(jobs[j].finished && jobs[j].cmpl_edge < ack_cycle))
+        held++;
+    end
+    busy = $countones(value[7:0]);
+    if (value[31:18] != 0 || value[15:8] != 8'hFF)
+      fail($sformatf("%s: status %h, reserved bits set or a slice not ready", where, value));
+    if ((value[7:0] & ~enabled) != 0)
+      fail($sformatf("%s: status %h, busy slices outside the enabled %b", where, value, enabled));
+    if (2 * busy < held)
+      fail($sformatf("%s: status %h shows %0d busy slices, %0d jobs were held throughout", where, value, busy, held));
+    if (busy > open)
+      fail($sformatf("%s: status %h shows %0d busy slices, only %0d jobs were open", where, value, busy, open));
+    if (open == 0 && value[17:16] != 2'b11)
+      fail($sformatf("%s: status %h with no job open, queues not empty", where, value));
+    if (open > 2 * Slices && value[16])
+      fail($sformatf("%s: status %h shows an empty descriptor queue with %0d jobs open", where, value, open));
+  endfunction
+
+  // A CTRL write that disables the slice of a running job. The job ends there, and no job whose descriptor
+  // came after the acknowledge goes to that slice, even once every enabled slice holds two jobs and the
+  // disabled one could take a second decompression.
+  task automatic meet_ctrl_write();
+    logic [31:0] value;
+    int first;
+    int later;
+    int slice;
+
+    set_traffic(0, 0, 0, 100, 0);
+    csr_write(AddrCtrl, CtrlReset);
+    first = job_count;
+    submit(pick_case(1, 1'b1, 64, PageBytes));
+    wait_jobs(first, first, 0, 2000);
+    csr_access(1'b0, AddrStatus, '0, value);
+    slice = -1;
+    for (int s = 0; s < Slices; s++)
+      if (value[s])
+        slice = s;
+    if ($countones(value[7:0]) != 1) begin
+      fail($sformatf("status %h with one job running", value));
+      return;
+    end
+    csr_write(AddrCtrl, CtrlReset & ~(32'h100 << slice));
+    $display("slice %0d disabled %0d cycles after its job's frame began, the job's last beat %s", slice,
+             ack_cycle - jobs[first].first_beat_edge,
+             choose(jobs[first].tlast_edge < 0, "still to come", "already out"));
+
+    later = job_count;
+    repeat (2 * (Slices - 1) + 1) submit(pick_case(1, 1'b0, 64, 64));
+    wait_jobs(later, later + 2 * (Slices - 1) - 1, 1, 3000);
+    wait_cycles(100);
+    if (jobs[first].finished || jobs[later + 2 * (Slices - 1)].first_beat_edge >= 0)
+      fail("with completions held, a job ended or a frame went to the disabled slice");
+    cmpl_ready_pct = 100;
+    wait_done(20000);
+    if (jobs[first].slice != slice)
+      fail($sformatf("job running at the write ended on slice %0d, not %0d", jobs[first].slice, slice));
+    for (int j = later; j < job_count; j++)
+      if (jobs[j].slice == slice)
+        fail($sformatf("job of tag %0d, accepted after the write, ran on disabled slice %0d", jobs[j].tag, slice));
+    csr_write(AddrCtrl, CtrlReset);
+  endtask
+
+  // Dispatch stopped while frames still arrive. Frames of dispatched jobs come in whole, four descriptors
+  // wait, the next frame waits with din_tready low, and nothing moves while no enabled slice exists either.
+  task automatic meet_dispatch_off();
+    logic [31:0] value;
+    int first;
+    int queued;
+    int polls;
+
+    set_traffic(0, 80, 0, 100, 100);
+    csr_write(AddrCtrl, CtrlReset);
+    first = job_count;
+    repeat (3) submit(pick_case(1, 1'b0, PageBytes, 0));
+    wait (desc_next == first + 3);
+    polls = 0;
+    do begin
+      csr_access(1'b0, AddrStatus, '0, value);
+      polls++;
+    end while (!($countones(value[7:0]) == 3 && value[16]) && polls < 4);
+    if (!($countones(value[7:0]) == 3 && value[16]))
+      fail($sformatf("status %h with three jobs dispatched", value));
+    csr_write(AddrCtrl, CtrlReset & ~32'h1);
+    if (jobs[first + 2].last_beat_edge >= 0)
+      fail("every frame was in before dispatch stopped");
+
+    queued = job_count;
+    repeat (10) submit(pick_case(1, 1'b0, 64, 64));
+    wait_jobs(first, first + 2, 2, 5000);
+    for (int round = 0; round < 2; round++) begin
+      wait_cycles(100);
+      if (desc_next - queued != 4 || desc_ready)
+        fail($sformatf("dispatch stopped (control %s): %0d descriptors taken, desc_ready %b",
+                       choose(round == 1, "0x1", "0xff00"), desc_next - queued, desc_ready));
+      if (frame_job != queued || frame_beat != 0 || !din_tvalid)
+        fail($sformatf("dispatch stopped (control %s): beats of an undispatched frame taken, or none offered",
+                       choose(round == 1, "0x1", "0xff00")));
+      csr_access(1'b0, AddrStatus, '0, value);
+      if (value[7:0] != 0 || value[16])
+        fail($sformatf("dispatch stopped: status %h", value));
+      if (round == 0)
+        csr_write(AddrCtrl, 32'h0000_0001);
+    end
+    csr_write(AddrCtrl, CtrlReset);
+    wait_done(20000);
+    check_counters("dispatch stopped and started again");
+  endtask
+
+  // Frames offered before their descriptors, and in the same cycle as them
+  task automatic meet_early_frames();
+    int first;
+
+    set_traffic(0, 0, 0, 100, 100);
+    frames_early = 1'b1;
+    first = job_count;
+    desc_hold_until = cycle + 60;
+    submit(pick_case(1, 1'b0, PageBytes, 0));
+    submit(pick_case(1, 1'b0, 64, 64));
+    wait_cycles(50);
+    if (!din_tvalid || frame_job != first || frame_beat != 0)
+      fail("an early frame was not offered, or was taken before its descriptor");
+    wait_done(5000);
+
+    first = job_count;
+    desc_hold_until = cycle + 20;
+    din_hold_until = desc_hold_until;
+    submit(pick_case(1, 1'b0, 64, 64));
+    submit(pick_case(1, 1'b0, PageBytes, 0));
+    wait_done(5000);
+    for (int j = first; j < job_count; j++)
+      $display("frame and descriptor offered together: tag %0d descriptor at edge %0d, first beat %0d edges later",
+               jobs[j].tag, jobs[j].desc_edge, jobs[j].first_beat_edge - jobs[j].desc_edge);
+    frames_early = 1'b0;
+  endtask
+
+  // Descriptors for slices that hold jobs, with completions held so that every job keeps its slice
+  task automatic meet_busy_slice();
+    int first;
+    int decompress;
+    int compress;
+    int count [Slices];
+
+    decompress = pick_case(1, 1'b0, 64, 64);
+    compress = pick_short_compression_frame();
+    set_traffic(0, 0, 0, 100, 0);
+
+    // One slice: two decompressions, and the third waits for the first completion
+    csr_write(AddrCtrl, 32'h0000_0801);
+    first = job_count;
+    repeat (3) submit(decompress);
+    wait_jobs(first, first + 1, 1, 3000);
+    wait_cycles(100);
+    if (jobs[first + 2].first_beat_edge >= 0)
+      fail("a slice holding two jobs took the frame of a third");
+    cmpl_ready_pct = 100;
+    wait_done(5000);
+    if (jobs[first + 2].first_beat_edge <= jobs[first].cmpl_edge)
+      fail("third job's frame taken before the first job's completion");
+
+    // A compression neither joins a decompression nor is joined by one
+    cmpl_ready_pct = 0;
+    first = job_count;
+    submit(decompress);
+    submit(compress);
+    submit(decompress);
+    wait_jobs(first, first, 1, 3000);
+    wait_cycles(100);
+    if (jobs[first + 1].first_beat_edge >= 0)
+      fail("a compression frame taken on a slice that holds a decompression");
+    cmpl_ready_pct = 100;
+    wait_done(10000);
+    if (jobs[first + 1].first_beat_edge <= jobs[first].cmpl_edge
+        || jobs[first + 2].first_beat_edge <= jobs[first + 1].cmpl_edge)
+      fail("a compression shared its slice");
+
+    // Three slices. The pointer moves past each slice it picks, so an idle slice comes after a busy one only
+    // once a job has ended out of turn: the short second job ends while the first runs, and after the third
+    // job the pointer reaches the first job's slice before the idle one.
+    csr_write(AddrCtrl, 32'h0000_1C01);
+    first = job_count;
+    submit(pick_case(1, 1'b1, 64, PageBytes));
+    submit(decompress);
+    wait_jobs(first + 1, first + 1, 1, 3000);
+    cmpl_ready_pct = 100;
+    wait_jobs(first + 1, first + 1, 2, 3000);
+    cmpl_ready_pct = 0;
+    if (jobs[first].tlast_edge >= 0)
+      fail("the long job ended before the short one's completion");
+    submit(pick_case(1, 1'b1, 64, PageBytes));
+    wait_jobs(first + 2, first + 2, 0, 3000);
+    submit(decompress);
+    wait_jobs(first + 3, first + 3, 1, 3000);
+
+    // Every slice now holds one decompression, so each takes a second, and the one after them waits
+    repeat (4) submit(decompress);
+    wait_jobs(first + 4, first + 6, 1, 3000);
+    wait_cycles(100);
+    if (jobs[first + 7].first_beat_edge >= 0)
+      fail("three slices holding two jobs each took another frame");
+    cmpl_ready_pct = 100;
+    wait_done(5000);
+    for (int s = 0; s < Slices; s++)
+      count[s] = 0;
+    for (int j = first + 2; j < first + 7; j++)
+      count[jobs[j].slice]++;
+    if (jobs[first + 3].slice != jobs[first + 1].slice)
+      fail($sformatf("a job went to slice %0d, which held one, while slice %0d was idle", jobs[first + 3].slice,
+                     jobs[first + 1].slice));
+    if (count[2] + count[3] + count[4] != 5 || count[2] > 2 || count[3] > 2 || count[4] > 2
+        || jobs[first + 2].slice == jobs[first].slice || jobs[first + 2].slice == jobs[first + 1].slice)
+      fail($sformatf("jobs on slices %0d %0d %0d %0d with slices 2 to 4 enabled", jobs[first].slice,
+                     jobs[first + 1].slice, jobs[first + 2].slice, jobs[first + 3].slice));
+    csr_write(AddrCtrl, CtrlReset);
+  endtask
+
+  // Jobs on several slices that end together, after an output stall: two slices of one column with 15 beats
+  // each, then slices in columns 1 and 4 and then all eight slices with one beat each, whose whole output
+  // waits in the top
+  task automatic meet_ending_together();
+    int first;
+    int count;
+    logic [31:0] groups [3];
+    int outputs [3];
+    longint earliest;
+    longint latest;
+    bit [Slices-1:0] used;
+
+    groups = '{32'h0000_2101, 32'h0000_1201, 32'h0000_FF01};
+    outputs = '{1024, 64, 64};
+    foreach (groups[g]) begin
+      set_traffic(0, 0, 0, 0, 0);
+      csr_write(AddrCtrl, groups[g]);
+      count = $countones(groups[g][15:8]);
+      first = job_count;
+      repeat (count) submit(pick_case(1, 1'b0, 1024, outputs[g]));
+      wait_jobs(first, first + count - 1, 0, 3000);
+      wait_cycles(150);
+      dout_ready_pct = 100;
+      wait_jobs(first, first + count - 1, 1, 3000);
+      earliest = jobs[first].tlast_edge;
+      latest = earliest;
+      for (int j = first; j < job_count; j++) begin
+        earliest = jobs[j].tlast_edge < earliest ? jobs[j].tlast_edge : earliest;
+        latest = jobs[j].tlast_edge > latest ? jobs[j].tlast_edge : latest;
+      end
+      $display("slices %b: last beats within %0d edges", groups[g][15:8], latest - earliest);
+      if (latest - earliest > Slices + count)
+        fail($sformatf("slices %b: jobs did not end together (last beats %0d edges apart)", groups[g][15:8],
+                       latest - earliest));
+      cmpl_ready_pct = 100;
+      wait_done(5000);
+      used = '0;
+      for (int j = first; j < job_count; j++)
+        used[jobs[j].slice] = 1'b1;
+      if (used != groups[g][15:8])
+        fail($sformatf("jobs ending together ran on slices %b, not on each of %b", used, groups[g][15:8]));
+    end
+    csr_write(AddrCtrl, CtrlReset);
+    check_counters("jobs ending together");
+  endtask
+
+  // Counters and STATUS read while jobs complete
+  task automatic meet_counter_reads();
+    logic [31:0] value;
+    logic [31:0] last_done;
+    logic [31:0] last_failed;
+    int reads;
+
+    csr_write(AddrCtrl, 32'h0000_5A01);
+    set_traffic(10, 10, 30, 80, 60);
+    cmpl_stall_pct = 20;
+    cmpl_stall_max = 150;
+    for (int i = 0; i < 8; i++)
+      submit(i % 2 == 0 ? pick_case(1, 1'b1, 64, PageBytes) : pick_case(1, 1'b0, 64, 64));
+    last_done = 32'(jobs_done);
+    last_failed = 32'(jobs_failed);
+    reads = 0;
+    while (open_jobs > 0 && error_count < ErrorLimit) begin
+      csr_access(1'b0, AddrJobsDone, '0, value);
+      if (value < 32'(done_at_req) || value > 32'(done_at_ack) || value < last_done)
+        fail($sformatf("jobs done reads %0d, %0d to %0d completions around the access, %0d read before", value,
+                       done_at_req, done_at_ack, last_done));
+      last_done = value;
+      csr_access(1'b0, AddrJobsFailed, '0, value);
+      if (value < 32'(failed_at_req) || value > 32'(failed_at_ack) || value < last_failed)
+        fail($sformatf("jobs failed reads %0d, %0d to %0d failures around the access, %0d read before", value,
+                       failed_at_req, failed_at_ack, last_failed));
+      last_failed = value;
+      csr_access(1'b0, AddrStatus, '0, value);
+      check_status(value, 8'h5A, "status in traffic");
+      reads++;
+    end
+    wait_done(20000);
+    $display("counters and status read %0d times in traffic", reads);
+    check_counters("counters read in traffic");
+    csr_write(AddrCtrl, CtrlReset);
+  endtask
+
+  // Completions held until dispatch stops: every slice takes two decompressions and four descriptors wait
+  task automatic meet_completions_held();
+    logic [31:0] value;
+    int first;
+
+    set_traffic(0, 0, 0, 100, 0);
+    first = job_count;
+    repeat (2 * Slices + 6) submit(pick_case(1, 1'b0, 64, 64));
+    wait_jobs(first, first + 2 * Slices - 1, 1, 5000);
+    wait_cycles(200);
+    if (desc_next - first != 2 * Slices + 4 || desc_ready)
+      fail($sformatf("completions held: %0d descriptors taken, desc_ready %b", desc_next - first, desc_ready));
+    if (frame_job != first + 2 * Slices || frame_beat != 0)
+      fail($sformatf("completions held: %0d frames taken", frame_job - first));
+    csr_access(1'b0, AddrStatus, '0, value);
+    check_status(value, 8'hFF, "status with completions held");
+    if (value[7:0] != 8'hFF || value[16])
+      fail($sformatf("status %h with completions held", value));
+
+    // A completion offered but not taken is not counted
+    check_counters("completions held");
+    cmpl_ready_pct = 100;
+    wait_done(10000);
+    check_counters("completions held");
+  endtask
+
+  // One tag on two jobs at once. On one slice the jobs end in dispatch order, so each gets its own bytes.
+  // On two slices their beats cannot be told apart, and only the bytes of the tag are counted.
+  task automatic meet_same_tag();
+    int first;
+    int tag;
+    int multi_beat;
+
+    multi_beat = pick_case(1, 1'b0, 1024, 1024);
+    set_traffic(0, 0, 0, 100, 100);
+    csr_write(AddrCtrl, 32'h0000_0401);
+    first = job_count;
+    submit(multi_beat);
+    tag = jobs[first].tag;
+    submit(pick_case(1, 1'b0, 64, 64), tag);
+    wait_done(10000);
+
+    csr_write(AddrCtrl, 32'h0000_4201);
+    first = job_count;
+    submit(multi_beat);
+    tag = jobs[first].tag;
+    tag_shared[tag] = 1'b1;
+    shared_bytes[tag] = 0;
+    shared_cmpl_bytes[tag] = 0;
+    submit(multi_beat, tag);
+    wait_done(10000);
+    if (jobs[first].slice == jobs[first + 1].slice)
+      fail("jobs sharing a tag ran on one slice");
+    if (shared_bytes[tag] != shared_cmpl_bytes[tag] || shared_bytes[tag] != 2 * cases[multi_beat].out_length)
+      fail($sformatf("tag %0d on two jobs: %0d bytes sent, completions give %0d", tag, shared_bytes[tag],
+                     shared_cmpl_bytes[tag]));
+    tag_shared[tag] = 1'b0;
+    csr_write(AddrCtrl, CtrlReset);
+  endtask
+
+  // Engine reset while an output beat and a completion wait. Both fall with the reset, and nothing of the
+  // lost jobs appears after it, because their tags then have no job.
+  task automatic meet_reset_stalled();
+    int first;
+
+    set_traffic(0, 0, 0, 100, 0);
+    first = job_count;
+    submit(pick_case(1, 1'b0, 64, 64));
+    wait_jobs(first, first, 1, 3000);
+    dout_ready_pct = 0;
+    repeat (2) submit(pick_case(1, 1'b0, 64, 64));
+    wait_jobs(first + 1, first + 2, 0, 3000);
+    wait_cycles(50);
+    if (!dout_tvalid || !cmpl_valid)
+      fail($sformatf("no beat and completion waiting for the reset: valid %b %b", dout_tvalid, cmpl_valid));
+    eng_reset(EngResetCycles, 0.5);
+    set_traffic(0, 0, 0, 100, 100);
+    wait_cycles(100);
+    repeat (2) submit(pick_case(1, 1'b0, 64, 64));
+    wait_done(10000);
+    check_counters("after a reset with the output held");
+  endtask
+
   // Runs
   task automatic run_basic();
     // Output stalls hold tokens back while long matches are extended
@@ -981,6 +1537,10 @@ module lze_top_tb;
     submit_group(1 << GroupBasic | 1 << GroupOffsets | 1 << GroupTopMixed, 2'b11, 1'b1, 10);
     wait_done(400000);
     check_counters("stalls");
+
+    meet_ending_together();
+    meet_early_frames();
+    meet_same_tag();
   endtask
 
   task automatic run_registers();
@@ -1016,8 +1576,8 @@ module lze_top_tb;
     // Dispatch off: descriptors queue up and nothing runs
     first = job_count;
     beats = beats_taken;
-    submit_repeated(1 << GroupBasic, 2'b01, 3);
-    wait_cycles(1000);
+    submit_fast_long_matches(3);
+    wait_cycles(400);
     if (jobs_done != 0 || beats_taken != beats)
       fail("jobs ran with dispatch disabled");
     csr_access(1'b0, AddrStatus, '0, value);
@@ -1035,8 +1595,8 @@ module lze_top_tb;
     dout_ready_pct = 0;
     csr_write(AddrCtrl, 32'h0000_0801);
     first = job_count;
-    submit(largest_output(1 << GroupBasic, 2'b01));
-    wait_cycles(1800);
+    submit(pick_case(1, 1'b1, 64, PageBytes));
+    wait_cycles(300);
     csr_access(1'b0, AddrStatus, '0, value);
     if (value[7:0] !== 8'h08 || value[16] !== 1'b1)
       fail($sformatf("status %h with one job held on slice 3", value));
@@ -1048,7 +1608,7 @@ module lze_top_tb;
     // Two slices share the jobs
     csr_write(AddrCtrl, 32'h0000_8101);
     first = job_count;
-    submit_repeated(1 << GroupWorkDecompress, 2'b10, 8);
+    submit_fast_long_matches(4);
     wait_done(40000);
     for (int j = first; j < job_count; j++)
       if (jobs[j].slice != 0 && jobs[j].slice != 7)
@@ -1062,6 +1622,13 @@ module lze_top_tb;
     wait_cycles(20);
     check_counters("registers");
     csr_expect(AddrStatus, 32'h0003_FF00, "status at rest after traffic");
+
+    // Requests that meet on the registers and the dispatch
+    meet_ctrl_write();
+    meet_dispatch_off();
+    meet_busy_slice();
+    meet_completions_held();
+    meet_counter_reads();
   endtask
 
   // Resets in mid traffic, at several points of the cycle, alone and together
@@ -1219,89 +1786,185 @@ module lze_top_tb;
     if (rate < 0.97 * rate_before)
       fail($sformatf("decompression rate %0.2f after both resets, %0.2f before", rate, rate_before));
     check_counters("after both resets");
+
+    meet_reset_stalled();
   endtask
 
-  // Resets in every cycle of a register write between the clocks
+  // One access to CTRL with an engine reset asserted DELAY engine edges after the request rises, or with
+  // the request for 0. The host holds the request until the reset has ended, so csr_ack stays high across
+  // the release whenever it rose in the reset. EARLIER is CTRL ahead of the access, and AFTER is what a read
+  // returned or what CTRL reads after a write.
+  task automatic ctrl_across_reset(bit write, logic [31:0] data, logic [31:0] earlier, int length, int delay,
+                                   real phase, output logic [31:0] after, output bit done_after);
+    logic [31:0] value;
+    logic [31:0] if_before;
+    logic [31:0] if_after;
+    realtime seen_at;
+    realtime ack_at;
+    bit acknowledged;
+    bit reset_over;
+    int acks_before;
+    string what;
+
+    what = $sformatf("%s of control with an engine reset of %0d cycles %0d edges after the request",
+                     choose(write, "write", "read"), length, delay);
+    acks_before = csr_acks;
+    reset_over = 1'b0;
+    csr_start(write, AddrCtrl, data);
+    fork
+      begin
+        csr_wait_ack(value, acknowledged);
+        while (!reset_over)
+          reg_step();
+        if (delay % 2 == 1)
+          reg_step();
+        if (acknowledged)
+          csr_drop();
+      end
+      begin
+        if (delay == 0)
+          eng_reset(length, 0.05, 1'b0);
+        else begin
+          repeat (delay - 1) @(posedge eng_clk);
+          eng_reset(length, phase);
+        end
+        reset_over = 1'b1;
+      end
+    join
+    done_after = 1'b0;
+    after = value;
+    if (!acknowledged)
+      return;
+    if (csr_acks != acks_before + 1)
+      fail($sformatf("%s: %0d acknowledges", what, csr_acks - acks_before));
+    seen_at = req_edge_time;
+    ack_at = ack_rise_time;
+    if (write)
+      csr_access(1'b0, AddrCtrl, '0, after);
+
+    // Done before the reset, a write is cleared by it and a read returns the old value. Done after it, a
+    // write holds and a read returns the reset value. No access is done while the reset is asserted.
+    if_before = write ? CtrlReset : earlier;
+    if_after = write ? data : CtrlReset;
+    if (after !== if_before && after !== if_after)
+      fail($sformatf("%s: control %h, %h if done before the reset, %h if after it", what, after, if_before,
+                     if_after));
+    else if (ack_at < eng_release_time && after !== if_before)
+      fail($sformatf("%s: csr_ack rose at %0t, before the reset ended at %0t, but control is %h, not %h", what,
+                     ack_at, eng_release_time, after, if_before));
+    else if (eng_assert_time < seen_at && (after !== if_after || ack_at < eng_release_time))
+      fail($sformatf("%s: reset before any register edge saw the request, but control %h and csr_ack at %0t",
+                     what, after, ack_at));
+    done_after = after === if_after;
+  endtask
+
+  // An access whose request rises DELAY engine edges into an engine reset is done and acknowledged after it
+  task automatic ctrl_in_reset(bit write, logic [31:0] data, int length, int delay);
+    logic [31:0] value;
+    bit acknowledged;
+    string what;
+
+    what = $sformatf("%s of control started %0d edges into an engine reset of %0d cycles",
+                     choose(write, "write", "read"), delay, length);
+    fork
+      eng_reset(length, 0.3);
+      begin
+        wait (eng_reset_active);
+        wait_cycles(delay);
+        csr_start(write, AddrCtrl, data);
+        csr_finish(0, value, acknowledged);
+      end
+    join
+    if (!acknowledged)
+      return;
+    if (req_time < eng_assert_time || req_time > eng_release_time)
+      fail($sformatf("%s: the request rose at %0t, outside the reset", what, req_time));
+    if (ack_rise_time < eng_release_time)
+      fail($sformatf("%s: csr_ack rose at %0t, before the reset ended at %0t", what, ack_rise_time,
+                     eng_release_time));
+    if (write)
+      csr_access(1'b0, AddrCtrl, '0, value);
+    if (value !== (write ? data : CtrlReset))
+      fail($sformatf("%s: control %h, expected %h", what, value, write ? data : CtrlReset));
+  endtask
+
+  // Engine resets asserted in every cycle of register reads and writes, accesses that start in a reset,
+  // and register resets in every register cycle of a write
   task automatic run_csr_resets();
     logic [31:0] value;
     logic [31:0] pattern;
     logic [31:0] ctrl_value;
+    logic [31:0] previous;
     bit acknowledged;
+    bit done_after;
     int acks_before;
-    longint ack_at;
-    longint reset_at;
-    int access_cycles;
-    int hold;
-    bit must_land;
-    string outcome;
+    int access_edges;
+    int lengths [3];
+    string read_outcome;
+    string write_outcome;
 
+    // The first access after the register reset waits for the reset's synchronizer, so the second is timed
     set_traffic(0, 0, 0, 100, 100);
-
-    // Length of an undisturbed access, in engine cycles
-    reset_at = cycle;
     csr_write(AddrCtrl, CtrlReset);
-    access_cycles = int'(cycle - reset_at);
-    $display("register write takes %0d engine cycles", access_cycles);
-    outcome = "";
+    csr_write(AddrCtrl, CtrlReset);
+    access_edges = int'(ack_cycle - req_cycle);
+    $display("csr_ack rises %0d engine edges after csr_req, %0.1f register cycles after the first edge that saw it",
+             access_edges, (ack_rise_time - req_edge_time) / reg_period_ns);
 
-    // Engine reset alone, from the request to past the acknowledge. An acknowledged write is never repeated.
-    // Every cycle up to some way past the acknowledge, then every fourth
-    for (int k = 0; k <= access_cycles + 8; k += (k < access_cycles / 2 + 8) ? 1 : 4) begin
-      pattern = {16'h0, 8'(k * 37 + 1) & 8'hFE, 8'h01};
-      if (pattern == CtrlReset)
-        pattern = 32'h0000_3C01;
-      hold = k % 4;
-      acks_before = csr_acks;
-      csr_start(1'b1, AddrCtrl, pattern);
-      fork
-        csr_finish(hold, value, acknowledged);
-        begin
-          wait (csr_req);
-          wait_cycles(k);
-          reset_at = reg_cycle;
-          eng_reset(EngResetCycles, 0.1 + 0.8 * real'(k % 5) / 4.0);
-        end
-      join
-      ack_at = csr_ack_time;
-      if (acknowledged && csr_acks != acks_before + 1)
-        fail($sformatf("engine reset %0d cycles into a write: %0d acknowledges", k, csr_acks - acks_before));
-      csr_access(1'b0, AddrCtrl, '0, ctrl_value);
-      if (ack_at < reset_at && ctrl_value !== CtrlReset)
-        fail($sformatf("engine reset %0d cycles into a write: acknowledged before the reset, control %h after it",
-                       k, ctrl_value));
-      must_land = ack_at > reset_at + 6 || real'(k + 1) * period_ns < reg_period_ns;
-      if (must_land && ctrl_value !== pattern)
-        fail($sformatf("engine reset %0d cycles into a write: not done after the reset, control %h, written %h",
-                       k, ctrl_value, pattern));
-      outcome = {outcome, ctrl_value === pattern ? "W" : "r"};
-      if (ctrl_value !== pattern && ctrl_value !== CtrlReset)
-        fail($sformatf("engine reset %0d cycles into a write: control %h, written %h", k, ctrl_value, pattern));
+    // Each read finds a value written before it, so a read done in the reset would show. A write that held
+    // serves as that value for the next read. At 8 cycles every edge gets a read and a write. At 40 and 200
+    // cycles reads and writes take turns, the other way round at each length, so every edge still gets both.
+    lengths = '{8, 40, 200};
+    ctrl_value = CtrlReset;
+    foreach (lengths[l]) begin
+      read_outcome = "";
+      write_outcome = "";
+      for (int k = 0; k <= access_edges + 1; k++) begin
+        if (l == 0 || (k + l) % 2 == 1) begin
+          if (ctrl_value === CtrlReset) begin
+            ctrl_value = {16'h0, 8'(k * 37 + l * 91 + 5) & 8'h7F, 8'h01};
+            csr_write(AddrCtrl, ctrl_value);
+          end
+          ctrl_across_reset(1'b0, '0, ctrl_value, lengths[l], k, 0.1 + 0.2 * real'((k + l) % 5), value,
+                            done_after);
+          ctrl_value = CtrlReset;
+          read_outcome = {read_outcome, done_after ? "a" : "b"};
+        end else
+          read_outcome = {read_outcome, "."};
+        if (l == 0 || (k + l) % 2 == 0) begin
+          pattern = {16'h0, 8'(k * 53 + l * 29 + 3) | 8'h80, 8'(k % 2)};
+          if (pattern == CtrlReset)
+            pattern = 32'h0000_A500;
+          ctrl_across_reset(1'b1, pattern, CtrlReset, lengths[l], k, 0.2 + 0.2 * real'((k + 2 * l) % 4),
+                            ctrl_value, done_after);
+          write_outcome = {write_outcome, done_after ? "a" : "b"};
+        end else
+          write_outcome = {write_outcome, "."};
+      end
+      $display("engine reset of %0d cycles k edges into a read of control, k from 0:  %s", lengths[l], read_outcome);
+      $display("engine reset of %0d cycles k edges into a write of control, k from 0: %s", lengths[l],
+               write_outcome);
     end
+    $display("(a done after the reset, b done before it, . not tried)");
 
-    $display("engine reset k cycles into a write, k from 0: %s (W written value, r reset value)", outcome);
+    // Requests that rise while the engine is in reset
+    ctrl_in_reset(1'b1, 32'h0000_3C01, 40, 1);
+    csr_write(AddrCtrl, 32'h0000_5A00);
+    ctrl_in_reset(1'b0, '0, 40, 28);
+    ctrl_in_reset(1'b1, 32'h0000_C300, 200, 1);
+    csr_write(AddrCtrl, 32'h0000_6600);
+    ctrl_in_reset(1'b0, '0, 200, 100);
+    ctrl_in_reset(1'b1, 32'h0000_9901, 200, 188);
 
-    // Reads across an engine reset return whole values
-    for (int k = 0; k <= access_cycles + 4; k += 6) begin
-      csr_start(1'b0, AddrId, '0);
-      fork
-        csr_finish(0, value, acknowledged);
-        begin
-          wait (csr_req);
-          wait_cycles(k);
-          eng_reset(EngResetCycles, 0.5);
-        end
-      join
-      if (acknowledged && value !== IdValue)
-        fail($sformatf("engine reset %0d cycles into a read: identity reads %h", k, value));
-    end
-
-    // Register reset alone, with the host keeping its request through it or dropping it
-    for (int k = 0; k <= 10; k++)
+    // Register reset alone, with the host keeping its request through it or dropping it. A dropped write
+    // is done once or not at all, so control holds the new value or the one before.
+    csr_write(AddrCtrl, CtrlReset);
+    previous = CtrlReset;
+    for (int k = 0; k <= 6; k++)
       for (int keep = 0; keep < 2; keep++) begin
-        csr_write(AddrCtrl, CtrlReset);
-        pattern = {16'h0, 8'(k * 29 + 3) & 8'hFE, 8'h01};
-        if (pattern == CtrlReset)
-          pattern = 32'h0000_3C01;
+        pattern = {16'h0, 8'(k * 29 + keep * 101 + 3) & 8'hFE, 8'h01};
+        if (pattern == CtrlReset || pattern == previous)
+          pattern ^= 32'h0000_1000;
         acks_before = csr_acks;
         csr_start(1'b1, AddrCtrl, pattern);
         fork
@@ -1335,9 +1998,10 @@ module lze_top_tb;
         // write cannot pass for its own
         csr_expect(AddrId, IdValue, $sformatf("first read after a register reset %0d cycles into a write", k));
         csr_access(1'b0, AddrCtrl, '0, ctrl_value);
-        if (ctrl_value !== pattern && !(keep == 0 && ctrl_value === CtrlReset))
+        if (ctrl_value !== pattern && !(keep == 0 && ctrl_value === previous))
           fail($sformatf("register reset %0d cycles into a write (request %s): control %h, written %h", k,
-                         keep ? "held" : "dropped", ctrl_value, pattern));
+                         choose(keep == 1, "held", "dropped"), ctrl_value, pattern));
+        previous = ctrl_value;
       end
 
     // Register reset during a write that the engine, held in a long reset of its own, has not yet seen.
@@ -1368,9 +2032,9 @@ module lze_top_tb;
 
     csr_write(AddrCtrl, CtrlReset);
     set_traffic(0, 0, 0, 100, 100);
-    submit_group(1 << GroupBasic, 2'b11, 1'b0, 4);
+    submit_fast_long_matches(4);
     wait_done(60000);
-    check_counters("after the register resets");
+    check_counters("after the resets");
   endtask
 
   // Saturated output: the merge serves every slice in turn. Every slice writes eight bytes a cycle and the
@@ -1496,6 +2160,9 @@ module lze_top_tb;
     csr_req_seen = 1'b0;
     csr_req_open = 1'b0;
     csr_ack_time = 0;
+    rdata_holding = 1'b0;
+    rdata_held = '0;
+    csr_idle_time = -1.0;
     dout_waiting = 1'b0;
     beats_taken = 0;
     cmpl_waiting = 1'b0;
@@ -1515,9 +2182,15 @@ module lze_top_tb;
     fair_worst = 0;
     for (int t = 0; t < 256; t++) begin
       tag_job[t] = -1;
-      tag_position[t] = 0;
+      tag_open[t] = 0;
+      tag_shared[t] = 1'b0;
+      shared_bytes[t] = 0;
+      shared_cmpl_bytes[t] = 0;
       fair_wait[t] = 0;
     end
+    desc_hold_until = 0;
+    din_hold_until = 0;
+    frames_early = 1'b0;
     for (int s = 0; s < Slices; s++)
       slice_jobs[s] = 0;
     set_traffic(0, 0, 0, 100, 100);
