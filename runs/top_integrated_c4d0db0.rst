@@ -8,7 +8,9 @@ delays on the routed wires (run record *Top: clock at the slice boundary*). The 
 last whole run, so the IR drop of that run still stands (7.58% VDD, 7.92% VSS) and was not run again.
 
 Sign-off ran only the checks that these changes move (``--only slack,clocks,electrical,parasitics,corners``), and
-the project's own checks ran whole (``make own-checks``, 4 minutes). The whole sign-off run of this layout, with
+the project's own checks ran whole (``make own-checks``, 4 minutes). The four timing checks passed after 29
+minutes; the ``clocks`` check had not ended after 70 minutes and was stopped, so it has no verdict on this layout
+(it passed on the last whole run and, for the new trunk, in the run record *Top: clock at the slice boundary*). The whole sign-off run of this layout, with
 its DRC, LVS, IR drop, equivalence and function checks, was not made.
 
 ::
