@@ -114,7 +114,7 @@ The last column names the test or run that covers each.
      - An engine reset that asserts while a register access crosses clears the ``eng_clk`` half's answer while the request is still up. The access is then done again in every cycle of the reset and once after it, and ``csr_rdata`` changes while ``csr_ack`` is high: a read of ``JOBS_DONE`` (5) turned to 0 up to 1.6 ns after ``csr_ack`` rose, with a 40-cycle reset asserted 1.5 to 2.8 ns before it.
      - moderate
      - The ``eng_clk`` half does no access while the engine reset is asserted, and keeps its answer to a request that is still up, so each access is done exactly once and ``csr_rdata`` holds while ``csr_ack`` is high.
-     - Top bench run ``test=csr_resets``: reads and writes of ``CTRL`` across engine resets of 8, 40 and 200 cycles asserted in every cycle of the access, with ``csr_rdata`` sampled at every ``reg_clk`` edge while ``csr_ack`` is high.
+     - Top bench run ``test=csr_resets``: engine resets of 8, 40 and 200 cycles asserted at every engine edge of a ``CTRL`` access, with a read and a write at each edge for 8 cycles and reads and writes in turn for 40 and 200, and ``csr_rdata`` checked at every ``reg_clk`` edge from the rise of ``csr_ack`` to the next request. The run fails 71 times on the crossing before the fix.
    * - S7
      - The window literals ran to y+13 even at the page end. A page of bytes 01 to ff with 11 22 33 44 55 66 at 4000 and at 4090 has a six-byte match at 4090 (group 1363, lane 1). As written, positions 4096 to 4103 became eight zero literals, and the page gave 4,607 bytes that decode to 4,104.
      - serious
