@@ -514,6 +514,10 @@ PHY control macro. With slice width w, slice height h, channel c, west spine p a
     upper row ends at p + 3w + 2c = 411 um         < 440, clear of the notch
     lower row top at s + h = 232 um                < 254, under the notch
 
+The outline was fixed at RTL freeze from these sizes on the frozen slice, and the floorplan script takes it as a
+number: an L in a box of 665.226 by 415.800 um (276,601 um2, ratio 1.600, the specification's die-area goal for the
+top), notched from x = 432.378 um and y = 249.210 um.
+
 Five slices form the lower row across the full width (slices 0 to 4 from west to east) and three form the upper row
 in the west part (slices 5 to 7). The upper row is mirrored so that every pin edge faces the one horizontal channel,
 where the trunk, the beat assembly and the merge run. The channel is 11.988 um, the widest whole number of placement
@@ -552,10 +556,81 @@ Power grid and IR drop
 
 The static IR-drop limit of 3% is split as 1.0% in the slice and 2.0% in the top, because the drops of the two levels
 add. Macros count 1.5 mW for each 128x64 and 1.0 mW for each 64x64 instance. The slice's grid has M1 and M2 rails and
-M5 straps, and the M5 straps are its supply pins. The top adds an M6 to M9 mesh whose M6 straps land on the slices' M5
-straps. The top is fed at its bumps, which stand on a square grid of 43.2 um for each rail (two pitches of the M9
-straps), with the VSS bumps half a pitch east of the VDD bumps. Each bump is modelled as five feed points on its
-rail's M9 strap, spread over the 16 um of its pad.
+M5 straps, 0.12 um wide and 2.976 um apart for each rail, and these 39 straps a rail are its supply pins. The top's
+share is 14 mV at 0.7 V, from the bumps to every load, as sign-off's static analysis measures it.
+
+Top grid
+~~~~~~~~
+
+Each pitch below holds one VDD and one VSS strap. M8 and M9 carry no signals, so their straps are wide and close.
+Over the slices the top's M6 straps land on the slices' M5 straps at every crossing, and M7 is four times as dense as
+in the channels. The cut pitches above M6 are those that the kit's rules accept.
+
+======  ===============================  =====================================================  =======================
+Layer   Channels, spine and south strip  Over the slices                                        Vias to the layer above
+======  ===============================  =====================================================  =======================
+M1, M2  Rails along the cell rows                                                               Stacked to M5
+M5      0.12 um at 5.4 um                The slices' own straps                                 Two 0.288 um bars
+M6      0.288 um at 5.4 um               0.288 um pairs at 5.4 um, and five pairs at 0.72 um    6 cuts, or 4 bars
+                                         across the slices' middle line
+M7      0.544 um at 10.8 um              0.288 um at 2.7 um                                     Cut pitch 0.078 um
+M8      2.0 um at 6.0 um                 2.0 um at 6.0 um                                       Cut pitch 0.114 um
+M9      1.6 um at 5.4 um                 1.6 um at 5.4 um                                       To the bump pads
+======  ===============================  =====================================================  =======================
+
+The band of M6 pairs answers the way sign-off loads a slice. It takes a slice's current (76.0 mW, so 108.6 mA on each
+rail) out of the middle of each of its 39 M5 straps and joins those points into one node. A slice is therefore a line
+load of 0.92 mA/um across its middle, and the slice's drop is the drop of that line. A slice strap has 3.86 ohm/um, so
+every micron of M5 between the line and the next M6 strap adds a large drop. The band puts a strap of each rail 0.18
+um from the line and four more within 1.62 um of it, M7 collects the band every 2.7 um, and an M8 strap of each rail
+lies within 1.5 um of the band in both slice rows.
+
+Bumps
+~~~~~
+
+The block is fed by a checkerboard of VDD and VSS bumps at a 50 um pitch with 25 um pads, a fine-pitch copper pillar
+flip-chip pattern. A coarser pitch leaves the slices' middle lines too far from the pads for M8 and M7 to carry their
+current. Every site over the block is a supply bump, since the block's signals leave on chip wires at its edges. The
+rows are phased so that the middle lines of both slice rows lie 6.5 um from a row of pads, under the pads, and the
+first column is half a pitch from the west edge. The L outline then holds 45 VDD and 44 VSS bumps.
+
+A pad reaches its rail's M9 straps through V9 over its whole area, and the current leaves M9 through the V8 arrays
+where those straps cross the rail's M8 straps. Each pad is therefore modelled as feed points at those crossings under
+it, 12 to 20 a pad. Note that sign-off's network joins each piece of M9 between two V8 arrays to one of them only, so
+M9 carries no current between arrays and the spreading is left to M8 and M7.
+
+Budget
+~~~~~~
+
+The budget is for the worst slice, at 108.6 mA a rail. Resistances are sign-off's: 0.463 ohm a square on M5, 0.380 on
+M6 and 0.401 on M7 to M9, and 11.8 ohm a cut on V5, 8.2 on V6 and V7 and 6.3 on V8, where a 0.288 um bar counts as
+eight cuts.
+
+=============================  ======  =====  ==========================================================================
+Segment                        Share   mV     Reasoning
+=============================  ======  =====  ==========================================================================
+Slices' M5 straps to the band  0.30%   2.10   0.18 um of strap (0.69 ohm) to the nearest band strap, with the band's
+                                              further straps 0.54 to 1.62 um away in parallel, make 0.88 ohm a strap
+                                              with its vias. The 39 straps in parallel give 0.023 ohm and 2.4 mV, of
+                                              which about 60% is in M5
+V5 into the slices             0.20%   1.40   0.74 ohm a crossing (two bars), the rest of those 2.4 mV
+M6                             0.15%   1.05   A band strap carries up to 2.5 mA between M7 straps 2.7 um apart
+                                              (3.6 ohm), 1.1 mV for one strap, shared by the band
+V6                             0.10%   0.70   Four bars (0.26 ohm) at each of 220 crossings of M7 with the band
+M7                             0.20%   1.40   2.5 mA a strap (1.39 ohm/um) into the rail's M8 straps 0.5 to 1.5 um away,
+                                              above and below the band
+V7                             0.10%   0.70   104 cuts (0.08 ohm) a crossing of M7 and M8, 2.5 mA or less each
+M8                             0.25%   1.75   909 mA a rail over 45 pads, 20 mA a pad on average, spread on 2.0 um
+                                              straps of 0.20 ohm/um
+Pads to M8 (M9 and V8)         0.25%   1.75   238 cuts (0.026 ohm) at each of 12 to 20 crossings under a pad
+Reserve                        0.45%   3.15   The top's cells on their rails, changes of the workload's power, and the
+                                              spread between slices and rails
+Total                          2.00%   14.0
+=============================  ======  =====  ==========================================================================
+
+The spreading on M8 and M7 between the pads has no simple closed form, so its share was set from analysis of the whole
+grid and is checked by sign-off's ir check. The grid that the flow builds, its drop by segment and the top's timing
+and routing with it stand in the run record *Top: power grid and static IR drop*.
 
 Scan
 ----

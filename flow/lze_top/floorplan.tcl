@@ -1,8 +1,7 @@
 # lze_top floorplan: an L with two rows of slices around one channel
 
-# Sizes from the slice abstract. The width holds the west spine, five
-# slices and four channels; the height follows from the 1.6 ratio and
-# leaves the south strip.
+# Sizes from the slice abstract. The fixed width holds the west spine, five
+# slices and four channels, and the height leaves the south strip.
 set site_width 0.054
 set row_height 0.270
 set slice [[ord::get_db] findMaster $slice_master]
@@ -18,8 +17,16 @@ set slice_step [expr {ceil(($slice_width + $channel_um) / $slice_pitch - 1e-6) *
 set channel [expr {$slice_step - $slice_width}]
 set margin $core_margin_um
 
-set die_width [expr {$spine + 5 * $slice_width + 4 * $channel + $margin}]
-set die_height [expr {2 * $margin + round(($die_width / $die_ratio - 2 * $margin) / $row_height) * $row_height}]
+# The outline is fixed; the slices, spine and channels must fill its width
+set die_width $die_width_um
+set die_height $die_height_um
+if {abs($spine + 5 * $slice_width + 4 * $channel + $margin - $die_width) > 1e-3} {
+  error "floorplan: the spine, five slices and four channels take\
+    [expr {$spine + 5 * $slice_width + 4 * $channel + $margin}] um of the fixed width $die_width um"
+}
+if {abs($die_width / $die_height - $die_ratio) > 0.01} {
+  error "floorplan: the outline's ratio [expr {$die_width / $die_height}] is not $die_ratio"
+}
 set south [expr {$die_height - $margin - 2 * $slice_height - $channel}]
 set south [expr {$margin + floor(($south - $margin) / $row_height) * $row_height}]
 set notch_x [expr {$margin + floor(($die_width * (1.0 - [lindex $notch_fraction 0]) - $margin) / $site_width) * $site_width}]
@@ -95,9 +102,9 @@ place_pins_on_edge $south_pins south eng_clk $clock_x $south_pin_layer $pin_pitc
 insert_taps $tap_master_pattern $tap_distance_um $tap_reach_um $macro_halo_um
 clear_blocked_rows
 
-# Power grid: rails on M1 and M2, M5 straps in the channels, an M6 to M9
-# mesh over everything. M6 lands on the slices' M5 straps. The wider cut
-# pitches keep the upper vias apart as the kit's rules ask.
+# Power grid: rails on M1 and M2, M5 straps in the channels, M6 and M7
+# straps, and wide M8 and M9 straps that carry supply only. The cut pitches
+# above M6 keep the vias apart as the kit's rules ask.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -108,15 +115,30 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.5
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width $m8_width_um -spacing $m8_spacing_um -pitch $m8_pitch_um -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width $m9_width_um -spacing $m9_spacing_um -pitch $m9_pitch_um -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Over the slices the grid has M6 pairs landing on the slices' M5 straps and
+# M7 at a quarter of the channels' pitch. Sign-off hangs a slice's whole
+# current on the middle of its M5 straps, so a band of M6 pairs lies across
+# that line, with one VSS and one VDD strap 0.18 um from it.
+set middle [expr {$slice_height / 2}]
+set pair_width [expr {2 * 0.288 + 2 * 0.072}]
+set band_offset [expr {round(1000 * ($middle - 0.18 - ($slice_band_pairs - 1) / 2 * $pair_width)) / 1000.0}]
+set slice_m6_offset [expr {round(1000 * fmod($middle - 0.18 + $slice_m6_pitch_um / 2, $slice_m6_pitch_um)) / 1000.0}]
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells $slice_master \
   -halo [list $macro_halo_um $macro_halo_um $macro_halo_um $macro_halo_um]
+add_pdn_stripe -grid slices -layer M6 -width 0.288 -spacing 0.072 -pitch $slice_m6_pitch_um -offset $slice_m6_offset
+add_pdn_stripe -grid slices -layer M6 -width 0.288 -spacing 0.072 -pitch $pair_width -offset $band_offset \
+  -number_of_straps $slice_band_pairs
+add_pdn_stripe -grid slices -layer M7 -width $slice_m7_width_um -spacing 0.128 -pitch $slice_m7_pitch_um -offset 1.0
 add_pdn_connect -grid slices -layers {M5 M6}
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid slices -layers {M7 M8}
 pdngen

@@ -2,7 +2,10 @@
 
 set design_name lze_top
 
-# Floorplan: an L of 1.6 to 1, the northeast notch left to the PHY control macro
+# Floorplan: an L of 1.6 to 1, the northeast notch left to the PHY control macro.
+# The outline was fixed at RTL freeze around eight slices at 52%.
+set die_width_um 665.226
+set die_height_um 415.800
 set die_ratio 1.6
 set notch_fraction {0.35 0.4}
 set spine_um 25.0
@@ -32,6 +35,20 @@ set port_cone_density 0.5
 set tap_master_pattern TAPCELL_ASAP7_75t_*
 set tap_distance_um 25
 set tap_reach_um 30
+
+# Supply grid. M8 and M9 carry no signals, so their straps are wide and close.
+# Over the slices, M6 pairs follow the slice pitch with a band of pairs on the
+# slices' middle line, and M7 is four times as dense as in the channels.
+set m8_width_um 2.0
+set m8_spacing_um 1.0
+set m8_pitch_um 6.0
+set m9_width_um 1.6
+set m9_spacing_um 1.0
+set m9_pitch_um 5.4
+set slice_m6_pitch_um 5.4
+set slice_band_pairs 5
+set slice_m7_width_um 0.288
+set slice_m7_pitch_um 2.7
 
 # Scan: the top's own chains, one of them for reg_clk
 set scan_chains {{32 eng_clk} {33 eng_clk} {34 eng_clk} {35 reg_clk}}
@@ -83,8 +100,9 @@ set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 set eco_hold_margin_ps 5
 set macro_output_buffer BUFx4f_ASAP7_75t_L
 
-# Bumps feed the grid on M9: each rail on a square grid on every second
-# strap of its own, a pad of 16 um over the strap
-set bump_pitch_um 43.2
-set bump_pad_um 16.0
+# Bumps: a checkerboard of VDD and VSS on a 50 um pitch with pads of 25 um,
+# the rows phased to the slices' middle lines. Each pad feeds its rail's M9
+# straps under it where they cross the rail's M8 straps.
+set bump_pitch_um 50.0
+set bump_pad_um 25.0
 set bump_layer M9
