@@ -39,7 +39,7 @@ freeze). The outline of each level is fixed as a number (`doc/plan.rst`, Floorpl
 | Cells | about 26,000 a slice, 16,000 top (estimates) | 55,853 synthesized | 47,484 synthesized, 76,676 placed |
 | SLVT share | at most 25% | 0.70% of the routed slice | 0.02% of the routed top |
 | Approved cell list | no off-list cell | pass, routed and ECO netlists | pass, routed and ECO netlists |
-| Static IR drop | 1.0% slice, 2.0% top | 0.39% | 7.58% VDD, 7.92% VSS in the last whole run (open) |
+| Static IR drop | 1.0% slice, 2.0% top | 0.39% | 7.58% VDD, 7.92% VSS in the last whole run (open); 1.24% / 1.32% with the new grid on the previous slice |
 | DRC, LVS | no error beyond a stock block's | pass | pass in the last whole run, not run on c4d0db0 |
 | Coverage | 90% lines and branches | 99.6% / 99.1% | 99.6% / 99.0% (last whole run) |
 | Mutants | 85% all, 70% control | 29 of 30 / 16 of 20 | 27 of 30 / 18 of 20 (last whole run) |
@@ -52,8 +52,10 @@ estimate, and so are power and IR drop, which rest on the register files' stated
 
 Known weaknesses, found but not fixed:
 
-- The top's static IR drop is 3.8 to 4 times its share in the last whole run. A grid with more M6 and M7 straps over
-  the slices and a denser bump pattern is being laid out.
+- The top's static IR drop was 3.8 to 4 times its share in the last whole run. The grid was redesigned to a budget by
+  segment (`doc/plan.rst`, Power grid and IR drop) and read 1.24% on VDD and 1.32% on VSS on a layout of the previous
+  slice (`runs/top_ir_grid.rst`); the top with the current slice, trunk stage and that grid has not been built and
+  signed off together yet.
 - OpenSTA reads the output delays of the project's constraints about 50 ps more leniently than the layout flow's
   timer at SS, so sign-off's output slack is optimistic against the flow's (`runs/handoff.rst`).
 
