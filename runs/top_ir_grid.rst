@@ -136,3 +136,9 @@ and the slice's report copied in. The drc deck saw a fifth of the die's windows,
 current density, and no bump current was held to a package's rating. The bump pitch and the phasing of the rows to the
 slices are this block's choice and still need the chip's bump map to agree. The split by segment rests on a reading
 of the current files outside sign-off and is an estimate.
+
+The grid was also laid into the top flow of commit 6a0f5a3, on the slice with the packer fix (77.9 mW against 76.0),
+whose ECO stage rebuilds the scan_en tree and checks its slew. That stage stopped there, with ``scan_en_branch_1`` at
+199.5 ps against its budget of 147.5 ps, where the flow of that commit with the old grid came to 145.3 ps on its
+nearest net. The drop, timing and routing above are therefore those of the top before that commit, and the grid has
+not yet been carried through the current flow.
