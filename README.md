@@ -54,8 +54,9 @@ Known weaknesses, found but not fixed:
 
 - The top's static IR drop was 3.8 to 4 times its share in the last whole run. The grid was redesigned to a budget by
   segment (`doc/plan.rst`, Power grid and IR drop) and read 1.24% on VDD and 1.32% on VSS on a layout of the previous
-  slice (`runs/top_ir_grid.rst`); the top with the current slice, trunk stage and that grid has not been built and
-  signed off together yet.
+  slice (`runs/top_ir_grid.rst`). Built with the current slice and trunk stage, that grid stops the top's ECO in its
+  own scan_en slew check (one branch net at 199.5 ps against its 147.5 ps budget), so `make signoff` gives no top
+  GDS until the branch nets are buffered for it (`signoff/pending`).
 - OpenSTA reads the output delays of the project's constraints about 50 ps more leniently than the layout flow's
   timer at SS, so sign-off's output slack is optimistic against the flow's (`runs/handoff.rst`).
 
