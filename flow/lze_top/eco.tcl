@@ -196,24 +196,62 @@ foreach inst [concat [list $root] $upper] {
 foreach inst [concat $groups $leaves] {
   lappend budgets $inst $short_net_budget_ps
 }
-for {set round 0} {$round < 8} {incr round} {
-  set grown 0
-  foreach {inst budget} $budgets {
-    if {[worst_load_slew [[$inst findITerm Y] getNet]] <= $budget} {
-      continue
-    }
-    set strength [drive_strength [[$inst getMaster] getName]]
-    foreach size $scan_buffer_sizes {
-      if {[drive_strength $size] > $strength} {
-        $inst swapMaster [find_master $size]
-        incr grown
-        break
+proc grow_to_budgets {budgets sizes} {
+  for {set round 0} {$round < 8} {incr round} {
+    set grown 0
+    foreach {inst budget} $budgets {
+      if {[worst_load_slew [[$inst findITerm Y] getNet]] <= $budget} {
+        continue
+      }
+      set strength [drive_strength [[$inst getMaster] getName]]
+      foreach size $sizes {
+        if {[drive_strength $size] > $strength} {
+          $inst swapMaster [find_master $size]
+          incr grown
+          break
+        }
       }
     }
+    if {$grown == 0} {
+      break
+    }
   }
-  if {$grown == 0} {
+}
+
+# A net still over its budget with its driver at the largest size carries
+# too much wire for one buffer: its loads are split in two at their median
+# along the longer side, each half behind a buffer at its centre, and the
+# driver then drives the two. The new nets are held to the long-net budget.
+# Nets that keep their routed wires are not split.
+set largest [lindex $scan_buffer_sizes end]
+grow_to_budgets $budgets $scan_buffer_sizes
+for {set split 0} {$split < 4} {incr split} {
+  set added {}
+  foreach {inst budget} $budgets {
+    set net [[$inst findITerm Y] getNet]
+    if {[worst_load_slew $net] <= $budget || [[$inst getMaster] getName] ne $largest || [$net getWire] ne "NULL"} {
+      continue
+    }
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] < 2} {
+      continue
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+    }
+    set halves [buffer_groups $loads [expr {([llength $loads] + 1) / 2}] 1.0e6 [find_master $scan_branch_pattern] \
+      scan_en_split${split}_[$inst getName]]
+    foreach half $halves {
+      [$half findITerm A] connect $net
+      lappend added $half $long_net_budget_ps
+    }
+    puts [format "eco: %s split: %d loads behind %d buffers" [$net getName] [llength $loads] [llength $halves]]
+  }
+  if {[llength $added] == 0} {
     break
   }
+  lappend budgets {*}$added
+  grow_to_budgets $budgets $scan_buffer_sizes
 }
 set worst {0.0 0.0 ""}
 set over {}
