@@ -34,6 +34,9 @@ OWN_CHECKS := own-flat-timing own-clock-report own-shift-sim own-reset-x own-cel
 # each takes most of the memory, then the own checks. A step runs even when one before it failed, and the
 # summary lists them all. make -n would run this recipe, since it calls make, so a dry run only names the steps.
 OWN_DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))
+# Each whole run writes its figures to runs/signoff.csv; a release adds --release (make signoff SIGNOFF_ARGS='--record
+# --release'), under which an open item fails
+SIGNOFF_ARGS ?= --record
 
 signoff:
 	@if [ -n "$(OWN_DRY_RUN)" ]; then echo "signoff: layouts of both levels, their sign-off runs, $(OWN_CHECKS)"; exit 0; fi; \
@@ -43,7 +46,7 @@ signoff:
 	  printf '%-32s %s  %5d s\n' "$$name" $$verdict $$(( $$(date +%s) - start )) >> $(OWN_DIR)/signoff.summary; \
 	  [ $$verdict = pass ]; }; \
 	signoff_level() { mkdir -p build/signoff; \
-	  signoff run signoff/$$1.toml --out build/signoff/$$1 > build/signoff/$$1.log 2>&1; \
+	  signoff run signoff/$$1.toml $(SIGNOFF_ARGS) --out build/signoff/$$1 > build/signoff/$$1.log 2>&1; \
 	  result=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' build/signoff/$$1.log | tail -n 1); \
 	  echo "$$1: $${result:-no verdict, log in build/signoff/$$1.log}"; [ "$$result" = "SIGNOFF PASS" ]; }; \
 	step "layout lze_slice" $(MAKE) --no-print-directory route-lze_slice gds-lze_slice views-lze_slice \
