@@ -48,7 +48,7 @@ signoff:
 	signoff_level() { mkdir -p build/signoff; \
 	  signoff run signoff/$$1.toml $(SIGNOFF_ARGS) --out build/signoff/$$1 > build/signoff/$$1.log 2>&1; \
 	  result=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' build/signoff/$$1.log | tail -n 1); \
-	  echo "$$1: $${result:-no verdict, log in build/signoff/$$1.log}"; [ "$$result" = "SIGNOFF PASS" ]; }; \
+	  echo "$$1: $${result:-no verdict, log in build/signoff/$$1.log}"; case "$$result" in "SIGNOFF PASS $$1:"*) ;; *) false ;; esac; }; \
 	step "layout lze_slice" $(MAKE) --no-print-directory route-lze_slice gds-lze_slice views-lze_slice \
 	  && slice_built=1 || slice_built=0; \
 	step "layout lze_top" $(MAKE) --no-print-directory route-lze_top gds-lze_top views-lze_top check-bumps-lze_top \
