@@ -33,7 +33,7 @@ BENCH_VFLAGS := --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-sty
 
 bench: bench-lze_slice bench-lze_top
 
-BENCH_DEPS := $(BENCH_COMMON) $(wildcard rtl/*.v rtl/*.sv rtl/*.vh macros/*.v)
+BENCH_DEPS := $(BENCH_COMMON) $(wildcard $(foreach dir,rtl $(BENCH_RTL_DIRS),$(dir)/*.v $(dir)/*.sv $(dir)/*.vh))
 
 define bench_build
 	@mkdir -p $(BENCH_DIR)/$(1)
