@@ -43,6 +43,41 @@ if {$router_violations > 0} {
   error "eco: the router leaves $router_violations violations"
 }
 extract_for_timing [file join $build_dir 5_3_eco.spef]
+
+# Slew on the extracted wires. A net that the router leads round a crowded
+# spot can come out three times its estimate, so drivers still over the
+# limit are repaired on the extraction and their nets routed again.
+set slew_violations [sta::max_slew_violation_count]
+puts "eco: $slew_violations pins over their slew limit on the extracted wires"
+if {$slew_violations > 0} {
+  remove_fillers
+  set before [net_pin_places]
+  global_route -start_incremental
+  repair_design -slew_margin 10
+  detailed_placement
+  destroy_changed_wires $before
+  route_globally [report_file 5_3_eco_slew.congestion.rpt] -end_incremental
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc [report_file 5_3_eco.drc.rpt] -verbose 1
+  reroute_violations [report_file 5_3_eco.drc.rpt] 3 $bottom_layer $top_layer
+  check_antennas -report_file [report_file 5_3_eco.antenna.rpt]
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+  check_supplies
+  report_router_violations 5_3_eco [report_file 5_3_eco.drc.rpt]
+  if {$router_violations > 0} {
+    save_stage 5_3_eco
+    error "eco: the router leaves $router_violations violations after the slew repair"
+  }
+  extract_for_timing [file join $build_dir 5_3_eco.spef]
+  set slew_violations [sta::max_slew_violation_count]
+  puts "eco: $slew_violations pins over their slew limit after the repair"
+  if {$slew_violations > 0} {
+    save_stage 5_3_eco
+    error "eco: $slew_violations pins stay over their slew limit on the extracted wires"
+  }
+}
 report_design_figures 5_3_eco
 report_stage_timing 5_3_eco
 save_stage 5_3_eco
