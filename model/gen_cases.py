@@ -560,6 +560,12 @@ def build(lanes):
     for start in (4083, 4086, 4088, 4090):
         cases.pair(f'match from {start} to the page end', page_end_page(start, start, lanes), LENGTHS)
 
+    # Long matches to the page end, whose last extension step has 7 and 1 bytes left in the page. The
+    # benches' decoder checks their output, so they have no decompression case.
+    for start in (4075, 4073):
+        cases.add(f'long match from {start} to the page end', COMPRESS, page_end_page(start, start, lanes),
+                  LENGTHS, expect_status=0)
+
     # The 16-bit form also reaches lengths 25 to 279 (values 22 and up); the second token
     # takes the upper nibble 15 of the first one's nibble byte
     tokens = [('lit', 0x41), ('match', 1, 25), ('match', 1, 279), ('match', 1, 280), ('match', 1, 10)]

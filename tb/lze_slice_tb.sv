@@ -631,6 +631,13 @@ module lze_slice_tb;
     $display("FIGURE decompress_bytes_per_cycle %0.3f", decompress_rate);
     $display("FIGURE decompress_peak_bytes_per_cycle %0.3f", peak);
     $display("FIGURE decode_latency_cycles %0d", latency);
+
+    // The specification's rates hold on every page class
+    if (lowest_rate < 0.95 * `LZE_HASH_LANES)
+      fail($sformatf("compression at %0.3f bytes a cycle on its slowest class, below 0.95 x %0d lanes",
+                     lowest_rate, `LZE_HASH_LANES));
+    if (decompress_rate < 7.6)
+      fail($sformatf("decompression at %0.3f bytes a cycle, below 7.6", decompress_rate));
   endtask
 
   // Output rate and exact credit count after a reset

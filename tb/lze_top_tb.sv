@@ -2123,6 +2123,13 @@ module lze_top_tb;
     $display("FIGURE compress_mean_bytes_per_cycle %0.3f", mean_rate);
     $display("FIGURE decompress_bytes_per_cycle %0.3f", decompress_rate);
     $display("FIGURE decompress_peak_bytes_per_cycle %0.3f", peak);
+
+    // The specification's rates hold on every page class
+    if (lowest_rate < 0.9 * Slices * `LZE_HASH_LANES)
+      fail($sformatf("compression at %0.3f bytes a cycle on its slowest class, below 0.9 x %0d slices x %0d lanes",
+                     lowest_rate, Slices, `LZE_HASH_LANES));
+    if (decompress_rate < 60.8)
+      fail($sformatf("decompression at %0.3f bytes a cycle, below 60.8", decompress_rate));
   endtask
 
   task automatic finish_run();
