@@ -667,6 +667,16 @@ limit. Nets that the estimate reads within 50 um are not safe by their span alon
 their length, so the short-net factor holds only where the routed length stays under 50 um. The run record "Top: slew
 on the scan_en tree" checks this on the rebuilt tree (section Result).
 
+A driver is grown through the buffer sizes up to ``BUFx24`` until its net meets its budget. A branch net that still
+misses it at ``BUFx24`` is split: its loads are cut in two at their median along the longer side, each half hangs on a
+new buffer at its centre, and the branch buffer drives the two. With the grid of the final top this happened once, on
+``scan_en_branch_1`` (15 group buffers, 199.5 ps against 147 ps before the split).
+
+Every other net of either level gets a last look once the ECO's route is extracted. A repair buffer that the router
+led round the crowded spine beside slice 0 came out 187 um long for 56 um between its pins, and read 358 ps at SS.
+Pins still over their slew limit on the extraction are repaired there (``repair_design`` with a 10% margin), the
+changed nets are routed again and extracted, and the stage stops if any pin is still over.
+
 RTL freeze
 ----------
 
