@@ -39,7 +39,7 @@ The last column names the test or run that covers each.
      - A clock trunk balanced to the slice clock pins clocks the slice's registers 85 to 120 ps late at FF. About 4,400 inbound bits then miss hold by 48 to 75 ps.
      - serious
      - The top's own trunk reaches each slice pin early by the slice's insertion delay at each corner.
-     - Flat timing at SS and FF across both levels, with the hold-buffer count of each routed run (``make own-flat-timing`` on the final top: hold across the boundary +16.2 ps at FF, runs/top_signoff.rst), and the clock report's boundary skew, which the routed trunk misses at FF (signoff/pending).
+     - Flat timing at SS and FF across both levels, with the hold-buffer count of each routed run (``make own-flat-timing`` on the release top: hold across the boundary +22.3 ps at FF), and the clock report's boundary skew (``make own-clock-report``: -8.3 to +2.5 ps at FF against 20 ps), both in runs/release_1.0.rst.
    * - R5
      - A completion leaves before its page's last ``dout_`` beat, by up to 8 cycles, and without bound while ``dout_tready`` is low.
      - moderate

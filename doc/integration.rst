@@ -7,22 +7,17 @@ supply on M9. This note gives the chip team what it needs to place, power, clock
 block does at its ports and registers is in the interface document (Naxos-LZE interface), and its inside in the
 specification (Naxos-LZE specification).
 
-The block is not signed off. The slice passes sign-off on its own, and the top misses the static IR drop and the slew
-of 17 scan-enable pins (see What was checked). The figures below come from the last recorded run of each level, named
-by its row in the run table. Figures that will move with the next layout, the IR drop and the clock insertion delay
-above all, are those of these runs.
+Both levels give SIGNOFF PASS in release 1.0, at commit 5ef1aef. The figures below come from that release's runs,
+named by their rows in the run table, or from the same layout's final flow reports and views where a section says so.
+Figures that rest on the register files' typical-only view or their stated power are estimates.
 
-=====================  =============  ===========================  ===============================================
-Run                    Level          Layout                       Run record
-=====================  =============  ===========================  ===============================================
-``top_0a9fcd8``        ``lze_top``    RTL 4ada518, flow d834d36    Top: whole sign-off run on the final top
-``slice_scan_mean``    ``lze_slice``  RTL 64d811d, flow 376aa43    Slice sign-off runs at three lanes: a scan_en
-                                                                   tree that the timer could not see, section
-                                                                   Fourth run: SIGNOFF PASS on the rebuilt slice
-=====================  =============  ===========================  ===============================================
-
-Where a run record does not give a figure, it was read from that run's final DEF, its timing views or its sign-off
-reports, as each section says.
+=================  =============  ============================  ================================================
+Run                Level          Layout                        Run record
+=================  =============  ============================  ================================================
+``release_1.0``    ``lze_top``    Clean clone of 5ef1aef        Release 1.0
+``release_1.0``    ``lze_slice``  Clean clone of 5ef1aef (the   Release 1.0
+                                  same GDS as RTL 137c40b)
+=================  =============  ============================  ================================================
 
 Outline
 -------
@@ -91,70 +86,76 @@ Level           Signals         Clock tree    Supply
 ``lze_top``     M2 to M7        M4 to M7      M1 and M2 rails, M5 straps in the channels, an M6 to M9 mesh
 ==============  ==============  ============  ==============================================================
 
-M8 and M9 carry only power. The top's signals cross the slices on M6 and M7. In run ``top_0a9fcd8`` sign-off found no
-signal wire above M7, and 47% of the top's 1.815 m of signal wire lay on M6 and M7.
+M8 and M9 carry only power. The top's signals cross the slices on M6 and M7. In run ``release_1.0`` sign-off found no
+signal wire above M7, and 44% of the top's 1.662 m of signal wire lay on M6 and M7.
 
 Power
 -----
 
 The block has one supply, ``VDD`` and ``VSS``. The kit's corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
-(0.77 V, 0 C). The supply pins are the top's M9 straps, 31 for each rail, 1.6 um wide and 21.6 um apart, with each
-``VSS`` strap 2.6 um west of its ``VDD`` strap. East of x = 432 um the straps end below the notch.
+(0.77 V, 0 C). The supply pins are the top's M9 straps, 123 for each rail, 1.6 um wide at a pitch of 5.4 um, with
+the ``VDD`` straps at x = 5.14 + 5.4 k um and each ``VSS`` strap 2.6 um west of its ``VDD`` strap. East of x = 432 um
+the straps end below the notch. Below M9 the top has 2.0 um M8 straps at 6.0 um, M7 straps that are four times as
+dense over the slices as in the channels, and M6 straps that land on the slices' M5 straps at every crossing (Naxos-LZE
+specification, section Power grid and IR drop).
 
 Bumps
 ~~~~~
 
-The IR-drop analysis feeds the grid at bumps on a square grid of 43.2 um for each rail, every second strap of the
-rail. The chip's bump map must feed the block at least this well, because the drop below was measured with it.
+The block is fed by a checkerboard of ``VDD`` and ``VSS`` bumps on a 50 um pitch with 25 um pads. The chip's bump
+map must feed the block at least this well, because the drop below was measured with it. Every bump site over the L
+is a supply bump, since the block's signals leave on chip wires at its west and south edges.
 
-======  =====  ==============================================  ===========================================
-Rail    Bumps  Columns, x in um                                Rows, y in um
-======  =====  ==============================================  ===========================================
-VDD     126    16, from 7.14 to 655.14                         9, from 21.6 to 367.2 (6 east of the notch
-                                                               edge, up to 237.6)
-VSS     120    15, from 26.14 to 630.94 (19.0 um east of VDD)  the same rows
-======  =====  ==============================================  ===========================================
+======  =====  =========================================================================================
+Rail    Bumps  Sites
+======  =====  =========================================================================================
+VDD     45     Columns at x = 25 + 50 c um (c = 0 to 12), rows at y = 34.171 + 50 r um (r = 0 to 7), where
+               c + r is even. Rows 5 to 7 have only columns 0 to 7, west of the notch
+VSS     44     The same columns and rows, where c + r is odd
+======  =====  =========================================================================================
 
-Each bump is modelled as a 16 um pad, five feed points along its strap.
+The rows are phased so that the middle lines of both slice rows lie 6.5 um from a row of pads. In the analysis each
+pad feeds its rail at the crossings of that rail's M9 and M8 straps under it, 12 to 20 points a pad.
 
 Supply current
 ~~~~~~~~~~~~~~
 
-Sign-off computed the power of run ``top_0a9fcd8`` at TT from the activity of the top bench's ``workload`` run, with
-each slice counted at the 75.99 mW of its own run. The activity comes from a run without cell delays, so glitch power
-is left out, and no other corner or peak current was computed.
+Sign-off computed the power of run ``release_1.0`` at TT from the activity of the top bench's ``workload`` run, with
+each slice counted at the 77.87 mW of the slice's own run. The activity comes from a run without cell delays, so glitch
+power is left out, and no other corner or peak current was computed. The register files' power is the figure that
+the specification states for them, so these are estimates.
 
 ====================  ==========  ======================
 Part                  Power (mW)  Current at 0.70 V (mA)
 ====================  ==========  ======================
-One slice             75.99       108.6
-Eight slices          607.9       868.4
-Top's own logic       28.7        41.0
-Block                 636.6       909.5
+One slice             77.87       111.2
+Eight slices          623.0       890.0
+Top's own logic       26.0        37.2
+Block                 649.0       927.1
 ====================  ==========  ======================
 
-The block's 909.5 mA enters on ``VDD`` and leaves on ``VSS``, on average 7.2 mA for each ``VDD`` bump and 7.6 mA for
-each ``VSS`` bump.
+The block's 927.1 mA enters on ``VDD`` and leaves on ``VSS``, on average 20.6 mA for each ``VDD`` bump and 21.1 mA
+for each ``VSS`` bump.
 
 IR drop
 ~~~~~~~
 
 The specification allows a static drop of 3% per rail and splits it between the levels, because their drops add:
-1.0% in the slice and 2.0% in the top. The top misses its share by far.
+1.0% in the slice and 2.0% in the top.
 
 ==============  ======  ================================================================  ===================
 Level           Share   Measured                                                          Run
 ==============  ======  ================================================================  ===================
-``lze_slice``   1.0%    0.39% (2.75 mV), fed over all of its M5 straps                    ``slice_scan_mean``
-``lze_top``     2.0%    7.58% on VDD (53.1 mV, in slice 1), 7.92% on VSS (55.5 mV, in     ``top_0a9fcd8``
-                        slice 4)
+``lze_slice``   1.0%    0.39% (2.75 mV), fed over all of its M5 straps                    ``release_1.0``
+``lze_top``     2.0%    1.27% on ``VDD`` (8.90 mV, in slice 1), 1.35% on ``VSS``          ``release_1.0``
+                        (9.48 mV, in slice 5)
 ==============  ======  ================================================================  ===================
 
-The worst points of the top's analysis lie inside the slices, which take their supply from the top's M6 straps
-through their own M5 straps. In the same analysis the top's own cells saw at most 27.9 mV on VDD (4.0%) and 27.2 mV
-on VSS (3.9%), in the channels between the slices, as read from its voltage map. The average drop was 2.95 mV on VDD
-and 2.79 mV on VSS. How the worst drop divides between the top's mesh, the M6 to M5 vias and the slices' grid has
-not been analysed, and the item stays open on the project's pending list.
+The worst points lie on the middle lines of the slices, because the analysis draws each slice's current from the
+middle of its M5 straps. The two levels' worst drops add to 1.74% of 0.70 V. The top's drop was split by segment on
+a layout with the previous slice and the same grid (run record *Top: power grid and static IR drop*): about 1.8 mV
+lay in the slices' M5 straps to the top's band of M6 straps, 1.1 to 1.3 mV in the vias into the slices, and the rest
+in the top's M6 to M9 mesh and under the pads. That split is an estimate outside sign-off.
 
 Clocks
 ------
@@ -170,31 +171,28 @@ its tree reaches the block's ``eng_clk`` pin early by the insertion delay below,
 Corner  Insertion delay, edge   Insertion delay behind  Registers behind inputs     Registers behind outputs
         at the pin (ps)         a BUFx4 driver (ps)     (ps from the mean)          (ps from the mean)
 ======  ======================  ======================  ==========================  ==========================
-SS      491.7                   517.1                   -16.0 to +9.3               -18.0 to +21.3
-TT      371.0                   386.9                   -11.6 to +9.5               -9.9 to +28.3
-FF      302.4                   313.2                   -8.5 to +8.6                -8.5 to +31.8
+SS      525.0                   536.9                   -12.2 to +16.4              -10.0 to +17.8
+TT      399.8                   408.2                   -13.2 to +13.0              -4.9 to +14.4
+FF      328.7                   334.8                   -14.1 to +11.1              -2.9 to +13.7
 ======  ======================  ======================  ==========================  ==========================
 
-The first column is the mean arrival that the block's timing views were written with, from an ideal edge at the pin.
-The second is the flow's report on the final database of run ``top_0a9fcd8``, with the pin driven by the
-``BUFx4_ASAP7_75t_L`` that the constraints assume, and sign-off's clock check of that run agrees with it within 3 ps.
-The two right-hand columns are from the same report. Sign-off holds every port register within 5% of the period
-(55.6 ps) of the mean, and found at most 30.9 ps (at FF). The timing views also give the tree's shortest and longest
-paths for a rising edge, 445.2 and 582.1 ps at SS and 267.5 and 380.2 ps at FF at the smallest input slew.
+The first column is the mean arrival that the block's timing views were written with, from an ideal edge at the pin,
+one corner a session. The other three are from the flow's final report of the same layout, with the pin driven by the
+``BUFx4_ASAP7_75t_L`` that the constraints assume. Both come from the layout of run ``release_1.0``. Sign-off holds
+every port register within 5% of the period (55.6 ps) of the mean.
 
-The insertion delay falls by 189 ps from SS to FF. A chip tree made of other buffers and wires will not scale the same
+The insertion delay falls by 196 ps from SS to FF. A chip tree made of other buffers and wires will not scale the same
 way, so if it is balanced at one corner it is off at the other. We met this at the slice pins inside the block: a
-trunk that led the pins at SS came 11 to 22 ps late at FF (Top: the slices' clock trunk, and where the top stops,
-section Trunk). Every port's minimum delay is 0, so hold binds at FF. We suggest setting the chip's lead at FF and
-then checking setup at SS.
+trunk that led the pins at SS came 11 to 22 ps late at FF, until the flow set the trunk's taps on its routed wires
+(run record *Top: the clock at the slice boundaries, and the hold buffers*). Every port's minimum delay is 0, so hold
+binds at FF. We suggest setting the chip's lead at FF and then checking setup at SS.
 
 Timed flat with the slices, the mean arrival of all registers lies later than the top's own, because the slices'
-78,336 registers count. Against that mean the port paths read -16.9 ps setup at SS and -12.0 ps hold at FF in run
-``top_0a9fcd8``. The project's flat timing shows these paths apart and does not judge them, since the budgets are set
-against the top's own registers.
+registers count. The project's flat timing shows the port paths against that mean apart and does not judge them,
+since the budgets are set against the top's own registers.
 
-``reg_clk`` reaches the register port's flops after 21.5, 16.5 and 13.8 ps on average at SS, TT and FF (31.8, 23.4
-and 18.7 ps behind the driver), against budgets of 5 ns, so it needs no close balancing.
+``reg_clk`` reaches the register port's flops after 21.4, 16.5 and 13.8 ps on average at SS, TT and FF (31.8, 23.4
+and 18.8 ps behind the driver), against budgets of 5 ns, so it needs no close balancing.
 
 In shift mode both clocks run at 10 ns through the same trees.
 
@@ -230,24 +228,24 @@ Mode            ``scan_en``     Clocks
 ``shift``       1               Both at 100 MHz (10 ns)
 ==============  ==============  ===================================================================
 
-Every flop except the eight synchronizer stages of the top is a rising-edge scan flop, 102,564 in all. The slices'
-chains go straight through the top to its scan pins, and no chain mixes clocks. Every chain inverts, because the scan
-flops have only an inverted output.
+Every flop except the eight synchronizer stages of the top is a rising-edge scan flop, 102,412 in all. The slices'
+chains go straight through the top to its scan pins, and no chain mixes clocks. The scan flops have only an inverted
+output, so a chain with an odd number of flops inverts the data it shifts and one with an even number does not.
 
 =============  ========================  ===========  ===============  ================================
 Chains         Ports                     Clock        Flops per chain  Where
 =============  ========================  ===========  ===============  ================================
-0 to 31        ``scan_in[4s+k]``,        ``eng_clk``  2,448            Chain k of slice s
-               ``scan_out[4s+k]``
+0 to 31        ``scan_in[4s+k]``,        ``eng_clk``  2,443 or 2,444   Chain k of slice s, with 2,444 flops
+               ``scan_out[4s+k]``                                      in chain 3
 32 to 34       ``scan_in[32:34]``,       ``eng_clk``  8,068            Top
                ``scan_out[32:34]``
 35             ``scan_in[35]``,          ``reg_clk``  24               Top's register port
                ``scan_out[35]``
 =============  ========================  ===========  ===============  ================================
 
-The longest chain takes 8,068 shift cycles to load, 80.7 us at 100 MHz. In run ``top_0a9fcd8`` the project's shift
+The longest chain takes 8,068 shift cycles to load, 80.7 us at 100 MHz. In run ``release_1.0`` the project's shift
 simulation passed 256 bits through every chain of the final netlists with both resets released, and sign-off's timing
-in shift mode had +231.1 ps setup at SS and +6.3 ps hold at FF. The tester's side takes 2,000 ps of the shift period
+in shift mode had +315.0 ps setup at SS and +8.4 ps hold at FF. The tester's side takes 2,000 ps of the shift period
 at the scan pins. In the functional mode the scan pins carry no data but keep a budget of 300 ps, so that no port is
 left untimed. Patterns and fault coverage are not part of this hand-off.
 
@@ -278,9 +276,9 @@ from registers through the frame's slice and its credit count. The timing views 
 output. ``csr_rdata`` leaves an ``eng_clk`` register that loads before ``csr_ack`` rises, so it is bounded at 6,111 ps
 from ``eng_clk`` (the crossing's 1,111 ps and the port's 5,000 ps) instead of being timed against ``reg_clk``.
 
-In run ``top_0a9fcd8`` the worst setup path of the whole block started at ``din_tvalid`` (+11.2 ps at SS, into the
-input credit counters), the worst output setup was ``din_tready`` (+75.8 ps at SS) and the worst output hold
-``dout_tdata`` (+56.8 ps at FF).
+In run ``release_1.0`` the worst setup path of the whole block started at ``cmpl_ready`` (+38.1 ps at SS, into the
+completion queue), the worst output setup was ``din_tready`` (+100.1 ps at SS) and the worst output hold
+``scan_out[35]`` (+72.0 ps at FF).
 
 What was checked
 ----------------
@@ -288,33 +286,28 @@ What was checked
 =================================  =============  ===================  ===========================================
 Check                              Level          Run                  Result
 =================================  =============  ===================  ===========================================
-Sign-off, every check              ``lze_slice``  ``slice_scan_mean``  SIGNOFF PASS, 28 checks passed
-Sign-off, every check              ``lze_top``    ``top_0a9fcd8``      SIGNOFF FAIL, 26 passed, three failed
-                                                                       (below)
-Timing, setup and hold, both       ``lze_top``    ``top_0a9fcd8``      Pass, setup +11.2 ps at SS and hold
-modes, SS, TT and FF                                                   +6.3 ps at FF, top paths timed against
+Sign-off, every check              ``lze_slice``  ``release_1.0``      SIGNOFF PASS, 28 checks passed, and 29 in
+                                                                       the release run
+Sign-off, every check              ``lze_top``    ``release_1.0``      SIGNOFF PASS, 29 checks passed
+Timing, setup and hold, both       ``lze_top``    ``release_1.0``      Pass, setup +38.1 ps at SS and hold
+modes, SS, TT and FF                                                   +8.4 ps at FF, top paths timed against
                                                                        the slices' views
-DRC, LVS, equivalence, bench on    ``lze_top``    ``top_0a9fcd8``      Pass
+Slew, capacitance and fanout       both           ``release_1.0``      Pass
+Static IR drop                     both           ``release_1.0``      Pass (see Power)
+DRC, LVS, equivalence, bench on    both           ``release_1.0``      Pass
 the RTL and the netlists,
-coverage, mutants
-Slew, capacitance and fanout       ``lze_top``    ``top_0a9fcd8``      Fail, 17 ``SE`` pins in slice 4's
-                                                                       assembler at 0.3354 ns against 0.32 ns
-                                                                       at SS
-Static IR drop                     ``lze_top``    ``top_0a9fcd8``      Fail (see Power)
-Clock-domain crossings             ``lze_top``    ``top_0a9fcd8``      Failed on a configuration entry that
-                                                                       matched no crossing, and passed alone
-                                                                       (6 of 6) on the same layout once the
-                                                                       entry was fixed
-Flat timing across both levels     both           ``top_0a9fcd8``      Pass in both modes at SS and FF
-Boundary clock skew                both           ``top_0a9fcd8``      Fail at FF, 26.0 to 46.2 ps against 20 ps
-                                                                       at six slices, although flat hold across
-                                                                       the boundary is +18.5 ps
-Shift through every chain          both           ``top_0a9fcd8``      Pass
-No unknown control output after    both           ``top_0a9fcd8``      Pass, 400 cycles
+coverage, mutants, crossings
+Flat timing across both levels     both           ``release_1.0``      Pass in both modes at SS and FF, hold
+                                                                       inside the slices +9.6 ps and across the
+                                                                       boundary +22.3 ps at FF
+Boundary clock skew                both           ``release_1.0``      Pass, -8.3 to +2.5 ps at FF against 20 ps
+Shift through every chain          both           ``release_1.0``      Pass, 256 bits through each of 36 chains
+No unknown control output after    both           ``release_1.0``      Pass, 400 cycles
 reset
-Approved cell list, SLVT share     both           ``top_0a9fcd8``      Pass on the final and ECO netlists, SLVT
-                                                                       at 0.02% of the top and 0.68% of the
+Approved cell list, SLVT share     both           ``release_1.0``      Pass on the final and ECO netlists, SLVT
+                                                                       at 0.01% of the top and 0.70% of the
                                                                        slice
+Hand-off files in a plain timer    both           ``release_1.0``      Pass, 12 sessions (see Hand-off)
 =================================  =============  ===================  ===========================================
 
 What was not checked, or only in part:
@@ -325,7 +318,8 @@ What was not checked, or only in part:
 - The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins and extracted no device, and at
   the top it traced the slices only to their pins.
 - The DRC deck ran on 563 of the top's 2,814 windows and on 44 of the slice's 216. Markers of the rules that stock
-  blocks also break (364,060 in 17 rules at the top) were not judged, and the kit has no antenna rules.
+  blocks also break (727,351 in 17 rules at the top, nearly all at the M7 to M8 via arrays over the slices, and 21,876
+  in 10 rules in the slice) were not judged, and the kit has no antenna rules.
 - Power was computed at TT only, without glitch power. Peak current, dynamic drop and electromigration were not
   judged, and crosstalk was not analysed.
 - Equivalence was proved with ``scan_en`` at 0 and the scan outputs left out. Of the RTL comparison's 77,283 points,
@@ -336,24 +330,29 @@ What was not checked, or only in part:
 Hand-off
 --------
 
-``make handoff`` collects the hand-off files from the final databases of the runs above. It is being written now,
-and the list below is what it is to deliver.
+``make handoff`` writes the hand-off files of both levels from their final databases into ``build/handoff/``, with a
+manifest (``manifest.tsv``) that gives each file's size, sha256, level, corner and mode, the commit, and the flow stage
+and stamp it came from. ``make handoff-check`` then reads each level's files in a plain timer (see What was checked).
 
-========================  ==========  ===============================================================================
-File                      Levels      Notes
-========================  ==========  ===============================================================================
-GDS                       top, slice  The top's GDS holds the eight slices. The 72 register files (64 of 128x64 and 8
-                                      of 64x64) are empty cells, and the integrator must merge their own layout
-LEF                       top, slice  Abstracts with the outline, pins and the obstruction over every layer
-Liberty, SS, TT and FF    top, slice  Timing models of the final databases. Paths through the register files rest on
-                                      their typical-only view and are estimates
-Netlist                   top, slice  Final netlists with the scan chains stitched. The top instantiates ``lze_slice``
-SPEF, one per corner      top, slice  Extracted from the final routing
-SDC, one per mode         top, slice  ``func`` and ``shift``. The port delays count from the mean clock arrival, which
-                                      the repository's constraints compute with a procedure of the sign-off
-                                      installation. The chip's tools lack it, so the hand-off copy must state the
-                                      arrival as a number
-Cell-list report          top, slice  No cell off the approved list in the final or ECO netlists, clock and hold
-                                      buffers included
-Manifest                              The list of these files
-========================  ==========  ===============================================================================
+==========================  ==========  =============================================================================
+File                        Levels      Notes
+==========================  ==========  =============================================================================
+``LEVEL.gds``               top, slice  The top's GDS holds the eight slices. The 72 register files (64 of 128x64 and 8
+                                        of 64x64) are empty cells, and the integrator must merge their layout under
+                                        the same cell names before DRC, LVS and mask data
+``LEVEL.lef``               top, slice  Abstracts with the outline, pins and blockage. The top's blockage covers the L
+                                        on M1 to M9 and leaves the notch free. The slice's covers M1 to M5
+``LEVEL_CORNER.lib``        top, slice  Timing models at SS, TT and FF, each written in a session of its own from
+                                        constraints without the clock port's driving cell. Paths through the
+                                        register files rest on their typical-only view and are estimates
+``LEVEL.v``                 top, slice  Final netlists with the scan chains stitched. The top instantiates
+                                        ``lze_slice``
+``LEVEL.spef``              top, slice  Extracted from the final routing. The kit has one set of RC rules, so one
+                                        file serves every corner
+``LEVEL_MODE_CORNER.sdc``   top, slice  ``func`` and ``shift`` at each corner. The port delays are numbers counted
+                                        from the pin's clock edge, with the register they were taken from and its
+                                        arrivals in a comment, and they need no procedure of this repository
+``manifest.tsv``                        The list of these files, with a header on the register files
+==========================  ==========  =============================================================================
+
+The cell-list report is committed (run record *Cell report*) and is written again by ``make cell-report``.

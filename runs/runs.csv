@@ -107,3 +107,9 @@ top_0a9fcd8,2026-12-25,lze_top,6_final FF,248.8,0.0,8.3,0,0,181368.7,89849,inser
 top_c4d0db0,2026-12-26,lze_top,6_final SS,30.7,0.0,30.9,0,0,180301.2,76676,one corner a session; new slice (137c40b); trunk stage and scan_en rebuild; insertion delay 585.8 ps; sign-off setup +49.9 ps
 top_c4d0db0,2026-12-26,lze_top,6_final TT,219.5,0.0,15.2,0,0,180301.2,76676,insertion delay 436.2 ps
 top_c4d0db0,2026-12-26,lze_top,6_final FF,282.0,0.0,7.6,0,0,180301.2,76676,insertion delay 350.8 ps; 8497 hold buffers; sign-off hold +7.7 ps; own clock report boundary skew -5.4 to +2.7 ps
+release_1.0,2026-12-26,lze_slice,6_final SS,28.6,0.0,17.6,0,0,11481.5,63765,clean clone of 5ef1aef; same GDS as 137c40b (sha256 9b0522b0...); insertion delay 195.6 ps
+release_1.0,2026-12-26,lze_slice,6_final TT,120.3,0.0,14.4,0,0,11481.5,63765,insertion delay 146.4 ps
+release_1.0,2026-12-26,lze_slice,6_final FF,160.2,0.0,9.2,0,0,11481.5,63765,insertion delay 118.9 ps; 2177 hold buffers
+release_1.0,2026-12-26,lze_top,6_final SS,30.4,0.0,26.2,0,0,180205.0,76674,clean clone of 5ef1aef; new grid; scan_en branch split; ECO slew round; insertion delay 536.9 ps
+release_1.0,2026-12-26,lze_top,6_final TT,189.7,0.0,15.2,0,0,180205.0,76674,insertion delay 408.2 ps
+release_1.0,2026-12-26,lze_top,6_final FF,283.8,0.0,8.2,0,0,180205.0,76674,insertion delay 334.8 ps; 8552 hold buffers
