@@ -71,7 +71,7 @@ Setup slack, worst mode and corner  +37.3 ps (SS)           +38.1 ps (SS)
 Hold slack, worst mode and corner   +8.8 ps (FF)            +8.4 ps (FF)
 Compression, lowest class           2.897 bytes/cycle       22.645 bytes/cycle
 Compression, workload mean          2.942                   22.900
-Decompression and its peak         7.877, 8.0              61.644, 64.0
+Decompression and its peak          7.877, 8.0              61.644, 64.0
 Power (TT, workload)                77.9 mW                 649.0 mW
 Static IR drop                      0.39%                   1.27% VDD, 1.35% VSS
 Synthesized and placed cells        55,853 and 63,765       47,484 and 76,674
