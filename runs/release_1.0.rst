@@ -10,10 +10,10 @@ limits beside it, in this order: ``make signoff``, ``signoff run --release`` on 
     SIGNOFF PASS lze_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS lze_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
     SIGNOFF PASS lze_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults        (--release)
+    SIGNOFF PASS lze_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults                (--release)
 
-The top's release run had passed 22 checks and found none failing when this record was written, 108 minutes in. Its
-clocks, sdc, constrained, exceptions, routing, levels, goals and record checks were still running, so the top has
-no release verdict yet (see Open).
+The release runs took 891 s for the slice and 7,244 s for the top. Their record checks compared every recorded figure
+with ``runs/signoff.csv`` (21 of 21 items at each level).
 
 How it ran
 ----------
@@ -137,10 +137,6 @@ and 1,849 clock-tree cells in the top and SLVT at 0.01% of the top and 0.70% of 
 
 Open
 ----
-
-The top's release run (``signoff run signoff/lze_top.toml --release``) did not finish in time for this record. Its
-whole run with ``--record`` on the same layout passed every check, and the release run adds the comparison of the
-figures with that record. Until it has run to its verdict, release 1.0 has a release verdict for the slice only.
 
 Nothing is on the pending lists. The mutant draws of the release runs left survivors, each listed with its outcome in
 the bench document (section Mutants). Two of them only slow compression and stay above the specification's rate, and
