@@ -78,11 +78,11 @@ cell list and the SLVT share.
 |---|---|
 | `rtl/`, `macros/` | The RTL, one module per file, and the register files' simulation models |
 | `model/` | The Python reference model and the generator of `tests/cases/` |
-| `tb/`, `tests/` | The testbenches of both levels, unit benches and their cases |
+| `tb/`, `tests/` | The testbenches of both levels as released and locked, the pending list of open sign-off items (`tb/pending`), unit benches and their cases |
 | `constraints/` | SDC of each level by mode (`func`, `shift`) |
 | `flow/` | The layout flow: a Tcl library and each level's setup, floorplan, clock and ECO files, driven by make |
 | `scripts/` | The cell-list strip, netlist checks and the project's own sign-off checks |
-| `signoff/` | Sign-off configurations, the locked limits, the pending list and the top's bump feed points (`lze_top.power.toml`, written by `flow/scripts/bump_sources.tcl`; `make check-bumps-lze_top` compares it with the final layout) |
+| `signoff/` | Sign-off configurations, the locked limits and the top's bump feed points (`lze_top.power.toml`, written by `flow/scripts/bump_sources.tcl`; `make check-bumps-lze_top` compares it with the final layout) |
 | `designs/` | The design descriptions that sign-off reads |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
 | `runs/` | The run table, run records and layout pictures |
