@@ -11,6 +11,7 @@ include tools/tools.mk
 include flow/synth.mk
 include flow/flow.mk
 include flow/handoff.mk
+include flow/derivative.mk
 include model/model.mk
 -include tb/bench.mk
 -include scripts/signoff.mk
@@ -28,7 +29,8 @@ help:
 CI_STEPS := model-test check-tools-selftest \
             ci-signoff-lze_slice ci-signoff-lze_top \
             place-lze_slice equiv-lze_slice-flow check-floorplan-lze_slice check-floorplan-selftest \
-            ci-early-lze_slice ci-early-lze_top
+            ci-early-lze_slice ci-early-lze_top \
+            ci-signoff-lze_slice_lanes4 ci-signoff-lze_top_lanes4 ci-early-lze_slice_lanes4 ci-early-lze_top_lanes4
 
 # Coverage joined at the RTL freeze (doc/plan.rst, RTL freeze)
 SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
@@ -50,6 +52,16 @@ ci:
 
 ci-signoff-%:
 	signoff run signoff/$*.toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci-$*
+
+# The four-lane derivative runs its bench on the released testbench, from its patched copy of the sources
+SIGNOFF_CI_CHECKS_LANES4 := lock,design,bench
+
+ci-signoff-%_lanes4: lanes4-tree
+	signoff run signoff/$*_lanes4.toml --only $(SIGNOFF_CI_CHECKS_LANES4) --out build/signoff/ci-$*_lanes4
+
+ci-early-%_lanes4: lanes4-tree
+	$(LANES4_MAKE) synth-$*
+	signoff run signoff/$*_lanes4.toml --early $(LANES4_TREE)/build/synth/$*/$*.v --out build/signoff/ci-early-$*_lanes4
 
 ci-early-lze_slice: place-lze_slice
 	signoff run signoff/lze_slice.toml --early build/flow/lze_slice/3_place.def --out build/signoff/ci-early-lze_slice

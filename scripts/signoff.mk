@@ -31,15 +31,23 @@ own_expect_failure = out=$$($(2) 2>&1); status=$$?; echo "$$out" | grep -E '$(3)
 OWN_CHECKS := own-flat-timing own-clock-report own-shift-sim own-reset-x own-cells own-slvt
 
 # Every level from RTL to GDS, the sign-off command on each level that was built, one run at a time because
-# each takes most of the memory, then the own checks. A step runs even when one before it failed, and the
+# each takes most of the memory, then the own checks of each build. A step runs even when one before it failed, and the
 # summary lists them all. make -n would run this recipe, since it calls make, so a dry run only names the steps.
 OWN_DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))
 # Each whole run writes its figures to runs/signoff.csv; a release adds --release (make signoff SIGNOFF_ARGS='--record
 # --release'), under which an open item fails
 SIGNOFF_ARGS ?= --record
 
+# Builds to sign off: the released levels, and the four-lane derivative from its patched copy (make signoff
+# SIGNOFF_BUILDS=lanes4 for the derivative alone). Each build's make is called in its own tree.
+SIGNOFF_BUILDS ?= released lanes4
+signoff_make_released = $(MAKE) --no-print-directory
+signoff_make_lanes4 = $(MAKE) --no-print-directory lanes4-tree > /dev/null && $(LANES4_MAKE)
+signoff_suffix_released :=
+signoff_suffix_lanes4 := _lanes4
+
 signoff:
-	@if [ -n "$(OWN_DRY_RUN)" ]; then echo "signoff: layouts of both levels, their sign-off runs, $(OWN_CHECKS)"; exit 0; fi; \
+	@if [ -n "$(OWN_DRY_RUN)" ]; then echo "signoff: for $(SIGNOFF_BUILDS), layouts of both levels, their sign-off runs, $(OWN_CHECKS)"; exit 0; fi; \
 	mkdir -p $(OWN_DIR); rm -f $(OWN_DIR)/signoff.summary; failed=0; \
 	step() { name=$$1; shift; start=$$(date +%s); \
 	  if "$$@"; then verdict=pass; else verdict=FAIL; failed=1; fi; \
@@ -49,13 +57,15 @@ signoff:
 	  signoff run signoff/$$1.toml $(SIGNOFF_ARGS) --out build/signoff/$$1 > build/signoff/$$1.log 2>&1; \
 	  result=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' build/signoff/$$1.log | tail -n 1); \
 	  echo "$$1: $${result:-no verdict, log in build/signoff/$$1.log}"; case "$$result" in "SIGNOFF PASS $$1:"*) ;; *) false ;; esac; }; \
-	step "layout lze_slice" $(MAKE) --no-print-directory route-lze_slice gds-lze_slice views-lze_slice \
+	$(foreach build,$(SIGNOFF_BUILDS),\
+	build_make() { $(signoff_make_$(build)) "$$@"; }; \
+	step "layout lze_slice$(signoff_suffix_$(build))" build_make route-lze_slice gds-lze_slice views-lze_slice \
 	  && slice_built=1 || slice_built=0; \
-	step "layout lze_top" $(MAKE) --no-print-directory route-lze_top gds-lze_top views-lze_top check-bumps-lze_top \
+	step "layout lze_top$(signoff_suffix_$(build))" build_make route-lze_top gds-lze_top views-lze_top check-bumps-lze_top \
 	  && top_built=1 || top_built=0; \
-	if [ $$slice_built = 1 ]; then step "signoff lze_slice" signoff_level lze_slice; fi; \
-	if [ $$top_built = 1 ]; then step "signoff lze_top" signoff_level lze_top; fi; \
-	for check in $(OWN_CHECKS); do step $$check $(MAKE) --no-print-directory $$check; done; \
+	if [ $$slice_built = 1 ]; then step "signoff lze_slice$(signoff_suffix_$(build))" signoff_level lze_slice$(signoff_suffix_$(build)); fi; \
+	if [ $$top_built = 1 ]; then step "signoff lze_top$(signoff_suffix_$(build))" signoff_level lze_top$(signoff_suffix_$(build)); fi; \
+	for check in $(OWN_CHECKS); do step $${check}$(signoff_suffix_$(build)) build_make $$check; done; ) \
 	echo; cat $(OWN_DIR)/signoff.summary; \
 	if [ $$failed -eq 0 ]; then echo "signoff: every level and check passed"; else echo "signoff: FAILED"; fi; \
 	exit $$failed

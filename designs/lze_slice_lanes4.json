@@ -1,0 +1,87 @@
+{
+  "top": "lze_slice",
+  "files": [
+    "build/lanes4/tree/rtl/lze_slice.v",
+    "build/lanes4/tree/rtl/lze_slice_port.v",
+    "build/lanes4/tree/rtl/lze_compress.v",
+    "build/lanes4/tree/rtl/lze_hash_search.v",
+    "build/lanes4/tree/rtl/lze_match_select.v",
+    "build/lanes4/tree/rtl/lze_match_extend.v",
+    "build/lanes4/tree/rtl/lze_token_pack.v",
+    "build/lanes4/tree/rtl/lze_decompress.v",
+    "build/lanes4/tree/rtl/lze_dec_input.v",
+    "build/lanes4/tree/rtl/lze_decoder.v",
+    "build/lanes4/tree/rtl/lze_copy_unit.v",
+    "build/lanes4/tree/rtl/lze_ram_128x64.v",
+    "build/lanes4/tree/rtl/lze_ram_64x64.v",
+    "build/lanes4/tree/rtl/lze_clock_gate.v",
+    "build/lanes4/tree/rtl/lze_sync.v",
+    "build/lanes4/tree/rtl/lze_reset_sync.v"
+  ],
+  "inc": [
+    "build/lanes4/tree/rtl"
+  ],
+  "clocks": [
+    {
+      "port": "eng_clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
+  ],
+  "reset": {
+    "port": "eng_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "lze_slice_tb",
+    "files": [
+      "tb/lze_bench_pkg.sv",
+      "tb/lze_slice_tb.sv"
+    ],
+    "inc": [
+      "build/lanes4/tree/rtl",
+      "tb"
+    ],
+    "data": [
+      "tests/cases/lanes4"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=basic +cases=tests/cases/lanes4",
+      "+test=lengths +cases=tests/cases/lanes4",
+      "+test=offsets +cases=tests/cases/lanes4",
+      "+test=errors +cases=tests/cases/lanes4",
+      "+test=stalls +cases=tests/cases/lanes4",
+      "+test=drawn +cases=tests/cases/lanes4",
+      "+test=backpressure +cases=tests/cases/lanes4",
+      "+test=resets +cases=tests/cases/lanes4",
+      "+test=mixed +seed=2 +cases=tests/cases/lanes4",
+      "+test=mixed +seed=3 +cases=tests/cases/lanes4",
+      "+test=workload +cases=tests/cases/lanes4"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/lze_model.py",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "build/lanes4/tree/flow/lze_slice/setup.tcl",
+    "sdc": [
+      "build/lanes4/tree/constraints/lze_slice_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "compress_bytes_per_lane_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "[MS-XCA] Xpress Compression Algorithm, sections 2.3 and 2.4"
+    ]
+  }
+}

@@ -1,0 +1,48 @@
+# Four-lane derivative: a copy of the released sources with the patches of eco/lanes4 applied, built by the
+# same rules in a build folder of its own, so that the released levels keep their bytes
+
+LANES4_DIR := build/lanes4
+LANES4_STAGE := $(LANES4_DIR)/stage
+LANES4_TREE := $(LANES4_DIR)/tree
+LANES4_PATCHES := $(sort $(wildcard eco/lanes4/*.patch))
+LANES4_SOURCES := Makefile rtl macros flow constraints scripts tools model tb tests designs signoff
+LANES4_MAKE = $(MAKE) --no-print-directory -C $(LANES4_TREE)
+
+# The copy is made afresh in a stage folder and then synchronized by content, so that files the patches
+# leave alone keep their dates in the derivative's tree and its make sees only real changes
+.PHONY: lanes4-tree
+lanes4-tree:
+	@rm -rf $(LANES4_STAGE)
+	@mkdir -p $(LANES4_STAGE) $(LANES4_TREE)
+	@cp -r $(LANES4_SOURCES) $(LANES4_STAGE)/
+	@for patch in $(LANES4_PATCHES); do \
+	  patch -p1 -s --no-backup-if-mismatch -d $(LANES4_STAGE) < $$patch || { echo "lanes4: $$patch does not apply"; exit 1; }; \
+	done
+	@rsync -rc --delete --exclude /build $(LANES4_STAGE)/ $(LANES4_TREE)/
+	@echo "lanes4: tree with $(words $(LANES4_PATCHES)) patches in $(LANES4_TREE)"
+
+# Any target of the released build, on the derivative: make lanes4-synth-lze_slice, lanes4-route-lze_top, ...
+lanes4-%: lanes4-tree
+	@$(LANES4_MAKE) $*
+
+# Case vectors at four lanes, from the same generator as the released set
+.PHONY: cases-lanes4
+cases-lanes4:
+	$(MODEL_PYTHON) model/gen_cases.py --lanes 4 --out tests/cases/lanes4
+
+# The released levels must keep their bytes while the derivative is built beside them
+RELEASE_1_0_SHA256 := runs/release_1.0.sha256
+
+.PHONY: check-release-1.0 check-release-1.0-selftest
+check-release-1.0:
+	@grep -v '^#' $(RELEASE_1_0_SHA256) | sha256sum --check --strict
+	@echo "release 1.0: $$(grep -vc '^#' $(RELEASE_1_0_SHA256)) files equal to the released bytes"
+
+# The same list with the derivative's slice in place of the released one must fail
+check-release-1.0-selftest:
+	@mkdir -p $(LANES4_DIR)
+	@grep -v '^#' $(RELEASE_1_0_SHA256) | sed 's# build/flow/lze_slice/# $(LANES4_TREE)/build/flow/lze_slice/#' \
+	  > $(LANES4_DIR)/release_selftest.sha256
+	@if sha256sum --check --strict --quiet $(LANES4_DIR)/release_selftest.sha256; then \
+	  echo "selftest: the derivative's slice passed as released"; exit 1; \
+	else echo "selftest: failed as it must"; fi
