@@ -134,4 +134,4 @@ stage = "layout"
 reason = "scan flops are swapped and the chains stitched after the floorplan"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,cases=lanes4"
