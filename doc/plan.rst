@@ -133,6 +133,16 @@ For example, a match of 15 bytes at y whose bytes y+6 to y+13 the hash search fo
 code 14, and match select compares from y+14 on. The same match with code 15 is compared from y+6, and both end at
 y+15. Bank arbitration, stalls and backpressure therefore change when a token is coded, never which token.
 
+The four-lane derivative (``eco/lanes4``, patch ``0002-premeasure-14``) differs here. Its hash search compares nine
+bytes, ``b[q+6..q+14]`` with ``b[p+6..p+14]``, and passes code 12 when L is exactly 14: the first eight are equal and
+the ninth differs or lies past the page end. Match select codes a candidate with code 12 as it codes the other
+measured lengths (codes 6 to 10 and 13), in the parse cycle, with no page-buffer read and no stop. Code 14 still
+means 14 or more, and since the first lane's ninth byte always lies in the two words, from that lane it means 15 or
+more. A later lane at the same offset whose bytes run past the two words is also coded, when its first differing
+byte or the page end lies within them, and otherwise keeps code 15 (or 14 when its eight bytes are in the words and
+equal). The tokens are those of the rules above, so the reference model serves both lane counts, and the
+four-lane case vectors come from the same generator.
+
 Page-buffer reads
 ~~~~~~~~~~~~~~~~~
 
@@ -165,6 +175,16 @@ since the ring of sixteen groups keeps the hash search running. Class ``exact_14
 are back-to-back 14-byte matches whose sides share banks in both compares, runs at 2.942 bytes a cycle on the slice,
 the pace of the hash search (slice bench run ``test=workload``). The read order above gives no bound for every page,
 so the rate rests on the page classes of the benches.
+
+At four lanes a match of 14 bytes has only 14 / 4 = 3.5 cycles of hashing, so back-to-back 14-byte matches that
+stop the parse for three or four cycles each would set its pace. In the four-lane derivative a measured match of
+exactly 14 bytes (code 12, see Pre-measure) takes one parse cycle, and pages 4 to 7 of class ``exact_14`` run at
+the pace of the hash search. The class runs at 3.848 bytes a cycle on the slice against the limit of 3.8 (slice bench
+run ``test=workload`` with ``+cases=tests/cases/lanes4``, run record "Compression parse at four lanes: class exact_14"); its slowest
+pages are 0 to 3, which the parse codes mostly as matches of 7 to 13 bytes and window literals, and which wait
+whenever the hash search could not measure a token start. Matches of 15 bytes or more still stop the parse: back to
+back, from sources that share banks with the match, 15-byte matches run at 3.556 in the compression unit bench, and
+no page class of the benches holds them.
 
 Tokens to bytes
 ~~~~~~~~~~~~~~~

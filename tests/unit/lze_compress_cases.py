@@ -154,6 +154,17 @@ def main():
         else:
             sys.exit(f'no page with a long match {distance} bytes after a pending nibble')
 
+    # A released nibble followed by a match of exactly 14 bytes, which the four-lane derivative codes without
+    # stopping the parse (10 and a rest match of 4). Drawn from its own generator, so the pages above stay.
+    release_rng = random.Random(args.seed + 14)
+    for _ in range(200):
+        page = release_page(release_rng, 14)
+        if 14 in released_lengths(page, args.lanes):
+            pages.append(page)
+            break
+    else:
+        sys.exit('no page with a released nibble before a match of 14')
+
     workload_first = len(pages)
     for _ in range(args.workload):
         pages.append(mixed_page(rng) if rng.randrange(2) else text_page(rng))
