@@ -161,9 +161,9 @@ those beats. While ``dout_tready`` is low, no completion of a job with output st
 Throughput
 ~~~~~~~~~~
 
-Each slice compresses ``HASH_LANES`` bytes per cycle (three as built) and decompresses up to eight. The eight slices
-together decompress up to 64 bytes per cycle, which is 57.6 GB/s at 900 MHz. A decompressed byte reaches the slice's
-output at most nine cycles after the compressed beat that holds it has entered an idle slice.
+Each slice compresses ``HASH_LANES`` bytes per cycle (three in release 1.0, four in the four-lane derivative) and
+decompresses up to eight. The eight slices together decompress up to 64 bytes per cycle, which is 57.6 GB/s at
+900 MHz. A decompressed byte reaches the slice's output at most nine cycles after the compressed beat that holds it has entered an idle slice.
 
 Registers
 ---------
@@ -178,7 +178,8 @@ access itself is done at one ``eng_clk`` edge between the rise of ``csr_req`` an
 =======  ===============  ======  ==========  =========================================================
 Offset   Name             Access  Reset       Fields
 =======  ===============  ======  ==========  =========================================================
-0x000    ``ID``           RO      0x4C5A0103  31:16 0x4C5A, 15:8 version 1, 3:0 hash lanes (3)
+0x000    ``ID``           RO      0x4C5A0103  31:16 0x4C5A, 15:8 version 1, 3:0 hash lanes (3, and 4 with
+                                              reset value 0x4C5A0104 in the four-lane derivative)
 0x004    ``CTRL``         RW      0x0000FF01  0 dispatch enable, 15:8 slice enable
 0x008    ``STATUS``       RO      \-          7:0 slice busy, 15:8 slice ready, 16 descriptor queue empty,
                                               17 completion queue empty
