@@ -46,3 +46,15 @@ check-release-1.0-selftest:
 	@if sha256sum --check --strict --quiet $(LANES4_DIR)/release_selftest.sha256; then \
 	  echo "selftest: the derivative's slice passed as released"; exit 1; \
 	else echo "selftest: failed as it must"; fi
+
+# Hand-off views of the derivative, with their own manifest in its tree's build/handoff, and the cell report of
+# its netlists beside the released one
+.PHONY: handoff-lanes4 handoff-check-lanes4 cell-report-lanes4
+handoff-lanes4: lanes4-tree
+	@$(LANES4_MAKE) handoff
+
+handoff-check-lanes4: lanes4-tree
+	@$(LANES4_MAKE) handoff-check
+
+cell-report-lanes4: lanes4-tree
+	@$(LANES4_MAKE) cell-report CELL_REPORT=$(abspath runs/cell_report_lanes4.rst)
