@@ -351,8 +351,42 @@ File                        Levels      Notes
                                         file serves every corner
 ``LEVEL_MODE_CORNER.sdc``   top, slice  ``func`` and ``shift`` at each corner. The port delays are numbers counted
                                         from the pin's clock edge, with the register they were taken from and its
-                                        arrivals in a comment, and they need no procedure of this repository
+                                        arrivals in a comment, and they need no procedure of this repository.
+                                        The top's shift files hold ``scan_en`` at pins (see Shift constraints)
 ``manifest.tsv``                        The list of these files, with a header on the register files
 ==========================  ==========  =============================================================================
+
+Shift constraints
+~~~~~~~~~~~~~~~~~
+
+In shift mode ``scan_en`` is 1, which selects every flop's scan input and holds every clock gate open. The project's
+constraints say so with one case analysis on the port. The top's hand-off constraints set the constant at the pins
+that ``scan_en`` reaches through its buffers instead, and leave out the test enables (``SE``) of the clock gates:
+
+=============  ==========================================  ==================================================
+Level          Set to 1 in ``LEVEL_shift_CORNER.sdc``      Left out
+=============  ==========================================  ==================================================
+``lze_top``    24,236 pins: ``SE`` of the 24,228 scan      ``SE`` of the 1,102 clock gates (``ICGx*``), with
+               flops and ``scan_en`` of the 8 slices       a false path to each
+``lze_slice``  The ``scan_en`` port, as in the project's   Nothing, since the slice has no clock gate
+               constraints
+=============  ==========================================  ==================================================
+
+The reason lies in how OpenSTA reads the kit's clock gates. Their Liberty gives ``GCLK`` three arcs from ``CLK``:
+an unconditional one that passes both edges, and two conditional ones (when ``ENA + !ENA * SE`` and when
+``!ENA * !SE``) that pass only the falling edge. With ``SE`` at a constant 1 the first condition always holds, so
+the timer disables the unconditional arc and keeps the conditional one. No rising edge then passes a gate, and
+with the case analysis on the port 20,179 of the top's 24,236 flops were left untimed in shift mode. With
+``SE`` left free, the unconditional arc stays and the rising edge reaches them. The gates are open in shift either
+way, so nothing is lost. The false path keeps ``scan_en`` from being timed to the gates, as the constant does, and
+``scan_en`` gets an input delay of 0 on ``eng_clk`` only because this timer otherwise lists the gates' test enables
+as unconstrained endpoints. In the functional mode ``scan_en`` is 0, the enable (``ENA``) decides, and the
+constant stays on the port.
+
+In run ``handoff_shift`` the plain timer timed every flop of the top and the eight slices in shift mode, and its
+worst slacks came within 0.6 ps of the flow's at every corner (setup +313.8 ps at SS, hold +8.3 ps at FF). The flow's timer
+gives the same slacks under either form. An integrator who merges these constraints into the chip's must keep
+``scan_en``'s constant off the gates' test enables in the same way, or time shift mode in a timer that keeps the
+gate's unconditional arc (run record *Hand-off views and their check*, section Shift mode in the plain timer).
 
 The cell-list report is committed (run record *Cell report*) and is written again by ``make cell-report``.

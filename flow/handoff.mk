@@ -67,8 +67,10 @@ $(HANDOFF_WORK)/$(1)_$(2)_$(3).timing: $(FLOW_BUILD)/$(1)/6_final.odb constraint
 	@$$(call handoff_session,$(1),$(2),$(3),constraints/$(1)_$(2).sdc,$$@,HANDOFF_HELD_SDC=$(abspath $(HANDOFF_WORK)/$(1)_$(2)_$(3).held.sdc))
 	@grep '^handoff:' $$@.log
 
-$(HANDOFF_WORK)/$(1)_$(2)_$(3).base.sdc: $(HANDOFF_WORK)/$(1)_$(2)_$(3).timing scripts/handoff/write_sdc.py
+$(HANDOFF_WORK)/$(1)_$(2)_$(3).base.sdc: $(HANDOFF_WORK)/$(1)_$(2)_$(3).timing $(HANDOFF_DIR)/$(1)/$(1).v \
+  scripts/handoff/write_sdc.py $(KIT_DONE)
 	@$(PYTHON) scripts/handoff/write_sdc.py numbers constraints/$(1)_$(2).sdc --timing $$< --out $$@ \
+	  --netlist $(HANDOFF_DIR)/$(1)/$(1).v --kit $(KIT_DIR) \
 	  --title "Hand-off constraints of $(1) at $(3), written by scripts/handoff/write_sdc.py from constraints/$(1)_$(2).sdc"
 
 $(HANDOFF_WORK)/$(1)_$(2)_$(3).base.timing: $(HANDOFF_WORK)/$(1)_$(2)_$(3).base.sdc scripts/handoff/port_timing.tcl
@@ -108,9 +110,6 @@ HANDOFF_KIT_LIBS = $(foreach vt,$(KIT_THRESHOLDS),$(call kit_sources,$(vt),$(1))
   $(foreach macro,fakeregfile_128x64 fakeregfile_64x64,$(ASAP7_DIR)/lib/NLDM/$(macro).lib)
 # The kit's Liberty puts timing groups on some output pins, which the timer reads with warning 1212
 HANDOFF_KIT_WARNINGS := 1212
-# Shift mode holds every clock gate open through its test enable, and this timer then passes no clock through
-# the kit's gate cells, so there the registers behind them go untimed
-HANDOFF_GATED_MODES := shift
 
 # $(1) level, $(2) corner, $(3) constraints, $(4) log
 handoff_check_session = HANDOFF_LIBS="$(call HANDOFF_KIT_LIBS,$(2)) \
@@ -121,8 +120,7 @@ handoff_check_session = HANDOFF_LIBS="$(call HANDOFF_KIT_LIBS,$(2)) \
 
 handoff_judge = $(PYTHON) scripts/handoff/judge_timing.py $(1) --timing-dir $(HANDOFF_WORK) \
   $(foreach level,$(HANDOFF_LEVELS),--flow-report $(level)=$(FLOW_BUILD)/$(level)/reports/6_final.corners) \
-  --tolerance $(HANDOFF_TOLERANCE_PS) --kit $(ASAP7_DIR) $(addprefix --allow-warning ,$(HANDOFF_KIT_WARNINGS)) \
-  $(addprefix --gated-mode ,$(HANDOFF_GATED_MODES))
+  --tolerance $(HANDOFF_TOLERANCE_PS) --kit $(ASAP7_DIR) $(addprefix --allow-warning ,$(HANDOFF_KIT_WARNINGS))
 
 HANDOFF_SESSIONS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(FLOW_CORNERS),\
   $(level)_$(mode)_$(corner))))
@@ -138,23 +136,78 @@ handoff-check: handoff $(foreach level,$(HANDOFF_LEVELS),$(FLOW_BUILD)/$(level)/
 	  $(call handoff_check_run,$(level),$(mode),$(corner))))) true
 	@$(call handoff_judge,$(addprefix $(HANDOFF_CHECK)/,$(addsuffix .log,$(HANDOFF_SESSIONS)))) --summary $(HANDOFF_CHECK)/summary.txt
 
-# The check must refuse constraints with a misspelt port, and the abstract check a top blocked over its notch
+# The check must refuse constraints with a misspelt port, and shift constraints that hold scan_en at 1 on the
+# port, which leaves the registers behind the clock gates untimed. The abstract check must refuse a top
+# blocked over its notch.
 HANDOFF_SELFTEST := $(HANDOFF_WORK)/selftest
 
-handoff-selftest: handoff
+# $(1) mode, $(2) constraints appended to the top's at SS, $(3) pattern that the failure must show
+handoff_selftest_timing = cat $(HANDOFF_DIR)/lze_top/lze_top_$(1)_SS.sdc $(2) > $(HANDOFF_SELFTEST)/lze_top_$(1)_SS.sdc; \
+  cp $(HANDOFF_WORK)/lze_top_$(1)_SS.timing $(HANDOFF_SELFTEST)/; \
+  $(call handoff_check_session,lze_top,SS,$(HANDOFF_SELFTEST)/lze_top_$(1)_SS.sdc,$(HANDOFF_SELFTEST)/lze_top_$(1)_SS.log) || true; \
+  out=$$($(PYTHON) scripts/handoff/judge_timing.py $(HANDOFF_SELFTEST)/lze_top_$(1)_SS.log --timing-dir $(HANDOFF_SELFTEST) \
+    --tolerance $(HANDOFF_TOLERANCE_PS) --kit $(ASAP7_DIR) $(addprefix --allow-warning ,$(HANDOFF_KIT_WARNINGS)) 2>&1); \
+  status=$$?; echo "$$out"; \
+  if [ $$status -eq 1 ] && echo "$$out" | grep -qE '$(3)'; then echo "selftest: failed as it must"; \
+  else echo "selftest: expected the timer check to fail on $(2), got exit $$status"; exit 1; fi
+
+# The cause, in one clock gate and two flops at SS: scan_en at 1 on the port leaves the flop behind the gate
+# without a rising clock edge, and at 1 on the flops' SE pins only it does not
+HANDOFF_GATE_LIBS = $(filter $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_% $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_%,\
+  $(call HANDOFF_KIT_LIBS,SS))
+
+.PHONY: handoff-gate-case
+handoff-gate-case:
 	@mkdir -p $(HANDOFF_SELFTEST)
-	@cat $(HANDOFF_DIR)/lze_top/lze_top_func_SS.sdc tests/cases/handoff_misspelt_port.sdc > $(HANDOFF_SELFTEST)/lze_top_func_SS.sdc
-	@cp $(HANDOFF_WORK)/lze_top_func_SS.timing $(HANDOFF_SELFTEST)/
-	@$(call handoff_check_session,lze_top,SS,$(HANDOFF_SELFTEST)/lze_top_func_SS.sdc,$(HANDOFF_SELFTEST)/lze_top_func_SS.log) || true
-	@out=$$($(PYTHON) scripts/handoff/judge_timing.py $(HANDOFF_SELFTEST)/lze_top_func_SS.log --timing-dir $(HANDOFF_SELFTEST) \
-	    --tolerance $(HANDOFF_TOLERANCE_PS) --kit $(ASAP7_DIR) $(addprefix --allow-warning ,$(HANDOFF_KIT_WARNINGS)) 2>&1); \
-	  status=$$?; echo "$$out"; \
-	  if [ $$status -eq 1 ] && echo "$$out" | grep -q 'dout_tvaild'; then echo "selftest: failed as it must"; \
-	  else echo "selftest: expected the timer check to fail on dout_tvaild, got exit $$status"; exit 1; fi
+	@for form in port pins; do \
+	  HANDOFF_LIBS="$(HANDOFF_GATE_LIBS)" HANDOFF_GATE_FORM=$$form $(HANDOFF_STA) -no_init -exit tests/cases/handoff_gate.tcl \
+	    > $(HANDOFF_SELFTEST)/gate_$$form.log 2>&1; \
+	  grep -E '^gate-case|Disabled|Condition|->|unconstrained' $(HANDOFF_SELFTEST)/gate_$$form.log; \
+	done
+	@if grep -q '^gate-case: port rise -INF' $(HANDOFF_SELFTEST)/gate_port.log \
+	    && grep -qE '^gate-case: pins rise [0-9.]+ fall [0-9.]+$$' $(HANDOFF_SELFTEST)/gate_pins.log \
+	    && ! grep -q 'unconstrained' $(HANDOFF_SELFTEST)/gate_pins.log; then \
+	  echo "gate-case: the gated flop has no rising clock edge with scan_en's case on the port, and has one with it on the flops"; \
+	else echo "gate-case: the timer no longer behaves as the hand-off's shift constraints assume"; exit 1; fi
+
+handoff-selftest: handoff handoff-gate-case
+	@mkdir -p $(HANDOFF_SELFTEST)
+	@$(call handoff_selftest_timing,func,tests/cases/handoff_misspelt_port.sdc,dout_tvaild)
+	@$(call handoff_selftest_timing,shift,tests/cases/handoff_scan_en_port.sdc,registers untimed .*such as [^ ]+)
 	@out=$$($(PYTHON) scripts/handoff/check_lef.py tests/cases/handoff_box_abstract.lef --def $(FLOW_BUILD)/lze_top/6_final.def \
 	    --macro lze_top $(HANDOFF_LEF_LAYERS_lze_top) 2>&1); status=$$?; echo "$$out"; \
 	  if [ $$status -eq 1 ] && echo "$$out" | grep -q 'notch'; then echo "selftest: failed as it must"; \
 	  else echo "selftest: expected the abstract check to fail on the notch, got exit $$status"; exit 1; fi
+
+# The four-lane derivative must take the released block's place, so its abstracts must match the released
+# ones in outline, pins and blockage. Its hand-off is written in its own copy of the repository.
+HANDOFF_LANES4 := build/lanes4/tree/$(HANDOFF_DIR)
+
+.PHONY: handoff-compare-lanes4 handoff-compare-selftest
+handoff-compare-lanes4: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/$(level).lef)
+	@failed=0; for level in $(HANDOFF_LEVELS); do \
+	  $(PYTHON) scripts/handoff/compare_lef.py $(HANDOFF_DIR)/$$level/$$level.lef $(HANDOFF_LANES4)/$$level/$$level.lef \
+	    || failed=1; \
+	done; exit $$failed
+
+# The released top against itself, against a copy with din_tdata[0] one M4 track (0.048 um) further north,
+# and against a file that does not exist
+HANDOFF_MOVED_PIN := din_tdata[0]
+HANDOFF_MOVED_LEF := $(HANDOFF_SELFTEST)/lze_top_moved_pin.lef
+
+handoff-compare-selftest: $(HANDOFF_DIR)/lze_top/lze_top.lef
+	@mkdir -p $(HANDOFF_SELFTEST)
+	@$(PYTHON) scripts/handoff/compare_lef.py $< $<
+	@awk -v pin='$(HANDOFF_MOVED_PIN)' -v step=0.048 '$$1 == "PIN" && $$2 == pin { inside = 1 } \
+	  $$1 == "END" && $$2 == pin { inside = 0 } \
+	  inside && $$1 == "RECT" { $$3 = sprintf("%.3f", $$3 + step); $$5 = sprintf("%.3f", $$5 + step); moved++ } \
+	  { print } END { if (moved != 1) exit 1 }' $< > $(HANDOFF_MOVED_LEF)
+	@out=$$($(PYTHON) scripts/handoff/compare_lef.py $< $(HANDOFF_MOVED_LEF) 2>&1); status=$$?; echo "$$out"; \
+	  if [ $$status -eq 1 ] && echo "$$out" | grep -qF 'pin $(HANDOFF_MOVED_PIN):'; then echo "selftest: failed as it must"; \
+	  else echo "selftest: expected the comparison to fail on $(HANDOFF_MOVED_PIN), got exit $$status"; exit 1; fi
+	@out=$$($(PYTHON) scripts/handoff/compare_lef.py $< $(HANDOFF_SELFTEST)/missing.lef 2>&1); status=$$?; echo "$$out"; \
+	  if [ $$status -eq 2 ]; then echo "selftest: failed as it must"; \
+	  else echo "selftest: expected the comparison to fail on the missing file with exit 2, got exit $$status"; exit 1; fi
 
 # Cells of each level's synthesized, ECO and final netlists; the report is committed
 CELL_REPORT := runs/cell_report.rst

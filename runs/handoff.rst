@@ -54,14 +54,110 @@ under the project's constraints, 188.9 ps under the hand-off ones), so it comes 
 not judged. Unread inputs (the reserved bits) carry no slack in the flow's timer and are left out.
 
 Two findings concern the integrator. In shift mode ``scan_en`` holds every clock gate open through its test
-enable, and OpenSTA then passes no rising edge through the kit's ICG cells: 20,179 registers of the top go
-untimed there, with 36,727 unconstrained endpoints. The check accepts that only in shift mode and only where
-every untimed register sits behind a clock gate, and it does not compare those slacks. The flow's timer times
-these registers, and its third session above found the shift constraints complete. The slice has no such
-register. Second, OpenSTA reads an output delay against a register pin more leniently than the flow's timer:
+enable, and OpenSTA then passed no rising edge through the kit's ICG cells: 20,179 registers of the top went
+untimed there, with 36,727 unconstrained endpoints. This run's check accepted that in shift mode. The section
+*Shift mode in the plain timer* below gives the cause and the constraints that time every register. Second,
+OpenSTA reads an output delay against a register pin more leniently than the flow's timer:
 under the project's constraints sta gave most of the top's outputs about 52 ps more slack at SS than the flow's
 timer (up to 75 ps on the scan outputs), and sign-off's own timing gave ``din_tready`` 75.8 ps of output setup
 slack against the flow's 14.7 ps. The hand-off numbers follow the flow's timer, the stricter reading.
+
+Shift mode in the plain timer
+-----------------------------
+
+Run ``handoff_shift``: ``make handoff``, ``make handoff-check``, ``make handoff-selftest`` and
+``make handoff-compare-selftest`` on the working tree of commit 154fabb with the changes of this section, on the
+1.0 layouts in ``build/flow`` (their GDS re-dated at 15:29 UTC, every other input as before). No layout stage was
+started. On a machine shared with other builds, ``make handoff`` took 624 s and ``make handoff-check`` 501 s.
+
+The cause is in the kit's clock gates. In every ``ICGx*`` cell of the nine ``asap7sc7p5t_SEQ`` Liberty files,
+``GCLK`` has three arcs from ``CLK``. Two are conditional and carry only a falling edge, and the third has no
+condition and carries both. In ``ICGx1_ASAP7_75t_R`` at SS (RVT):
+
+::
+
+        timing_type : combinational_fall;
+        when : "(ENA) + (!ENA * SE)";
+        cell_fall (delay_template_7x7) {
+    ...
+        timing_type : combinational_fall;
+        when : "(!ENA * !SE)";
+        cell_fall (delay_template_7x7) {
+    ...
+        timing_sense : positive_unate;
+        cell_rise (delay_template_7x7) {
+
+With ``SE`` at a constant 1 the first condition always holds, and OpenSTA then disables the arc without a
+condition, as well as the second one. ``make handoff-gate-case`` shows it on one gate and two scan flops
+(``tests/cases/handoff_gate.v``) at SS, with ``scan_en`` at 1 on the port:
+
+::
+
+    CLK -> GCLK combinational
+      Disabled by constant
+      ^ -> ^ 14.51:15.36
+      v -> v 14.65:15.35
+    ...
+    CLK -> GCLK combinational
+      Condition: ENA+(!ENA*SE)
+      v -> v 14.41:15.08
+    gate-case: port rise -INF fall 5015.084473
+
+Only the falling edge reaches the flop behind the gate, so as a rising-edge flop it is never clocked. With the
+constant on the two flops' ``SE`` pins only, no arc is disabled and the flop's clock pin sees both edges
+(``gate-case: pins rise 15.360578 fall 5015.345215``). With ``ENA`` at a constant 1 the gate would fail in the
+same way. In the functional mode ``SE`` is 0 and ``ENA`` comes from logic, so neither condition is constant and
+the plain arc stays. The flow's timer keeps the plain arc in both modes, so the project's constraints need no
+change.
+
+The fix is in the constraint generator. Where a case analysis on a port reaches a clock gate's ``SE`` at 1
+through buffers and inverters of the hand-off netlist, the hand-off constraints set the constant on every other
+pin it reaches and leave the gates' ``SE`` free. Each gate's ``SE`` gets a false path, and ``scan_en`` an input
+delay of 0, because without an arrival OpenSTA lists the 1,102 pins as unconstrained endpoints even under the
+false path. A logic gate on the way stops the generator, since the constant could pass it to a clock gate unseen.
+At the top that is 24,236 pins at 1 (24,228 flops' ``SE`` and 8 slices' ``scan_en``) and 1,102 gates left out.
+The slice has no clock gate, and its shift constraints came out byte for byte as before. In the third session,
+which times the finished files in the flow's timer, every port came within 0.05 ps of the project's constraints
+and the worst slacks were the same (at SS setup 313.733 ps and hold 26.176 ps under both).
+
+The check now counts, in every session, the edge-triggered registers whose clock pin lacks a rising or a falling
+arrival, and names the first 20. It fails on any such register, and on a log without the count. The allowance for
+shift mode is gone, and worst slacks are compared in both modes.
+
+======  ======  ================  ================  ===============  ===============  ===============
+Mode    Corner  Registers timed,  Registers timed,  Setup/hold       Setup/hold       Flow session
+                before            after             before (ps)      after (ps)       (ps)
+======  ======  ================  ================  ===============  ===============  ===============
+shift   SS      4,065 of 24,244   24,244 of 24,244  313.8 / 31.8     313.8 / 26.2     313.7 / 26.2
+shift   TT      4,065 of 24,244   24,244 of 24,244  550.1 / 15.8     550.1 / 15.8     550.1 / 15.2
+shift   FF      4,065 of 24,244   24,244 of 24,244  684.4 / 8.3      684.4 / 8.3      684.2 / 8.2
+======  ======  ================  ================  ===============  ===============  ===============
+
+These are the top's shift sessions, against the flow's session on the same database under the project's
+constraints. At SS the old form read the worst hold 5.6 ps too high, since that path lies behind a gate. The 24,244
+registers are the 24,236 flops and the 8 slice models. The other nine sessions pass too, with every register timed
+(9,782 in the slice), and all 12 pass within the 3 ps tolerance. The before column is ``make handoff-check`` on
+the old form, which this run's first ``make handoff`` wrote. Its top sessions ran with the new count already, and
+its verdict stopped on the option that was removed, so the judge was run on those logs by hand.
+
+``make handoff-selftest`` appends ``set_case_analysis 1 [get_ports scan_en]`` to the new top constraints at SS
+(``tests/cases/handoff_scan_en_port.sdc``), which is the old form again, and the check fails on it:
+
+::
+
+    20179 of 24244 registers untimed (20179 behind a clock gate), such as
+    u_data_collect.g_out_entry[0].entry[0]$_DFF_P_, u_data_collect.g_out_entry[0].entry[100]$_DFF_P_, ...
+    check_setup: Warning: There are 36727 unconstrained endpoints, such as dout_tdata[0], ...
+
+The abstract comparison for a derivative that must take the 1.0 block's place (``make handoff-compare-lanes4``)
+reads two LEF files of one macro each and compares size, origin, every pin's direction, use and port shapes by
+layer, and the blockage of every layer. ``make handoff-compare-selftest`` passes the 1.0 top against itself
+(1,520 pins, blockage on 20 layers), fails on a copy with ``din_tdata[0]`` moved one M4 track (0.048 um) north
+(``pin din_tdata[0]: port 1 differs on layer M4``), and fails with exit 2 on a missing file. The derivative's
+abstracts do not exist yet, so ``make handoff-compare-lanes4`` was run only to see it fail for that reason.
+
+Not run: sign-off, any other timer, and the derivative's comparison. Nothing times ``scan_en`` to the gates'
+test enables in shift mode, as in the project's constraints.
 
 Abstracts, GDS and register files
 ---------------------------------
@@ -91,5 +187,4 @@ are judged in its macros and corners checks through the paths of the top's confi
 made for this record. Its whole run of the top read the same slice views and GDS files and passed macros (LEF,
 Liberty and model of ``lze_slice``, no differences), corners, DRC and LVS.
 
-Not checked: the files in the integrator's own tools, the shift-mode slack of the gated registers in OpenSTA, and
-the top's Liberty model against flat timing. The kit has one set of RC rules, so one SPEF serves every corner.
+Not checked: the files in the integrator's own tools and the top's Liberty model against flat timing. The kit has one set of RC rules, so one SPEF serves every corner.

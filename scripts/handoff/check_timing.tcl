@@ -12,8 +12,8 @@ puts "handoff-check: check_setup begin"
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 puts "handoff-check: check_setup end"
 
-# Registers whose clock pin sees no rising edge, and how many of them a clock gate feeds through buffers
-# and inverters
+# Registers whose clock pin misses an edge of its clock, and how many of them a clock gate feeds through
+# buffers and inverters
 proc behind_clock_gate {pin} {
   for {set depth 0} {$depth < 64} {incr depth} {
     set net [get_nets -quiet -of_objects $pin]
@@ -36,18 +36,32 @@ proc behind_clock_gate {pin} {
   return 0
 }
 
+proc finite {value} {
+  return [expr {[string is double -strict $value] && abs($value) < 1e20}]
+}
+
 # Arrivals are read once the timing is updated, since this timer stops otherwise
 sta::worst_slack -max
-set unclocked 0
+set registers 0
+set untimed 0
 set gated 0
-foreach pin [all_registers -rise_clock [all_clocks] -clock_pins] {
-  set arrival [get_property $pin arrival_max_rise]
-  if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
-    incr unclocked
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  incr registers
+  set missing {}
+  foreach edge {rise fall} {
+    if {![finite [get_property $pin arrival_max_$edge]]} {
+      lappend missing $edge
+    }
+  }
+  if {[llength $missing] > 0} {
+    incr untimed
     incr gated [behind_clock_gate $pin]
+    if {$untimed <= 20} {
+      puts "handoff-check: untimed register [get_full_name [get_cells -of_objects $pin]], no [join $missing { or }] clock edge at its clock pin"
+    }
   }
 }
-puts "handoff-check: $unclocked registers see no rising clock edge, $gated of them behind a clock gate"
+puts "handoff-check: $untimed of $registers registers untimed, $gated of them behind a clock gate"
 
 # A driver without parasitics is a finding unless its net has no load at all
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}

@@ -9,6 +9,9 @@ from pathlib import Path
 
 SESSION = re.compile(r"^(?P<level>.+)_(?P<mode>[a-z]+)_(?P<corner>[A-Z]+)$")
 WARNING = re.compile(r"^Warning(?: (\d+))?:?\s*(.*)$")
+REGISTERS = re.compile(r"^handoff-check: (\d+) of (\d+) registers untimed, (\d+) of them behind a clock gate$")
+UNTIMED = re.compile(r"^handoff-check: untimed register (\S+),")
+UNCONSTRAINED = re.compile(r"^Warning: There (?:is|are) (\d+) unconstrained endpoints?\.$")
 FLOW_REPORT = re.compile(r"^flow: 6_final_(\w+) WNS (\S+) ps TNS \S+ ps, hold WNS (\S+) ps")
 
 
@@ -44,6 +47,26 @@ def read_flow_report(path):
     return corners
 
 
+def setup_findings(lines):
+    """check_setup's report, with each list of objects told by its count and first names."""
+    findings = []
+    heading = None
+    names = []
+    for line in lines + ["Warning: end"]:
+        if line.startswith("Warning") or line.startswith("Error"):
+            if heading is not None:
+                count = UNCONSTRAINED.match(heading)
+                if count and int(count.group(1)) != len(names):
+                    findings.append(f"check_setup: {heading} but {len(names)} listed")
+                findings.append(f"check_setup: {heading.rstrip('.')}" + (f", such as {', '.join(names[:3])}" if names else ""))
+            heading, names = line, []
+        elif heading is None:
+            findings.append(f"check_setup: {line}")
+        else:
+            names.append(line)
+    return findings
+
+
 def judge(log_path, options, flow_reports):
     name = log_path.name[:-len(".log")]
     match = SESSION.match(name)
@@ -51,6 +74,7 @@ def judge(log_path, options, flow_reports):
         raise JudgeError(f"{log_path}: cannot tell level, mode and corner from its name")
     level, mode, corner = match.group("level"), match.group("mode"), match.group("corner")
     findings = []
+    notes = []
     allowed = 0
     text = log_path.read_text(errors="replace") if log_path.exists() else ""
     lines = text.splitlines()
@@ -61,8 +85,9 @@ def judge(log_path, options, flow_reports):
 
     in_setup = False
     setup = hold = None
-    setup_findings = []
-    unclocked = gated = None
+    setup_lines = []
+    registers = None
+    untimed_names = []
     for line in lines:
         if line == "handoff-check: check_setup begin":
             in_setup = True
@@ -71,11 +96,14 @@ def judge(log_path, options, flow_reports):
             in_setup = False
             continue
         if in_setup and line.strip():
-            setup_findings.append(f"check_setup: {line.strip()}")
+            setup_lines.append(line.strip())
             continue
-        registers = re.match(r"^handoff-check: (\d+) registers see no rising clock edge, (\d+) of them behind a clock gate$", line)
-        if registers:
-            unclocked, gated = int(registers.group(1)), int(registers.group(2))
+        count = REGISTERS.match(line)
+        if count:
+            registers = tuple(int(value) for value in count.groups())
+        register = UNTIMED.match(line)
+        if register:
+            untimed_names.append(register.group(1))
         if line.startswith("Error"):
             findings.append(line.strip())
         warning = WARNING.match(line)
@@ -93,17 +121,17 @@ def judge(log_path, options, flow_reports):
         if slack:
             setup, hold = float(slack.group(1)), float(slack.group(2))
 
-    # In a mode that holds the clock gates open, this timer passes no clock through them (the kit's
-    # clock gate cells under a constant enable), so their registers go untimed; nothing else may
-    notes = []
-    untimed_gates = mode in options.gated_mode and unclocked and unclocked == gated
-    if untimed_gates:
-        notes.append(f"{unclocked} registers behind clock gates held open go untimed, "
-                     f"{len(setup_findings)} check_setup lines")
+    # Every register must see both edges of its clock, in every mode
+    if registers is None:
+        findings.append("the session gave no count of untimed registers")
     else:
-        findings += setup_findings
-        if unclocked:
-            findings.append(f"{unclocked} registers see no rising clock edge, {gated} of them behind a clock gate")
+        untimed, total, gated = registers
+        if total == 0:
+            findings.append("the session found no register")
+        if untimed:
+            findings.append(f"{untimed} of {total} registers untimed ({gated} behind a clock gate), such as "
+                            + ", ".join(untimed_names[:3]))
+    findings += setup_findings(setup_lines)
 
     # Worst slacks against the flow's session on the final database and, in the
     # functional mode, against the flow's own final report
@@ -119,9 +147,9 @@ def judge(log_path, options, flow_reports):
             expected.append(("final report", *report[corner]))
         else:
             findings.append(f"the final report has no {corner} line")
-    if untimed_gates:
-        notes.append("worst and port slacks not compared, since the flow times those registers")
-    elif setup is not None:
+    if setup is None:
+        findings.append("the session gave no worst slack")
+    else:
         for source, flow_setup, flow_hold in expected:
             if abs(setup - flow_setup) > options.tolerance:
                 findings.append(f"setup {setup:.1f} ps, the {source} {flow_setup:.1f} ps")
@@ -135,8 +163,7 @@ def judge(log_path, options, flow_reports):
     beyond = 0
     here_only = 0
     ports_path = log_path.with_suffix(".ports")
-    compare_ports = not untimed_gates and timing.exists()
-    if compare_ports and ports_path.exists():
+    if timing.exists() and ports_path.exists():
         flow_ports = read_ports(timing)
         ports = read_ports(ports_path)
         if set(flow_ports) != set(ports):
@@ -152,7 +179,7 @@ def judge(log_path, options, flow_reports):
                     difference = abs(flow_value - value)
                     largest = max(largest, difference)
                     beyond += difference > options.tolerance
-    elif compare_ports:
+    elif timing.exists():
         findings.append(f"no port slacks {ports_path}")
     if beyond:
         notes.append(f"{beyond} port slacks differ from the flow's by more than {options.tolerance:g} ps")
@@ -161,7 +188,8 @@ def judge(log_path, options, flow_reports):
 
     row = {
         "level": level, "mode": mode, "corner": corner, "setup": setup, "hold": hold,
-        "expected": expected, "largest": largest, "allowed": allowed, "findings": findings, "notes": notes,
+        "expected": expected, "largest": largest, "registers": registers, "allowed": allowed,
+        "findings": findings, "notes": notes,
     }
     return row
 
@@ -178,7 +206,6 @@ def main():
     parser.add_argument("--tolerance", type=float, default=3.0, help="ps")
     parser.add_argument("--kit", help="folder of the kit, whose Liberty warnings may be allowed")
     parser.add_argument("--allow-warning", action="append", default=[], help="warning number allowed on the kit's files")
-    parser.add_argument("--gated-mode", action="append", default=[], help="a mode that holds the clock gates open")
     parser.add_argument("--summary", type=Path)
     options = parser.parse_args()
 
@@ -193,9 +220,11 @@ def main():
     for row in rows:
         flow = ", ".join(f"{source} {number(s)}/{number(h)}" for source, s, h in row["expected"])
         verdict = "FAIL" if row["findings"] else "PASS"
+        timed = "registers not counted" if row["registers"] is None else \
+            f"{row['registers'][1] - row['registers'][0]} of {row['registers'][1]} registers timed"
         failed += verdict == "FAIL"
         out.append(f"handoff-check: {row['level']} {row['mode']} {row['corner']}: setup/hold {number(row['setup'])}/"
-                   f"{number(row['hold'])} ps ({flow}), ports within {number(row['largest'])} ps of the flow, "
+                   f"{number(row['hold'])} ps ({flow}), {timed}, ports within {number(row['largest'])} ps of the flow, "
                    f"{row['allowed']} warnings on the kit's Liberty: {verdict}")
         for note in row["notes"]:
             out.append(f"  note: {note}")

@@ -4,11 +4,17 @@
 import argparse
 import re
 import sys
+from collections import defaultdict
 from pathlib import Path
 
 FLAGS_WITH_VALUE = {"-clock", "-reference_pin"}
 FLAGS = {"-max", "-min", "-rise", "-fall", "-add_delay", "-network_latency_included", "-source_latency_included"}
 NUMBER = re.compile(r"^-?\d+(\.\d+)?([eE]-?\d+)?$")
+INSTANCE = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\((.*?)\)\s*;", re.S | re.M)
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
+
+# The kit's clock gates name their test enable SE (clock_gate_test_pin in the Liberty)
+GATE_TEST_PIN = "SE"
 
 
 class SdcError(Exception):
@@ -125,6 +131,101 @@ def slack_value(text):
     return None if text == "-" else float(text)
 
 
+def read_netlist(path, kit):
+    """Loads of every net, the output of every buffer and inverter, and the cell kinds of the kit."""
+    kinds = {}
+    for line in (Path(kit) / "cells.tsv").read_text().splitlines()[1:]:
+        fields = line.split("\t")
+        if len(fields) != 5:
+            raise SdcError(f"{kit}/cells.tsv: cannot read '{line}'")
+        cell, kind, _, inputs, _ = fields
+        if kind == "logic" and inputs == "1":
+            kind = "inverter" if re.match(r"(CK)?INV", cell) else "buffer"
+        kinds[cell] = kind
+    text = Path(path).read_text()
+    if re.search(r"^\s*assign\b", text, re.M):
+        raise SdcError(f"{path}: assign statements, which the trace of a constant does not follow")
+    loads = defaultdict(list)
+    outputs = {}
+    for match in INSTANCE.finditer(text):
+        cell, name, body = match.groups()
+        if cell in ("module", "input", "output", "inout", "wire"):
+            continue
+        name = name.lstrip("\\")
+        for pin, net in CONNECTION.findall(body):
+            if kinds.get(cell) in ("buffer", "inverter") and pin == "Y":
+                outputs[name] = net
+            elif not (kinds.get(cell) == "clock_gate" and pin == "GCLK"):
+                loads[net].append((cell, name, pin))
+    return kinds, loads, outputs
+
+
+def constant_loads(port, value, netlist):
+    """Pins that a constant on a port reaches through buffers and inverters, each with its value."""
+    kinds, loads, outputs = netlist
+    reached = []
+    pending = [(port, value)]
+    seen = set()
+    while pending:
+        net, level = pending.pop()
+        if net in seen:
+            raise SdcError(f"net {net} is reached twice from {port}")
+        seen.add(net)
+        for cell, name, pin in loads[net]:
+            kind = kinds.get(cell)
+            if kind in ("buffer", "inverter"):
+                if name not in outputs:
+                    raise SdcError(f"{name} ({cell}) has no output net")
+                pending.append((outputs[name], 1 - level if kind == "inverter" else level))
+            elif kind == "logic":
+                # Gates beyond the buffers could carry the constant on to a clock gate, which this trace
+                # would not see, so stop
+                raise SdcError(f"{port} reaches {name}/{pin} ({cell}), a logic gate")
+            else:
+                reached.append((f"{name}/{pin}", level, kind == "clock_gate" and pin == GATE_TEST_PIN))
+    if len(seen) == 1 and not reached:
+        raise SdcError(f"{port} drives nothing in the netlist")
+    return reached
+
+
+def pin_list(command, pins):
+    return "\n".join([f"{command} [get_pins {{"] + [f"  {pin}" for pin in sorted(pins)] + ["}]"])
+
+
+def case_at_pins(words, line, netlist, clock):
+    """A port's case analysis set at the pins it reaches, without the clock gates' test enables that it sets to 1."""
+    match = re.fullmatch(r"\[get_ports \{?(\w+)\}?\]", " ".join(words[2:]))
+    if len(words) < 3 or words[1] not in ("0", "1") or not match:
+        raise SdcError(f"line {line}: set_case_analysis of a form that the hand-off does not follow")
+    port = match.group(1)
+    reached = constant_loads(port, int(words[1]), netlist)
+    gates = [pin for pin, level, gate in reached if gate and level == 1]
+    if not gates:
+        return None
+    cased = defaultdict(list)
+    for pin, level, gate in reached:
+        if not (gate and level == 1):
+            cased[level].append(pin)
+    pins, test = len(reached) - len(gates), GATE_TEST_PIN
+    lines = [
+        f"# {port} is set to {words[1]} at the {pins:,} pins that it reaches through its buffers instead of at",
+        f"# the port, and the {len(gates):,} clock gates' test enables ({test}) are left out. With {test} at a constant 1,",
+        "# OpenSTA disables the gate's unconditional CLK to GCLK arc in favour of the conditional one (when",
+        '# "ENA + !ENA * SE"), which the kit gives a falling edge only, so every register behind the gate would',
+        "# see no rising clock edge.",
+    ]
+    for level in sorted(cased):
+        lines.append(pin_list(f"set_case_analysis {level}", cased[level]))
+    lines += [
+        "",
+        f"# The gates' test enables still hold 1 through shift, so no path from {port} to them is timed. The input",
+        "# delay only gives them an arrival, without which this timer lists them as unconstrained endpoints.",
+        f"set_input_delay -clock {clock} 0 [get_ports {port}]",
+        pin_list("set_false_path -to", gates),
+    ]
+    return "\n".join(lines), len(gates)
+
+
 def port_delay(words, line, clocks, numbers, references):
     """The command rewritten with -clock and a number in place of the mean-arrival reference."""
     command = words[0]
@@ -188,9 +289,10 @@ def port_delay(words, line, clocks, numbers, references):
     return "\n".join(lines)
 
 
-def rewrite(sdc, references, title):
+def rewrite(sdc, references, title, netlist=None):
     text = Path(sdc).read_text()
     clocks = {}
+    created = []
     numbers = {}
     out = [f"# {title}"]
     sources = []
@@ -220,6 +322,18 @@ def rewrite(sdc, references, title):
 
         if re.search(r"\b(at_mean_arrival|mean_clock_arrival)\b", stripped):
             raise SdcError(f"line {line}: the mean clock arrival is used in a form that can't be written out: {stripped[:80]}")
+
+        if name == "create_clock" and "-name" in words:
+            created.append(words[words.index("-name") + 1])
+
+        if name == "set_case_analysis" and netlist is not None:
+            if not created:
+                raise SdcError(f"line {line}: case analysis before any clock")
+            moved = case_at_pins(words, line, netlist, created[0])
+            if moved is not None:
+                out.append(moved[0])
+                print(f"handoff: {moved[1]} clock gate test enables left out of the case analysis on line {line}")
+                continue
 
         if name in ("set_input_delay", "set_output_delay"):
             rewritten = port_delay(words, line, clocks, numbers, references)
@@ -360,6 +474,8 @@ def main():
     numbers.add_argument("sdc")
     numbers.add_argument("--timing", required=True, help="what port_timing.tcl wrote under the project's constraints")
     numbers.add_argument("--title", required=True)
+    numbers.add_argument("--netlist", help="the hand-off netlist, which case analysis on a port is traced through")
+    numbers.add_argument("--kit", default="build/kit", help="folder with cells.tsv")
     numbers.add_argument("--out", required=True, type=Path)
     credit = steps.add_parser("credits", help="the numbers with each output's common clock path credit")
     credit.add_argument("base", help="the constraints of the numbers step")
@@ -390,7 +506,8 @@ def main():
         references, _, _, _ = read_timing(options.timing)
         if not references:
             raise SdcError(f"{options.timing}: no clock reference")
-        text = rewrite(options.sdc, references, options.title)
+        netlist = read_netlist(options.netlist, options.kit) if options.netlist else None
+        text = rewrite(options.sdc, references, options.title, netlist)
         note = ""
     else:
         text, count = credits(options.base, options.timing, options.base_timing, options.held_sdc, options.tolerance)
