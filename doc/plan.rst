@@ -426,19 +426,62 @@ assembler, which is placed beside it, there are always two stages.
 Column  Slices      West edge   ``din_`` beat    Descriptor       Channel stages  ``in_`` credit
                     x (um)      (edges)          (edges)          to the west     loop (cycles)
 ======  ==========  ==========  ===============  ===============  ==============  ==============
-0       0, 5        25          2                4                2               6
-1       1, 6        157         3                4                2               7
-2       2, 7        289         4                4                2               8
-3       3           421         5                5                3               10
-4       4           553         6                6                4               12
+0       0, 5        25          2                4                2               7
+1       1, 6        157         3                4                2               8
+2       2, 7        289         4                4                2               9
+3       3           421         5                5                3               11
+4       4           553         6                6                4               13
 ======  ==========  ==========  ===============  ===============  ==============  ==============
 
 The edges count from the acceptance on the port to the slice's input pin. A word from a slice reaches its beat buffer
 three edges after the slice's output register. The credit loop runs from a beat's acceptance to the cycle in which
-the credit for its slot can be spent again, as measured in a run of the top testbench. A slice takes a 64-byte beat
-every two cycles and has four beat slots, so a loop of up to eight cycles keeps one slice at 32 bytes per cycle. A
-slice in column 3 or 4 loads a compression frame at 26 or 21 bytes per cycle instead. The eight slices together compress only
-about 24 bytes per cycle, and the frames go to them in turn, so this costs the block little.
+the credit for its slot can be spent again: the edges to the slice, three cycles in the slice (input register, the
+beat's second half written, credit register) and the channel stages back. In the top testbench at four lanes, the
+fifth beat of a frame follows the first by 9, 11 and 13 cycles in columns 2, 3 and 4 (run record "Top compression
+rate at four lanes"). A slice takes a 64-byte beat every two cycles and has four beat slots, so a loop of up to
+eight cycles keeps one slice at 32 bytes per cycle. A slice in column 2, 3 or 4 therefore loads a compression frame
+in 142, 172 or 202 cycles instead of 128, at 29, 24 or 20 bytes per cycle. At three lanes the eight slices together
+compress only about 24 bytes per cycle, and the frames go to them in turn, so this costs the block little.
+
+The four-lane derivative (``eco/lanes4``, patch ``0010-tap-hold``) differs here, because at four lanes it costs the
+block directly. A page takes 1,024 cycles of hashing, and eight frames at 32 bytes per cycle take as long on the
+input stream, so the stream has no time to spare. With the loads above, eight frames took 1,164 cycles of the stream,
+every slice waited about 88 cycles a page for its frame, and the block compressed 28.0 to 28.4 bytes per cycle on
+the classes that the slices compress at full rate.
+
+In the derivative a slice in column 2 has one input credit more than its four beat slots, and a slice in column 3 or
+4 has two more. Its credit counter at the west edge starts at that number. A beat that reaches the slice's tap when
+the slice has no free slot waits in the tap. With two extra credits, the next beat waits in the tap one column west
+until the first has gone on. The free slots are counted next to the slice, from its own ``in_`` credits taken through
+one register, so the loop that decides the hold is four cycles long:
+
+======  ======  =============  ==============  ===================
+Column  Slices  ``in_``        Taps that hold  Frame load (cycles)
+                credits
+======  ======  =============  ==============  ===================
+0, 1    0, 1,   4              none            126 to 128
+        5, 6
+2       2, 7    5              2               126
+3       3       6              3 and 2         126
+4       4       6              4 and 3         137
+======  ======  =============  ==============  ===================
+
+A tap that holds a beat must not load another, and it can hold one only while its slice has more than four credits
+out. After the last beat of a frame for such a slice, a later frame whose beats pass one of that slice's holding
+taps therefore waits until the slice has no more than four credits out at the west edge. This takes at most a few
+cycles, and ``din_tready`` depends on these drain flags as well as on the frame's slice and its credit count. A slice never
+gets more than four beats, so the slice and its interface are unchanged.
+
+The added registers sit in the channel of their own column: the slot counter, its credit register and the hold flag
+beside the slice's tap, the second hold flag beside the tap one column west, and the drain flags beside the credit
+counters at the west edge. No signal of the hold logic crosses more than one column in a cycle. There are 26
+registers in all, and synthesis counts 212 cells more than for the derivative without the patch.
+
+Eight frames then take about 1,025 cycles of the stream, and the block runs at the slices' own pace of about 1,080
+cycles a page, at 30.1 to 30.5 bytes per cycle on every class but ``exact_14`` (top testbench run ``test=workload``
+with ``+cases=tests/cases/lanes4``, all patches of ``eco/lanes4`` applied). Of the cycles beyond the 1,024 of
+hashing, about 30 pass from the first beat to the slice's completion and about 27 from the completion through
+``cmpl_`` to the next dispatch and its first beat.
 
 A completion is released only after its descriptor's ``dout_tlast`` beat has been accepted, and completions leave in
 the order of those beats.

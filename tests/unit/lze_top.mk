@@ -18,6 +18,6 @@ unit-lze_top:
 	@for seed in $(LZE_TOP_UNIT_SEEDS); do \
 	  $(LZE_TOP_UNIT_DIR)/sim +verilator+seed+$$seed > $(LZE_TOP_UNIT_DIR)/seed$$seed.log 2>&1 \
 	    || { tail -20 $(LZE_TOP_UNIT_DIR)/seed$$seed.log; exit 1; }; \
-	  grep -E "^random jobs|^long output|^merge rate|^engine reset|^PASS|^FAIL" $(LZE_TOP_UNIT_DIR)/seed$$seed.log; \
+	  grep -E "^random jobs|^long output|^merge rate|^input pace|^engine reset|^PASS|^FAIL" $(LZE_TOP_UNIT_DIR)/seed$$seed.log; \
 	  grep -q "^PASS lze_top:" $(LZE_TOP_UNIT_DIR)/seed$$seed.log || { grep ERROR $(LZE_TOP_UNIT_DIR)/seed$$seed.log | head; exit 1; }; \
 	done

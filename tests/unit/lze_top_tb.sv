@@ -192,6 +192,30 @@ module lze_top_tb;
     end
   end
 
+  // Input pace: cycles a beat of each whole frame, from its first to its last accepted beat,
+  // worst by slice
+  bit     pace_on = 0;
+  int     pace_beats = 0;
+  longint pace_first = 0;
+  real    pace_worst [8];
+  int     pace_frames [8];
+
+  always @(posedge eng_clk) begin
+    if (pace_on && din_tvalid && din_tready) begin
+      if (pace_beats == 0) pace_first = cycle;
+      pace_beats++;
+      if (din_tlast) begin
+        automatic int s = dut.u_data_dist.frame_slice;
+        if (pace_beats >= 64) begin
+          automatic real pace = real'(cycle - pace_first) / real'(pace_beats - 1);
+          pace_frames[s]++;
+          if (pace > pace_worst[s]) pace_worst[s] = pace;
+        end
+        pace_beats = 0;
+      end
+    end
+  end
+
   // Queue bounds inside the top: every out_ credit is backed by a word queue entry
   int word_queue_peak = 0;
 
@@ -482,6 +506,22 @@ module lze_top_tb;
       if ((dout_bytes - bytes_start) < 60.8 * 4000) fail("merge below 60.8 bytes per cycle");
     end
     run_until_done(20000);
+
+    // Input pace at four lanes: the slices load pages one after another at a beat every two
+    // cycles, and eight of them take as long as a page's compression, so a far slice must not
+    // be slower
+    if (`LZE_HASH_LANES == 4) begin
+      set_stalls(0, 0, 0, 0);
+      pace_on = 1;
+      for (int i = 0; i < 24; i++) add_job(1'b0, 4096);
+      run_until_done(40000);
+      pace_on = 0;
+      for (int s = 0; s < 8; s++) begin
+        $display("input pace slice %0d: %0.2f cycles a beat, worst of %0d frames", s, pace_worst[s], pace_frames[s]);
+        if (pace_frames[s] == 0) fail($sformatf("no whole frame went to slice %0d", s));
+        else if (pace_worst[s] > 2.25) fail($sformatf("slice %0d took a frame at %0.2f cycles a beat", s, pace_worst[s]));
+      end
+    end
 
     // Counters
     csr_expect(12'h010, completions);
