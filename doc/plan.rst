@@ -133,15 +133,39 @@ For example, a match of 15 bytes at y whose bytes y+6 to y+13 the hash search fo
 code 14, and match select compares from y+14 on. The same match with code 15 is compared from y+6, and both end at
 y+15. Bank arbitration, stalls and backpressure therefore change when a token is coded, never which token.
 
-The four-lane derivative (``eco/lanes4``, patch ``0002-premeasure-14``) differs here. Its hash search compares nine
-bytes, ``b[q+6..q+14]`` with ``b[p+6..p+14]``, and passes code 12 when L is exactly 14: the first eight are equal and
-the ninth differs or lies past the page end. Match select codes a candidate with code 12 as it codes the other
-measured lengths (codes 6 to 10 and 13), in the parse cycle, with no page-buffer read and no stop. Code 14 still
-means 14 or more, and since the first lane's ninth byte always lies in the two words, from that lane it means 15 or
-more. A later lane at the same offset whose bytes run past the two words is also coded, when its first differing
-byte or the page end lies within them, and otherwise keeps code 15 (or 14 when its eight bytes are in the words and
-equal). The tokens are those of the rules above, so the reference model serves both lane counts, and the
-four-lane case vectors come from the same generator.
+The four-lane derivative (``eco/lanes4``, patches ``0002-premeasure-14`` and ``0003-premeasure-11-12``) differs
+here. Its hash search compares nine bytes, ``b[q+6..q+14]`` with ``b[p+6..p+14]``, and codes every length that it
+measures:
+
+==========  ========================================================================================
+Code        Meaning
+==========  ========================================================================================
+0           No candidate (n < 3)
+2           L is exactly 14: the first eight bytes are equal and the ninth differs or lies past the page end
+3 to 5      A short match of n bytes
+6 to 13     L is the code
+14          L is 14 or more, and match select compares from byte 14 on
+15          Not measured, and match select compares from byte 6 on
+==========  ========================================================================================
+
+Match select codes 2 and 6 to 13 in the parse cycle, with no page-buffer read and no stop. Since the first lane's
+ninth byte always lies in the two words, code 14 from that lane means 15 or more. A later lane at the same offset
+whose bytes run past the two words is also coded when its match ends inside them, that is, when its first
+differing byte lies in the words, or when every byte that it compares equal lies in the words and the page ends
+at the first byte past them or earlier. Otherwise it keeps code 15 (or 14 when its eight bytes are in the words
+and equal).
+
+A released nibble cuts a match of 11 or 12 bytes at 10 and codes the rest as one or two literals, whose bytes
+match select cannot read in the parse cycle. The hash search therefore sends the bytes at p+10 and p+11 of the
+group's lowest lane with code 11 or 12 along with the group. The candidate interface has no field for them, so
+they travel in the low bytes of the offset fields of the group's first two other lanes with code 0, 2, 6 to 10,
+13 or 14. A lane with code 0 does not use its offset, and the others share the offset of the 11 or 12 lane,
+which match select writes back into them before the ring. A group without two such lanes sends its 11 and 12 as
+code 15. Two lanes of a group can have code 11 or 12 only as a 12 and the 11 right after it, and the 11 then takes
+the byte at p+11 of the 12. For example, a group with a 12 in lane 0 and run lanes 1 to 3 (codes 11, 10 and 9)
+sends its two bytes in the offsets of lanes 2 and 3, and lane 1 takes the second one. The tokens are those of the
+rules above, so the reference model serves both lane counts, and the four-lane case vectors come from the same
+generator.
 
 Page-buffer reads
 ~~~~~~~~~~~~~~~~~
@@ -177,14 +201,19 @@ the pace of the hash search (slice bench run ``test=workload``). The read order 
 so the rate rests on the page classes of the benches.
 
 At four lanes a match of 14 bytes has only 14 / 4 = 3.5 cycles of hashing, so back-to-back 14-byte matches that
-stop the parse for three or four cycles each would set its pace. In the four-lane derivative a measured match of
-exactly 14 bytes (code 12, see Pre-measure) takes one parse cycle, and pages 4 to 7 of class ``exact_14`` run at
-the pace of the hash search. The class runs at 3.848 bytes a cycle on the slice against the limit of 3.8 (slice bench
-run ``test=workload`` with ``+cases=tests/cases/lanes4``, run record "Compression parse at four lanes: class exact_14"); its slowest
-pages are 0 to 3, which the parse codes mostly as matches of 7 to 13 bytes and window literals, and which wait
-whenever the hash search could not measure a token start. Matches of 15 bytes or more still stop the parse: back to
-back, from sources that share banks with the match, 15-byte matches run at 3.556 in the compression unit bench, and
-no page class of the benches holds them.
+stop the parse for three or four cycles each would set its pace, and back-to-back matches of 11 or 12 bytes with
+their window literals have the same budget. In the four-lane derivative a measured match of 11, 12 or exactly 14
+bytes (codes 11, 12 and 2, see Pre-measure) takes one parse cycle, also when a released nibble splits it, and
+pages 4 to 7 of class ``exact_14`` run at the pace of the hash search. The slowest class of the slice bench is
+``exact_14`` at 3.864 bytes a cycle against the limit of 3.8 (slice bench run ``test=workload`` with
+``+cases=tests/cases/lanes4``, run record "Compression parse at four lanes: class exact_14", section "Matches of
+11 and 12 bytes"). Its slowest pages are 0 to 3, which the parse codes mostly as matches of 7 to 13 bytes and window
+literals, and which wait whenever the hash search could not measure a token start. No class of the slice and top
+benches holds back-to-back matches of 11 or 12 bytes from sources that share banks with the match, and the
+compression unit bench times such pages in its step ``unit-lze_compress-shared-bank`` (3.902 bytes a cycle).
+Matches of 15 bytes or more still stop the parse. Back to back, from sources that share banks with the match,
+15-byte matches ran at 3.556 in the compression unit bench with patch 0002, and no page class of the benches
+holds them.
 
 Tokens to bytes
 ~~~~~~~~~~~~~~~

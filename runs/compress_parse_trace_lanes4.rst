@@ -185,3 +185,80 @@ so it was not kept.
 Matches of 15 bytes or more still stop the parse for three or four cycles. Back to back, from sources that share
 banks with the match (``model/gen_cases.py`` ``shared_bank_page`` with length 15), they run at 3.556 bytes a cycle
 in the unit bench before and after (lengths 16 and 21: 3.894 and 3.900). No class of the benches has such pages.
+
+Matches of 11 and 12 bytes
+--------------------------
+
+With patch 0002, a six-byte match of 11 or 12 bytes still reached match select with code 15 and stopped the parse,
+since a released nibble codes its last one or two bytes as literals that match select would have to read from the
+page. Back to back, from sources that share banks with the match (``model/gen_cases.py`` ``shared_bank_page`` at
+length 11 or 12, 282 or 283 matches a page, each followed by its window literals), such pages fell below 3.8 at
+four lanes. No class of the slice and top benches holds them.
+
+Patch ``eco/lanes4/0003-premeasure-11-12.patch`` (``lze_hash_search`` and ``lze_match_select`` only) codes them
+like the other measured lengths. The hash search now gives codes 6 to 13 as the length itself and moves the
+exact 14 of 0002 from code 12 to the free code 2. The bytes at p+10 and p+11 of the group's lowest lane with 11
+or 12 go to match select in the low offset bytes of two other lanes of the group, lanes with code 0 or lanes of
+the same source run, whose offset match select writes back before the ring. The candidate port has no spare
+field, and a new port would have changed ``lze_compress``. A group without two such lanes keeps code 15. Match
+select keeps the two bytes and a flag (a 12 leads the group) in a ring of 17 bits a group beside the entries,
+and puts the taken lane's bytes on ``tok_rest`` in a parse bundle. The token packer already splits any long lane
+of a bundle with ``tok_rest`` as the literal rest, so it is unchanged. The parse reads the same two flags from
+the ring's flops as with 0002, and the decoding of code 2 and of 11 and 12 sits before the ring.
+
+``tok_rest`` first took the parse bundle's bytes when ``parse_go`` was set. Synthesis then missed the clock by
+53 ps (latest path ``u_compress.u_select.u_extend.base[1][0]`` to ``u_compress.u_select.head_pos[10]``), and a
+run with the 0002 match select and the new hash search met it with 5 ps. Selecting on ``mode == RUN`` instead,
+which gives the same value in every cycle that sends a bundle, meets the clock again.
+
+Figures with 0003, all on a copy of the repository with 0001, 0002 and 0003 applied, and before, on a copy with
+0001 and 0002 applied. Slice: ``make bench-lze_slice BENCH_ARGS=+cases=tests/cases/lanes4``, run
+``test=workload``. Unit: ``make unit-lze_compress-shared-bank``, the new step that times four pages of this
+class (11, 12, 11 and 12 bytes, drawn from their own generator) back to back at four lanes. The bench has no
+limit on the rate, so the step prints it and fails only on wrong bytes.
+
+======================  =====  ============  ===========
+Class                   Pages  Slice before  Slice after
+======================  =====  ============  ===========
+random                  3      3.897         3.897
+text                    4      3.898         3.899
+dense_14_20             4      3.891         3.901
+dense_long              4      3.907         3.907
+exact_6                 4      3.899         3.899
+dense_7_13              4      3.885         3.893
+exact_14                8      3.848         3.864
+long_near_far           4      3.898         3.898
+end_before_candidate    4      3.899         3.900
+lane_aligned            4      3.892         3.892
+repeated_byte           4      3.916         3.916
+Slowest class                  3.848         3.864
+======================  =====  ============  ===========
+
+====================================  ======  =====
+Unit bench, four lanes                Before  After
+====================================  ======  =====
+Shared-bank matches of 11 and 12      3.431   3.902
+====================================  ======  =====
+
+No class got slower. ``exact_14`` gains on pages 0 to 3, whose 11- and 12-byte matches no longer stop the
+parse. The slice bench's eleven runs pass. ``make unit-lze_compress`` passes at four lanes (3.892), three lanes
+(2.944), on the vectors (3.902), on the Yosys netlist (3.892) and on the new class (3.902). Two changes to
+match select were each seen to fail the four-lane unit step (18 errors): wrong rest bytes, and offsets of the
+host lanes not written back. ``git diff --stat rtl/`` stays empty.
+
+Slice synthesis of the derivative (``make synth-lze_slice`` on the copy)::
+
+    0002: [FLOW-040] 59645 cells, 10519 of them registers, area 10413.8; the clock of 1111 ps is met with 2 ps to spare
+    0002: [FLOW-046] the latest path runs from u_decompress.u_decoder.u_input.rd_onehot[23]$_SDFF_PP0_/QN to
+          u_decompress.u_decoder.u_input.ring[2][63]$_DFFE_PP_/D
+    0003: [FLOW-040] 59984 cells, 10791 of them registers, area 10618.4; the clock of 1111 ps is met with 2 ps to spare
+    0003: [FLOW-046] the latest path runs from u_compress.u_select.u_extend.flight[1][0]$_DFF_P_/QN to
+          u_compress.u_select.remain[12]$_SDFFE_PP1P_/D
+
+The 272 new registers are the 17 bits of each of the sixteen ring slots. Synthesis sizes to a 2 ps aim, so the
+figures show only that the clock is met. The latest path is again the resume path of match select. The slack of
+the hash search's compare stage was not measured on its own.
+
+Not checked: the top bench, placement, routing and sign-off of the derivative with 0003, equivalence and
+gate-level runs. No trace was taken, so the share of 11- and 12-byte matches that keep code 15 (for want of two
+host lanes or of the pre-measure's banks) is not known. The slowest class of the slice bench passes by 1.7%.

@@ -10,9 +10,11 @@ LZE_COMPRESS_SOURCES := $(LZE_COMPRESS_RTL) $(LZE_COMPRESS_MEMORIES)
 LZE_COMPRESS_SEED ?=
 LZE_COMPRESS_SEED_ARG := $(if $(LZE_COMPRESS_SEED),+verilator+seed+$(LZE_COMPRESS_SEED))
 
-.PHONY: unit-lze_compress unit-lze_compress-3 unit-lze_compress-4 unit-lze_compress-vectors unit-lze_compress-netlist
+.PHONY: unit-lze_compress unit-lze_compress-3 unit-lze_compress-4 unit-lze_compress-vectors unit-lze_compress-netlist \
+  unit-lze_compress-shared-bank
 
-unit-lze_compress: unit-lze_compress-4 unit-lze_compress-3 unit-lze_compress-vectors unit-lze_compress-netlist
+unit-lze_compress: unit-lze_compress-4 unit-lze_compress-3 unit-lze_compress-vectors unit-lze_compress-netlist \
+  unit-lze_compress-shared-bank
 
 # The bench passes only when it prints its PASS line and exits cleanly
 unit-lze_compress-3 unit-lze_compress-4: unit-lze_compress-%:
@@ -31,6 +33,14 @@ unit-lze_compress-vectors: unit-lze_compress-4
 	$(LZE_COMPRESS_UNIT_DIR)/lanes4/sim +cases=$(LZE_COMPRESS_UNIT_DIR)/lanes4/vectors $(LZE_COMPRESS_SEED_ARG) \
 	  > $(LZE_COMPRESS_UNIT_DIR)/lanes4/vectors.log 2>&1 || (tail -20 $(LZE_COMPRESS_UNIT_DIR)/lanes4/vectors.log; exit 1)
 	@grep -E "^FIGURE|^PASS lze_compress:" $(LZE_COMPRESS_UNIT_DIR)/lanes4/vectors.log
+
+# Back-to-back matches of 11 and 12 bytes from sources that share banks with them, timed at four lanes. The
+# bench has no rate limit, so the step prints the class's rate and fails only on wrong bytes.
+unit-lze_compress-shared-bank: unit-lze_compress-4
+	python3 tests/unit/lze_compress_cases.py --lanes 4 --shared-bank --out $(LZE_COMPRESS_UNIT_DIR)/lanes4/shared_bank
+	$(LZE_COMPRESS_UNIT_DIR)/lanes4/sim +cases=$(LZE_COMPRESS_UNIT_DIR)/lanes4/shared_bank $(LZE_COMPRESS_SEED_ARG) \
+	  > $(LZE_COMPRESS_UNIT_DIR)/lanes4/shared_bank.log 2>&1 || (tail -20 $(LZE_COMPRESS_UNIT_DIR)/lanes4/shared_bank.log; exit 1)
+	@grep -E "^FIGURE|^PASS lze_compress:" $(LZE_COMPRESS_UNIT_DIR)/lanes4/shared_bank.log
 
 # The engine as Yosys reads and flattens it, in place of the RTL, at four lanes. A construct that Yosys and
 # Verilator take differently shows here as wrong pages. The netlist gets back the lane parameter the bench sets.

@@ -117,11 +117,18 @@ def main():
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--workload', type=int, default=8)
     parser.add_argument('--vectors', help='take the good compression pages of the case vectors in this folder')
+    parser.add_argument('--shared-bank', action='store_true',
+                        help='back-to-back matches of 11 and 12 bytes from shared-bank sources as the timed group')
     args = parser.parse_args()
     rng = random.Random(args.seed)
 
     if args.vectors:
         pages, workload_first = vector_pages(args.vectors)
+        write_cases(args, pages, workload_first)
+        return
+
+    if args.shared_bank:
+        pages, workload_first = shared_bank_pages(args)
         write_cases(args, pages, workload_first)
         return
 
@@ -169,6 +176,19 @@ def main():
     for _ in range(args.workload):
         pages.append(mixed_page(rng) if rng.randrange(2) else text_page(rng))
     write_cases(args, pages, workload_first)
+
+
+def shared_bank_pages(args):
+    """Class shared_bank_11_12, checked once and then timed back to back.
+
+    The bench's held run and abort runs need the zero page and the zero-led page first and two more pages
+    after them, so the class pages are checked there as well.
+    """
+    class_rng = random.Random(args.seed + 1112)
+    pages = [gen_cases.shared_bank_page(class_rng.randrange(1 << 30), args.lanes, length)
+             for length in (11, 12, 11, 12)]
+    leading = [bytes(PAGE), zero_led_page(random.Random(args.seed + 1))] + pages
+    return leading + pages, len(leading)
 
 
 def vector_pages(folder):
