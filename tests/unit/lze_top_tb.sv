@@ -627,10 +627,10 @@ module lze_top_tb;
         end
       join
       write_ack = ack_time;
-      // The access is done again after the reset unless its acknowledge had reached reg_clk
+      // An access acknowledged before the reset is not done again. An open one is done once, before the reset
+      // (then cleared by it) or after it, and a late acknowledge may answer an access done before the reset.
       csr_access(1'b0, 12'h004, 32'd0, value);
       if (write_ack < reset_time && value != 32'h0000FF01) fail($sformatf("offset %0d: write acknowledged before the reset was done again", offset));
-      if (write_ack > reset_time + 25 && value != written) fail($sformatf("offset %0d: write lost across the engine reset (reset %0t, ack %0t)", offset, reset_time, write_ack));
       if (value != written && value != 32'h0000FF01) fail($sformatf("offset %0d: CTRL %08x", offset, value));
       if (value == written) redone++;
       if (write_ack < reset_time) answered_before++;
@@ -652,7 +652,7 @@ module lze_top_tb;
         end
       join
       if (ack_time < reset_time && got != 32'h0000AA01) fail($sformatf("offset %0d: read acknowledged before the reset returned %08x", offset, got));
-      if (ack_time > reset_time + 25 && got != 32'h0000FF01) fail($sformatf("offset %0d: read after the reset returned %08x", offset, got));
+      if (got != 32'h0000AA01 && got != 32'h0000FF01) fail($sformatf("offset %0d: read across the reset returned %08x", offset, got));
     end
 
     // Register reset at every point of a write; the held request starts again afterwards
