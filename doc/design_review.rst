@@ -9,7 +9,9 @@ in long matches (the second half of S3), which a bench run found, and S6, which 
 against the RTL found. The changed parse was then reviewed again from the requirements and the changed section
 alone, which raised S7 to S11. The RTL already behaved as those rows require, so only the specification changed.
 Running the cases of that review at four lanes then showed the packer fault S12, which was fixed in the RTL.
-The last column names the test or run that covers each.
+The four-lane derivative changes the parse in its own patches, and each such patch was reviewed again from the
+requirements, the specification and the changed section alone: S13 and S14 come from the review of patch
+``0002-premeasure-14``. The last column names the test or run that covers each.
 
 .. list-table::
    :header-rows: 1
@@ -145,3 +147,13 @@ The last column names the test or run that covers each.
      - serious
      - While compose holds a bundle that opens a nibble byte, the pending-nibble hold is dropped, since the new byte lies past every word in staging. The packed bytes are unchanged (run record "Token packer deadlock under held output").
      - Compression unit bench at four and three lanes over seeds 1 to 40 (``LZE_COMPRESS_SEED``), and the case pages "released chain page 1 and 2" of group ``lengths`` in the slice runs ``test=stalls`` and ``test=backpressure``.
+   * - S13
+     - Back-to-back matches of 11 or 12 bytes from sources that share page-buffer banks with the match, each followed by its window literals (282 or 283 matches a page), get code 15 and stop the parse for each match. At four lanes they run at 3.426 and 3.439 bytes a cycle, below 0.95 x 4 = 3.8, with or without patch 0002. No page class of the benches holds such pages.
+     - moderate
+     - The derivative's hash search measures 11 and 12 as well and sends the bytes at p+10 and p+11 with the group, so match select codes them, and a released split, in the parse cycle (patch ``0003-premeasure-11-12``, specification, Compression, Pre-measure). The tokens are unchanged.
+     - Step ``unit-lze_compress-shared-bank`` of the compression unit bench on the derivative's sources, four pages of 11- and 12-byte matches: 3.902 bytes a cycle (3.431 with patch 0002 alone). The step checks every byte and prints the rate, which no check judges, since the released RTL that the same step also runs at four lanes does not have the patch.
+   * - S14
+     - The specification said a later lane at the same offset is coded when its first differing byte or the page end lies within the two source words. The RTL also codes it when the page ends at the first byte past the words: on a page whose bytes 4080 to 4095 are copied from 3920, the lane at 4083 gets code 13, its true length, where a checker written from the text expects code 15.
+     - minor
+     - The text states the rule as the RTL applies it: the lane is coded when its match ends inside the words, at a differing byte or at a page end no later than the first byte past them (specification, Compression, Pre-measure).
+     - Text only. Every bench page checks its tokens against the model, whichever codes the hash search passes.
