@@ -550,6 +550,19 @@ Level              First synthesis                  With three hash lanes       
 ``lze_top`` (own)  90,649 cells, 26,562 flops       47,246 cells, 24,188 flops       48,000
 =================  ===============================  ===============================  ==========================
 
+The four-lane derivative (section Four-lane derivative) was counted again at its first synthesis, on the released
+RTL with ``HASH_LANES`` = 4 and no other change, beside the released netlists of the same synthesis run:
+
+=================  ===============================  ===============================  ==========================
+Level              Release 1.0 (three lanes)        Derivative, first synthesis      Derivative, all patches
+=================  ===============================  ===============================  ==========================
+``lze_slice``      55,862 cells, 9,773 flops        58,615 cells, 10,359 flops       59,984 cells, 10,791 flops
+``lze_top`` (own)  47,492 cells, 24,236 flops       47,282 cells, 24,236 flops       47,494 cells, 24,262 flops
+=================  ===============================  ===============================  ==========================
+
+Four lanes cost the slice 5% more cells (7% with the derivative's patches), well inside the locked planned size of
+52,000 times sign-off's bar of 1.5.
+
 The slice's first count was 2.2 times the estimate at four lanes. The lane count sets the size, and three lanes come
 nearest the estimate, so ``HASH_LANES`` is 3. The rest is function that the estimate left out: the compression
 engine alone is about 29,000 cells at three lanes (hash search 8,000, match select with extension 13,000, packer
@@ -778,3 +791,40 @@ changed it, each with its failing figure or case: the parse rate on pages dense 
 S6) and a token packer hang under held output (137c40b, design review S12). The RTL is frozen again at 137c40b, the
 RTL of the signed-off slice. A later change to ``rtl/`` needs a reason from a sign-off report, a review or a failing
 test, named in its commit message and in ``runs/``.
+
+Four-lane derivative
+--------------------
+
+The four-lane derivative is the same block with ``HASH_LANES`` = 4, so a slice compresses four bytes a cycle in
+place of three. The chip can take it in place of release 1.0: its ports, pins, outlines, macro scheme and power grid
+are those of the release, and it is held to the same targets, with the compression limits of four lanes (3.8 bytes a
+cycle a slice and 28.8 for the block, on the slowest page class). Its levels are ``lze_slice_lanes4`` and
+``lze_top_lanes4``, whose designs are still the modules ``lze_slice`` and ``lze_top``.
+
+The released RTL and scripts stay as they are, so make still rebuilds release 1.0 to its released bytes
+(``make check-release-1.0`` compares them with the list in ``runs/``). The derivative is a copy of the released
+sources with the patches of ``eco/lanes4`` applied in the order of their names (``make lanes4-tree``), built by the
+same make rules in ``build/lanes4/tree`` (``make lanes4-TARGET`` runs any target there):
+
+==============================  ==========================================  ==========================================
+Patch                           Files                                       Change
+==============================  ==========================================  ==========================================
+``0001-hash-lanes``             ``lze_params.vh``                           ``HASH_LANES`` = 4, so ``ID`` reads
+                                                                            0x4C5A0104
+``0002-premeasure-14``          ``lze_hash_search``, ``lze_match_select``   Nine-byte pre-measure, exactly 14 coded
+``0003-premeasure-11-12``       ``lze_hash_search``, ``lze_match_select``   11 and 12 coded with their rest bytes
+``0010-tap-hold``               ``lze_data_dist``, ``lze_top``              Far columns' taps hold beats
+``0100-slice-floorplan-figure`` ``flow/lze_slice/setup.tcl``                Floorplan check at 56.6% utilization
+``0101-eco-slew-rounds``        ``flow/scripts/eco.tcl``                    Up to three slew rounds in the ECO
+==============================  ==========================================  ==========================================
+
+Patches 0002 and 0003 change only when the parse finds a token, so the tokens, the reference model and the case
+vectors' generator serve both lane counts (section Compression, Pre-measure and Page-buffer reads). Patch 0010 lets
+the far slices load a frame at the full 32 bytes a cycle, which the block needs at four lanes (section Top). The
+benches are those of the release, run with the four-lane case vectors of ``tests/cases/lanes4``.
+
+The slice's netlist fills the released outline to 56.6% at the floorplan, against 52.0% for release 1.0, with the
+same macro places, pins, grid and settings. The top places the derivative's slices by their own views in the
+released floorplan, so its abstract must equal the released one in outline, blockages and pins, which the hand-off
+check compares (``make handoff-compare-lanes4``).
+
