@@ -262,3 +262,27 @@ the hash search's compare stage was not measured on its own.
 Not checked: the top bench, placement, routing and sign-off of the derivative with 0003, equivalence and
 gate-level runs. No trace was taken, so the share of 11- and 12-byte matches that keep code 15 (for want of two
 host lanes or of the pre-measure's banks) is not known. The slowest class of the slice bench passes by 1.7%.
+
+Matches of 15 to 18 bytes
+-------------------------
+
+The pre-measure ends at 14 bytes, so a match of 15 bytes or more still stops the parse while match select reads
+the rest from the page buffer. At four lanes a match of 15 to 18 bytes leaves only four cycles of hashing to cover
+that stop. We timed such pages in the same step as the 11 and 12 class, on the derivative's sources with patches
+0001 to 0003 (``make unit-lze_compress-shared-bank LZE_COMPRESS_SHARED_LENGTHS=...``, four shared-bank pages back
+to back, every byte checked):
+
+==================  ================
+Match lengths       Bytes a cycle
+==================  ================
+11, 12              3.902
+13                  3.894
+15, 16              3.719
+17, 18              3.760
+20, 24              3.901
+==================  ================
+
+Back-to-back matches of 15 to 18 bytes from sources that share banks with them run 1 to 2% below the slice's limit
+of 3.8. No page class of the benches holds such pages, so the sign-off runs do not see it. It stays on the pending
+list with this figure. A fix would carry the pre-measure further than the nine bytes the group's two words hold,
+which widens the hash search's span again.

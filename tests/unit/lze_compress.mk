@@ -36,8 +36,12 @@ unit-lze_compress-vectors: unit-lze_compress-4
 
 # Back-to-back matches of 11 and 12 bytes from sources that share banks with them, timed at four lanes. The
 # bench has no rate limit, so the step prints the class's rate and fails only on wrong bytes.
+# LZE_COMPRESS_SHARED_LENGTHS=15,16,15,16 times other lengths.
+LZE_COMPRESS_SHARED_LENGTHS ?= 11,12,11,12
+
 unit-lze_compress-shared-bank: unit-lze_compress-4
-	python3 tests/unit/lze_compress_cases.py --lanes 4 --shared-bank --out $(LZE_COMPRESS_UNIT_DIR)/lanes4/shared_bank
+	python3 tests/unit/lze_compress_cases.py --lanes 4 --shared-bank --lengths $(LZE_COMPRESS_SHARED_LENGTHS) \
+	  --out $(LZE_COMPRESS_UNIT_DIR)/lanes4/shared_bank
 	$(LZE_COMPRESS_UNIT_DIR)/lanes4/sim +cases=$(LZE_COMPRESS_UNIT_DIR)/lanes4/shared_bank $(LZE_COMPRESS_SEED_ARG) \
 	  > $(LZE_COMPRESS_UNIT_DIR)/lanes4/shared_bank.log 2>&1 || (tail -20 $(LZE_COMPRESS_UNIT_DIR)/lanes4/shared_bank.log; exit 1)
 	@grep -E "^FIGURE|^PASS lze_compress:" $(LZE_COMPRESS_UNIT_DIR)/lanes4/shared_bank.log

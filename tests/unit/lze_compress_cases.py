@@ -119,6 +119,8 @@ def main():
     parser.add_argument('--vectors', help='take the good compression pages of the case vectors in this folder')
     parser.add_argument('--shared-bank', action='store_true',
                         help='back-to-back matches of 11 and 12 bytes from shared-bank sources as the timed group')
+    parser.add_argument('--lengths', default='11,12,11,12',
+                        help='match lengths of the four shared-bank pages, comma-separated')
     args = parser.parse_args()
     rng = random.Random(args.seed)
 
@@ -186,7 +188,7 @@ def shared_bank_pages(args):
     """
     class_rng = random.Random(args.seed + 1112)
     pages = [gen_cases.shared_bank_page(class_rng.randrange(1 << 30), args.lanes, length)
-             for length in (11, 12, 11, 12)]
+             for length in (int(text) for text in args.lengths.split(','))]
     leading = [bytes(PAGE), zero_led_page(random.Random(args.seed + 1))] + pages
     return leading + pages, len(leading)
 
