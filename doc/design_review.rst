@@ -11,7 +11,9 @@ alone, which raised S7 to S11. The RTL already behaved as those rows require, so
 Running the cases of that review at four lanes then showed the packer fault S12, which was fixed in the RTL.
 The four-lane derivative changes the parse in its own patches, and each such patch was reviewed again from the
 requirements, the specification and the changed section alone: S13 and S14 come from the review of patch
-``0002-premeasure-14``. The last column names the test or run that covers each.
+``0002-premeasure-14``. The review of patch ``0003-premeasure-11-12`` worked released and page-end 11- and
+12-byte matches, groups short of host lanes and mixed codes through the compression unit bench and found no fault
+that it could show. The last column names the test or run that covers each.
 
 .. list-table::
    :header-rows: 1
