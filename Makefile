@@ -25,28 +25,33 @@ help:
 	@echo "make handoff-check   the hand-off files in a plain timer, against the flow's own timing"
 	@echo "make cell-report   cells of every netlist of both levels, into runs/cell_report.rst"
 
-# Checks of every landing, in order; each step's log is in build/ci/
+# Checks of every landing; each step's log is in build/ci/. The derivative's steps build in a tree of their own,
+# so they run beside the released ones, each group in order.
 CI_STEPS := model-test check-tools-selftest \
             ci-signoff-lze_slice ci-signoff-lze_top \
             place-lze_slice equiv-lze_slice-flow check-floorplan-lze_slice check-floorplan-selftest \
-            ci-early-lze_slice ci-early-lze_top \
-            ci-signoff-lze_slice_lanes4 ci-signoff-lze_top_lanes4 ci-early-lze_slice_lanes4 ci-early-lze_top_lanes4
+            ci-early-lze_slice ci-early-lze_top
+CI_STEPS_LANES4 := ci-signoff-lze_slice_lanes4 ci-signoff-lze_top_lanes4 ci-early-lze_slice_lanes4 ci-early-lze_top_lanes4
 
 # Coverage joined at the RTL freeze (doc/plan.rst, RTL freeze)
 SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-signoff-% ci-early-lze_slice ci-early-lze_top check-floorplan-lze_slice
 ci:
-	@mkdir -p build/ci; passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1; then \
-	    passed=$$((passed + 1)); verdict=pass; \
-	  else \
-	    failed=$$((failed + 1)); verdict=FAIL; tail -n 25 build/ci/$$step.log; \
-	  fi; \
-	  printf 'ci: %-28s %s  %4d s\n' $$step $$verdict $$(( $$(date +%s) - start )); \
-	done; \
+	@mkdir -p build/ci; rm -f build/ci/*.summary; \
+	run_steps() { group=$$1; shift; \
+	  for step in "$$@"; do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1; then verdict=pass; else verdict=FAIL; fi; \
+	    printf 'ci: %-28s %s  %4d s\n' $$step $$verdict $$(( $$(date +%s) - start )) >> build/ci/$$group.summary; \
+	  done; }; \
+	run_steps released $(CI_STEPS) & run_steps lanes4 $(CI_STEPS_LANES4) & wait; \
+	cat build/ci/released.summary build/ci/lanes4.summary; \
+	for step in $$(grep -h ' FAIL ' build/ci/released.summary build/ci/lanes4.summary | awk '{print $$2}'); do \
+	  echo "--- $$step"; tail -n 25 build/ci/$$step.log; done; \
+	passed=$$(cat build/ci/*.summary | grep -c ' pass '); failed=$$(cat build/ci/*.summary | grep -c ' FAIL '); \
+	total=$$(echo $(CI_STEPS) $(CI_STEPS_LANES4) | wc -w); \
+	if [ $$((passed + failed)) -ne $$total ]; then echo "ci: $$((total - passed - failed)) steps gave no verdict"; failed=$$((failed + total - passed - failed)); fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
