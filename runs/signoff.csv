@@ -18,6 +18,25 @@ lze_slice,setup_slack_ns,0.037334
 lze_slice,synth_cells,55853
 lze_slice,timed_endpoints,41346
 lze_slice,wire_length_um,451375
+lze_slice_lanes4,bench_compress_bytes_per_cycle,3.864
+lze_slice_lanes4,bench_compress_mean_bytes_per_cycle,3.901
+lze_slice_lanes4,bench_decode_latency_cycles,6
+lze_slice_lanes4,bench_decompress_bytes_per_cycle,7.877
+lze_slice_lanes4,bench_decompress_peak_bytes_per_cycle,8
+lze_slice_lanes4,bench_hash_lanes,4
+lze_slice_lanes4,cell_area_um2,9758.8
+lze_slice_lanes4,compress_bytes_per_lane_cycle,0.966
+lze_slice_lanes4,core_area_um2,20384.6
+lze_slice_lanes4,die_area_um2,20700.2
+lze_slice_lanes4,excepted_endpoints,0
+lze_slice_lanes4,exceptions,2
+lze_slice_lanes4,hold_slack_ns,0.009282
+lze_slice_lanes4,period_ns,1.111
+lze_slice_lanes4,power_mw,79.8896
+lze_slice_lanes4,setup_slack_ns,0.034274
+lze_slice_lanes4,synth_cells,59975
+lze_slice_lanes4,timed_endpoints,45414
+lze_slice_lanes4,wire_length_um,496065
 lze_top,bench_compress_bytes_per_cycle,22.645
 lze_top,bench_compress_mean_bytes_per_cycle,22.9
 lze_top,bench_decompress_bytes_per_cycle,61.644
