@@ -113,3 +113,18 @@ release_1.0,2026-12-26,lze_slice,6_final FF,160.2,0.0,9.2,0,0,11481.5,63765,inse
 release_1.0,2026-12-26,lze_top,6_final SS,30.4,0.0,26.2,0,0,180205.0,76674,clean clone of 5ef1aef; new grid; scan_en branch split; ECO slew round; insertion delay 536.9 ps
 release_1.0,2026-12-26,lze_top,6_final TT,189.7,0.0,15.2,0,0,180205.0,76674,insertion delay 408.2 ps
 release_1.0,2026-12-26,lze_top,6_final FF,283.8,0.0,8.2,0,0,180205.0,76674,insertion delay 334.8 ps; 8552 hold buffers
+lanes4_first,2026-12-26,lze_slice_lanes4,3_place,67.3,0.0,17.7,,,,63721,four-lane derivative with patch 0001 only (58606 cells at the floorplan; 54.66% of the released outline); worst paths in the packer and at scan_out
+lanes4_first,2026-12-26,lze_slice_lanes4,5_1_grt,19.5,0.0,10.4,0,,,66060,
+lanes4_first,2026-12-26,lze_slice_lanes4,5_2_route,24.8,0.0,10.6,0,0,,66060,
+lanes4_first,2026-12-26,lze_top_lanes4,6_final,14.2,0.0,7.3,0,0,,79009,top on the first four-lane slice; routed without a violation
+lanes4_trial_6threads,2026-12-26,lze_top_lanes4,5_3_eco,,,,,0,,,patch 0010 with FLOW_THREADS=6; stopped with 6 pins over their slew limit after the ECO's one slew round
+lanes4,2026-12-26,lze_slice_lanes4,3_place,65.9,0.0,17.4,,,9560.1,65322,patches 0001 to 0101 (59975 cells at the floorplan; 56.57% of the released outline)
+lanes4,2026-12-26,lze_slice_lanes4,4_cts,27.0,0.0,10.0,,,9766.9,67182,
+lanes4,2026-12-26,lze_slice_lanes4,5_1_grt,15.5,0.0,11.3,0,,9834.4,67902,
+lanes4,2026-12-26,lze_slice_lanes4,5_2_route,17.9,0.0,11.8,0,0,9834.4,67902,
+lanes4,2026-12-26,lze_slice_lanes4,6_final,26.7,0.0,8.2,0,0,9834.4,67906,sign-off: SIGNOFF PASS with --record (setup +34.3 ps, hold +9.3 ps)
+lanes4,2026-12-26,lze_top_lanes4,3_place,103.2,0.0,19.1,,,13776.4,67867,
+lanes4,2026-12-26,lze_top_lanes4,4_cts,6.2,0.0,6.2,,,14518.1,75646,
+lanes4,2026-12-26,lze_top_lanes4,5_1_grt,-4.6,-4.6,5.3,0,,15521.7,87020,
+lanes4,2026-12-26,lze_top_lanes4,5_2_route,0.2,0.0,0.1,0,0,15521.7,87020,
+lanes4,2026-12-26,lze_top_lanes4,6_final,20.7,0.0,7.4,0,0,15096.2,81339,ECO slew rounds 22 -> 6 -> 2 -> 0 pins; 12303 hold buffers in the top
