@@ -58,3 +58,10 @@ handoff-check-lanes4: lanes4-tree
 
 cell-report-lanes4: lanes4-tree
 	@$(LANES4_MAKE) cell-report CELL_REPORT=$(abspath runs/cell_report_lanes4.rst)
+
+# The derivative's routed pictures for runs/, cut to the width of the released ones
+.PHONY: pictures-lanes4
+pictures-lanes4: lanes4-tree
+	@$(LANES4_MAKE) routed-pictures
+	convert $(LANES4_TREE)/build/flow/lze_top/lze_top_routed.png -resize 1000x -colors 256 runs/lze_top_lanes4_routed.png
+	convert $(LANES4_TREE)/build/flow/lze_slice/lze_slice_routed.png -resize 600x -colors 256 runs/lze_slice_lanes4_routed.png
