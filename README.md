@@ -58,13 +58,17 @@ Verilator, KLayout and Python 3, with the ASAP7 platform of OpenROAD-flow-script
 
 | Command | What it does |
 |---|---|
-| `.ci/run` (runs `make ci`) | The test command of every landing: model tests, tool self-tests, sign-off's function checks of both levels (lock, design, bench, coverage, mutants), the slice through global placement with its equivalence, floorplan and scan checks, and sign-off's early checks of both levels |
+| `.ci/run` (runs `make ci`) | The test command of every landing: model tests, tool self-tests, sign-off's function checks of both levels (lock, design, bench, coverage, mutants), the slice through global placement with its equivalence, floorplan and scan checks, and sign-off's early checks of both levels; beside them the derivative's lock, design and bench checks and its early checks on its synthesized netlists |
 | `make bench-lze_slice`, `make bench-lze_top` | The testbenches in Verilator |
 | `make synth-lze_slice`, `make synth-lze_top` | Synthesis of each level |
 | `make place-lze_slice`, `make gds-lze_slice`, `make views-lze_slice` | The layout stages of the slice (the same targets exist for the top) |
-| `make signoff` | Every level from a clean checkout to GDS, the sign-off command on each (`--record`), and the project's own checks |
+| `make signoff` | Every level of both blocks from a clean checkout to GDS, the sign-off command on each (`--record`), and the project's own checks (`SIGNOFF_BUILDS=released` or `lanes4` for one block) |
+| `make lanes4-TARGET` | Any target above on the four-lane derivative, in its patched copy of the sources under `build/lanes4/tree` (`make lanes4-gds-lze_top`, say) |
+| `make check-release-1.0` | The release 1.0 layouts and netlists in `build/` against their released sha256 (`runs/release_1.0.sha256`) |
 | `signoff run signoff/LEVEL.toml --release` | The release bars on each level, after `make signoff` has recorded its figures |
-| `make handoff`, `make handoff-check` | The hand-off views of both levels with their manifest in `build/handoff/`, and their check in a plain timer |
+| `make handoff`, `make handoff-check` | The hand-off views of both levels with their manifest in `build/handoff/`, and their check in a plain timer, which fails on any untimed register |
+| `make handoff-lanes4`, `make handoff-check-lanes4`, `make handoff-compare-lanes4` | The same for the derivative, in its tree's `build/handoff/`, and the comparison of its abstracts with the released ones |
+| `make cell-report-lanes4`, `make pictures-lanes4` | The derivative's cell report (`runs/cell_report_lanes4.rst`) and routed pictures in `runs/` |
 | `make cell-report` | Cells of every synthesized, ECO and final netlist by family, into `runs/cell_report.rst` |
 
 `build/` holds every result and is never committed. The sign-off command checks everything it can, and the
@@ -77,6 +81,7 @@ cell list and the SLVT share.
 | Folder | Contents |
 |---|---|
 | `rtl/`, `macros/` | The RTL, one module per file, and the register files' simulation models |
+| `eco/lanes4/` | The four-lane derivative's patches to a copy of the released sources (RTL and flow) |
 | `model/` | The Python reference model and the generator of `tests/cases/` |
 | `tb/`, `tests/` | The testbenches of both levels as released and locked, the pending list of open sign-off items (`tb/pending`), unit benches and their cases |
 | `constraints/` | SDC of each level by mode (`func`, `shift`) |
