@@ -57,7 +57,8 @@ handoff-check-lanes4: lanes4-tree
 	@$(LANES4_MAKE) handoff-check
 
 cell-report-lanes4: lanes4-tree
-	@$(LANES4_MAKE) cell-report CELL_REPORT=$(abspath runs/cell_report_lanes4.rst)
+	@$(LANES4_MAKE) cell-report CELL_REPORT=$(abspath runs/cell_report_lanes4.rst) \
+	  CELL_REPORT_ARGS="--repo $(CURDIR) --build 'the four-lane derivative (make cell-report-lanes4), its sources patched by eco/lanes4 in build/lanes4/tree'"
 
 # The derivative's routed pictures for runs/, cut to the width of the released ones
 .PHONY: pictures-lanes4

@@ -215,7 +215,7 @@ CELL_REPORT := runs/cell_report.rst
 cell-report: $(KIT_DONE)
 	@$(PYTHON) scripts/handoff/cell_report.py $(foreach level,$(FLOW_LEVELS),--level $(level) \
 	  $(SYNTH_DIR)/$(level)/$(level).v $(FLOW_BUILD)/$(level)/5_3_eco.def $(FLOW_BUILD)/$(level)/6_final.v) \
-	  --kit $(KIT_DIR) --out $(CELL_REPORT)
+	  --kit $(KIT_DIR) --out $(CELL_REPORT) $(CELL_REPORT_ARGS)
 
 cell-report-selftest: $(KIT_DONE)
 	@mkdir -p $(HANDOFF_SELFTEST)
