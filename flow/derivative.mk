@@ -50,15 +50,17 @@ check-release-1.0-selftest:
 # Hand-off views of the derivative, with their own manifest in its tree's build/handoff, and the cell report of
 # its netlists beside the released one
 .PHONY: handoff-lanes4 handoff-check-lanes4 cell-report-lanes4
+LANES4_BUILT := the four-lane derivative, its sources patched by eco/lanes4 in build/lanes4/tree
+
 handoff-lanes4: lanes4-tree
-	@$(LANES4_MAKE) handoff
+	@$(LANES4_MAKE) handoff MANIFEST_ARGS="--repo $(CURDIR) --build '$(LANES4_BUILT) (make handoff-lanes4)'"
 
 handoff-check-lanes4: lanes4-tree
 	@$(LANES4_MAKE) handoff-check
 
 cell-report-lanes4: lanes4-tree
 	@$(LANES4_MAKE) cell-report CELL_REPORT=$(abspath runs/cell_report_lanes4.rst) \
-	  CELL_REPORT_ARGS="--repo $(CURDIR) --build 'the four-lane derivative (make cell-report-lanes4), its sources patched by eco/lanes4 in build/lanes4/tree'"
+	  CELL_REPORT_ARGS="--repo $(CURDIR) --build '$(LANES4_BUILT) (make cell-report-lanes4)'"
 
 # The derivative's routed pictures for runs/, cut to the width of the released ones
 .PHONY: pictures-lanes4

@@ -97,7 +97,8 @@ HANDOFF_VERIFIED := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_M
 
 $(HANDOFF_DIR)/manifest.tsv: $(HANDOFF_FILES) $(HANDOFF_VERIFIED) scripts/handoff/manifest.py
 	@$(PYTHON) scripts/handoff/manifest.py --dir $(HANDOFF_DIR) --work $(HANDOFF_WORK) --flow $(FLOW_BUILD) \
-	  --levels $(HANDOFF_LEVELS) $(foreach level,$(HANDOFF_LEVELS),--lef-note '$(level)=$(HANDOFF_LEF_NOTE_$(level))') --out $@
+	  --levels $(HANDOFF_LEVELS) $(foreach level,$(HANDOFF_LEVELS),--lef-note '$(level)=$(HANDOFF_LEF_NOTE_$(level))') --out $@ \
+	  $(MANIFEST_ARGS)
 
 .PHONY: handoff handoff-check handoff-selftest cell-report cell-report-selftest
 handoff: $(HANDOFF_DIR)/manifest.tsv

@@ -27,8 +27,8 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def git(*arguments):
-    result = subprocess.run(["git", *arguments], capture_output=True, text=True)
+def git(repo, *arguments):
+    result = subprocess.run(["git", "-C", repo, *arguments], capture_output=True, text=True)
     if result.returncode != 0:
         raise ManifestError(f"git {' '.join(arguments)}: {result.stderr.strip()}")
     return result.stdout
@@ -135,14 +135,18 @@ def main():
     parser.add_argument("--levels", nargs="+", required=True)
     parser.add_argument("--lef-note", action="append", default=[], help="LEVEL=TEXT for the abstract's row")
     parser.add_argument("--out", required=True, type=Path)
+    parser.add_argument("--repo", default=".", help="the checkout whose commit the manifest names")
+    parser.add_argument("--build", default="", help="what was built, where it is not the checkout as it stands")
     options = parser.parse_args()
     options.lef_note = dict(item.split("=", 1) for item in options.lef_note)
 
-    commit = git("rev-parse", "HEAD").strip()
-    changes = [line[3:] for line in git("status", "--porcelain", "--untracked-files=all").splitlines() if line.strip()]
+    commit = git(options.repo, "rev-parse", "HEAD").strip()
+    changes = [line[3:] for line in git(options.repo, "status", "--porcelain", "--untracked-files=all").splitlines()
+               if line.strip()]
     header = [
         "# Hand-off views of Naxos-LZE, written by scripts/handoff/manifest.py (make handoff)",
         f"# Commit {commit}" + (f", with local changes to {len(changes)} files: {' '.join(sorted(changes))}" if changes else ""),
+        *([f"# Built: {options.build}"] if options.build else []),
         f"# Written {time.strftime('%Y-%m-%d %H:%M UTC', time.gmtime())}. Times are ps, capacitances fF, lengths um.",
         "# The run column names the flow stage whose output each file is, when that was written, and the first",
         "# digits of the stage's stamp, which holds the checksums of every input of the stage.",
