@@ -15,6 +15,12 @@ requirements, the specification and the changed section alone: S13 and S14 come 
 12-byte matches, groups short of host lanes and mixed codes through the compression unit bench and found no fault
 that it could show. The last column names the test or run that covers each.
 
+The four-lane derivative runs the tests and runs of the last column on its own build: the same bench runs with its
+case vectors, its own flat timing and clock report (R4, R13), its workload runs at four lanes (R6, R10) and sign-off's
+tap check on its placed layout (R7). Its patch ``0010-tap-hold`` gives the far slices extra input credits that count
+buffer places in the top's taps, not in the slice, so each slice still starts with zero credits of its own and
+returns them after its reset (R3), and the top bench's ``test=resets`` passes on it.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 30 9 28 27
