@@ -188,3 +188,28 @@ made for this record. Its whole run of the top read the same slice views and GDS
 Liberty and model of ``lze_slice``, no differences), corners, DRC and LVS.
 
 Not checked: the files in the integrator's own tools and the top's Liberty model against flat timing. The kit has one set of RC rules, so one SPEF serves every corner.
+
+Four-lane derivative
+--------------------
+
+``make handoff-lanes4`` wrote the derivative's hand-off files and manifest from its working build (all patches of
+``eco/lanes4``) into ``build/lanes4/tree/build/handoff``, in 13 minutes, and ``make handoff-check-lanes4`` read
+them in the plain timer. Every session passed, with every register timed in both modes:
+
+=========  ======  ===========================  ===========================  ==================
+Level      Mode    Setup / hold, SS (ps)        Setup / hold, FF (ps)        Registers timed
+=========  ======  ===========================  ===========================  ==================
+slice      func    27.1 / 26.0 (flow 26.7)      158.1 / 9.3 (flow 9.3)       10,800 of 10,800
+slice      shift   7,225.4 / 26.0               7,347.1 / 9.3                10,800 of 10,800
+top        func    16.9 / 31.3 (flow 16.9)      232.3 / 7.9 (flow 7.8)       24,270 of 24,270
+top        shift   231.9 / 31.3                 651.5 / 7.9                  24,270 of 24,270
+=========  ======  ===========================  ===========================  ==================
+
+The top's shift constraints left the 1,102 clock gates' test enables out of the case analysis, as in the released
+block. Up to three output ports of the top read 7.8 to 15.0 ps apart from the flow, the known difference between the
+two timers on output delays; the worst slacks agree within the check's 3 ps.
+
+``make handoff-compare-lanes4`` found the derivative's abstracts equal to the released ones: the slice with 646 pins
+and blockage on 11 layers, the top with 1,520 pins and blockage on 20 layers, the same outline and notch. The
+comparison was seen to fail on a copy of the released top with ``din_tdata[0]`` moved by one M4 track
+(``make handoff-compare-selftest``).
