@@ -63,3 +63,24 @@ setup +34.3 ps, hold +9.3 ps, 79.9 mW). The own checks on the derivative passed:
 both modes at SS and FF (worst hold +11.4 ps inside a slice and +23.0 ps across the boundary, at FF), boundary skew
 -13.5 to +7.0 ps at SS and -10.1 to -1.4 ps at FF, the shift simulation through all 36 chains of the top and 4 of
 the slice, no unknown control output after reset, no off-list cell and 0.82% SLVT in the slice, 0.02% in the top.
+
+Rebuild from a clean clone
+--------------------------
+
+A clean clone of commit 56079f7 with an empty ``build/`` ran synthesis and layout of both released levels, then
+``make check-release-1.0`` (8 files equal to the released sha256), then the derivative's layouts of both levels
+(``make lanes4-gds-lze_slice lanes4-views-lze_slice lanes4-gds-lze_top lanes4-views-lze_top
+lanes4-check-bumps-lze_top``), in 65 minutes on a shared machine. Its derivative gave the same bytes as the working
+build that sign-off judged:
+
+=====================================  ====================
+File (in ``build/lanes4/tree``)        sha256, first digits
+=====================================  ====================
+``build/flow/lze_slice/6_final.gds``   da979e3a7de16919
+``build/flow/lze_slice/6_final.v``     cd703b2a87ce6f6d
+``build/flow/lze_top/6_final.gds``     93a7993ad5d3677d
+``build/flow/lze_top/6_final.v``       6312427070b56a21
+=====================================  ====================
+
+The later commits of this record change documents, the hand-off and report scripts and CI only, none of them an
+input of a layout stage.
