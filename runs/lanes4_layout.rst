@@ -70,7 +70,7 @@ Rebuild from a clean clone
 A clean clone of commit 56079f7 with an empty ``build/`` ran synthesis and layout of both released levels, then
 ``make check-release-1.0`` (8 files equal to the released sha256), then the derivative's layouts of both levels
 (``make lanes4-gds-lze_slice lanes4-views-lze_slice lanes4-gds-lze_top lanes4-views-lze_top
-lanes4-check-bumps-lze_top``), in 65 minutes on a shared machine. Its derivative gave the same bytes as the working
+lanes4-check-bumps-lze_top``), in 57 minutes on a shared machine. Its derivative gave the same bytes as the working
 build that sign-off judged:
 
 =====================================  ====================
