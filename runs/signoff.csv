@@ -56,3 +56,22 @@ lze_top,setup_slack_ns,0.038141
 lze_top,synth_cells,47484
 lze_top,timed_endpoints,109096
 lze_top,wire_length_um,1.66186e+06
+lze_top_lanes4,bench_compress_bytes_per_cycle,29.98
+lze_top_lanes4,bench_compress_mean_bytes_per_cycle,30.313
+lze_top_lanes4,bench_decompress_bytes_per_cycle,61.692
+lze_top_lanes4,bench_decompress_peak_bytes_per_cycle,64
+lze_top_lanes4,bench_hash_lanes,4
+lze_top_lanes4,cell_area_um2,14689.1
+lze_top_lanes4,compress_bytes_per_lane_cycle,0.936875
+lze_top_lanes4,core_area_um2,275435
+lze_top_lanes4,die_area_um2,276601
+lze_top_lanes4,excepted_endpoints,380
+lze_top_lanes4,exceptions,18
+lze_top_lanes4,hold_slack_ns,0.008044
+lze_top_lanes4,max_delays_ns,17.222
+lze_top_lanes4,period_ns,1.111
+lze_top_lanes4,power_mw,668.875
+lze_top_lanes4,setup_slack_ns,0.00855
+lze_top_lanes4,synth_cells,47486
+lze_top_lanes4,timed_endpoints,109200
+lze_top_lanes4,wire_length_um,1.71338e+06
