@@ -259,6 +259,13 @@ class CaseFiles(unittest.TestCase):
                 with self.subTest(name):
                     self.assertEqual((CASES / name).read_text(), (Path(folder) / name).read_text())
 
+    def test_four_lane_up_to_date(self):
+        with tempfile.TemporaryDirectory() as folder:
+            gen_cases.write_outputs(gen_cases.build(4), Path(folder))
+            for name in ('bytes.hex', 'index.hex', 'README.rst'):
+                with self.subTest(name):
+                    self.assertEqual((CASES / 'lanes4' / name).read_text(), (Path(folder) / name).read_text())
+
     def test_vectors_against_model(self):
         data = bytes(self.read('bytes.hex'))
         words = self.read('index.hex')
