@@ -11,10 +11,10 @@ LZE_COMPRESS_SEED ?=
 LZE_COMPRESS_SEED_ARG := $(if $(LZE_COMPRESS_SEED),+verilator+seed+$(LZE_COMPRESS_SEED))
 
 .PHONY: unit-lze_compress unit-lze_compress-3 unit-lze_compress-4 unit-lze_compress-vectors unit-lze_compress-netlist \
-  unit-lze_compress-shared-bank
+  unit-lze_compress-shared-bank unit-lze_compress-shared-bank-long
 
 unit-lze_compress: unit-lze_compress-4 unit-lze_compress-3 unit-lze_compress-vectors unit-lze_compress-netlist \
-  unit-lze_compress-shared-bank
+  unit-lze_compress-shared-bank unit-lze_compress-shared-bank-long
 
 # The bench passes only when it prints its PASS line and exits cleanly
 unit-lze_compress-3 unit-lze_compress-4: unit-lze_compress-%:
@@ -34,17 +34,23 @@ unit-lze_compress-vectors: unit-lze_compress-4
 	  > $(LZE_COMPRESS_UNIT_DIR)/lanes4/vectors.log 2>&1 || (tail -20 $(LZE_COMPRESS_UNIT_DIR)/lanes4/vectors.log; exit 1)
 	@grep -E "^FIGURE|^PASS lze_compress:" $(LZE_COMPRESS_UNIT_DIR)/lanes4/vectors.log
 
-# Back-to-back matches of 11 and 12 bytes from sources that share banks with them, timed at four lanes. The
-# bench has no rate limit, so the step prints the class's rate and fails only on wrong bytes.
-# LZE_COMPRESS_SHARED_LENGTHS=15,16,15,16 times other lengths.
+# Back-to-back matches from sources that share banks with them, timed at four lanes: 11 and 12 bytes, and 15 to
+# 18 bytes, which stop the parse. Where the RTL is built for four lanes (rtl/lze_params.vh), both steps fail below
+# the slice's floor of 3.8 bytes a cycle. Elsewhere they print the rate and fail only on wrong bytes.
+# LZE_COMPRESS_SHARED_LENGTHS=20,24,20,24 times other lengths in the first step.
 LZE_COMPRESS_SHARED_LENGTHS ?= 11,12,11,12
+lze_compress_lengths_shared-bank = $(LZE_COMPRESS_SHARED_LENGTHS)
+lze_compress_lengths_shared-bank-long = 15,16,17,18
+LZE_COMPRESS_BUILT_LANES := $(shell sed -n 's/^`define LZE_HASH_LANES *\([0-9]*\).*/\1/p' rtl/lze_params.vh)
+LZE_COMPRESS_SHARED_FLOOR := $(if $(filter 4,$(LZE_COMPRESS_BUILT_LANES)),+min_rate=3.8)
 
-unit-lze_compress-shared-bank: unit-lze_compress-4
-	python3 tests/unit/lze_compress_cases.py --lanes 4 --shared-bank --lengths $(LZE_COMPRESS_SHARED_LENGTHS) \
-	  --out $(LZE_COMPRESS_UNIT_DIR)/lanes4/shared_bank
-	$(LZE_COMPRESS_UNIT_DIR)/lanes4/sim +cases=$(LZE_COMPRESS_UNIT_DIR)/lanes4/shared_bank $(LZE_COMPRESS_SEED_ARG) \
-	  > $(LZE_COMPRESS_UNIT_DIR)/lanes4/shared_bank.log 2>&1 || (tail -20 $(LZE_COMPRESS_UNIT_DIR)/lanes4/shared_bank.log; exit 1)
-	@grep -E "^FIGURE|^PASS lze_compress:" $(LZE_COMPRESS_UNIT_DIR)/lanes4/shared_bank.log
+unit-lze_compress-shared-bank unit-lze_compress-shared-bank-long: unit-lze_compress-%: unit-lze_compress-4
+	python3 tests/unit/lze_compress_cases.py --lanes 4 --shared-bank --lengths $(lze_compress_lengths_$*) \
+	  --out $(LZE_COMPRESS_UNIT_DIR)/lanes4/$(subst -,_,$*)
+	$(LZE_COMPRESS_UNIT_DIR)/lanes4/sim +cases=$(LZE_COMPRESS_UNIT_DIR)/lanes4/$(subst -,_,$*) $(LZE_COMPRESS_SEED_ARG) \
+	  $(LZE_COMPRESS_SHARED_FLOOR) > $(LZE_COMPRESS_UNIT_DIR)/lanes4/$(subst -,_,$*).log 2>&1 \
+	  || (tail -20 $(LZE_COMPRESS_UNIT_DIR)/lanes4/$(subst -,_,$*).log; exit 1)
+	@grep -E "^FIGURE|^PASS lze_compress:" $(LZE_COMPRESS_UNIT_DIR)/lanes4/$(subst -,_,$*).log
 
 # The engine as Yosys reads and flattens it, in place of the RTL, at four lanes. A construct that Yosys and
 # Verilator take differently shows here as wrong pages. The netlist gets back the lane parameter the bench sets.

@@ -220,6 +220,8 @@ module lze_compress_tb;
   int abort_at [4]    = '{2, 30, 400, 700};
   int abort_limit [4] = '{0, 100, 2000, 3900};
   int timeout_cycles = 0;
+  real rate;
+  real min_rate = 0.0;
 
   always @(posedge clk) begin
     cycles <= cycles + 1;
@@ -228,6 +230,9 @@ module lze_compress_tb;
   initial begin
     if (!$value$plusargs("cases=%s", case_dir)) begin
       $fatal(1, "no +cases=<folder>");
+    end
+    if (!$value$plusargs("min_rate=%f", min_rate)) begin
+      min_rate = 0.0;
     end
     $readmemh({case_dir, "/pages.hex"}, pages);
     $readmemh({case_dir, "/frames.hex"}, frames);
@@ -314,9 +319,16 @@ module lze_compress_tb;
     for (int p = workload_first; p < page_count; p++) begin
       run_page(p);
     end
-    $display("FIGURE compress_bytes_per_cycle %0.3f", 4096.0 * (page_count - workload_first) / (cycles - first_cycle));
+    rate = 4096.0 * (page_count - workload_first) / (cycles - first_cycle);
+    $display("FIGURE compress_bytes_per_cycle %0.3f", rate);
     $display("back-to-back: %0d pages in %0d cycles, %0d cycles a page", page_count - workload_first,
              cycles - first_cycle, (cycles - first_cycle) / (page_count - workload_first));
+
+    // The floor is held to the rate as printed, in thousandths
+    if ($rtoi(rate * 1000.0 + 0.5) < $rtoi(min_rate * 1000.0 + 0.5)) begin
+      $display("ERROR: back-to-back rate %0.3f below the floor of %0.3f", rate, min_rate);
+      errors++;
+    end
 
     if (errors != 0 || checked_bytes == 0) begin
       $display("FAIL: %0d errors, %0d bytes checked", errors, checked_bytes);
