@@ -92,6 +92,86 @@ def boundary_page(rng, literals):
     return bytes(out[:PAGE])
 
 
+def late_resume_part(rng, out, length, lanes):
+    """Append a match of 20 bytes that opens a nibble, about 300 literals and a match of the given length.
+
+    The last match starts at lane 1 of its hash group, right after the extension window of a seven-byte match,
+    and the forced literal at lane 0 has a six-byte candidate of its own, so the hash search leaves the match
+    unmeasured. Its byte 10, which the release codes as a literal, has bit 7 clear. Returns its position.
+    """
+    out += bytes(rng.randrange(256) for _ in range(64))
+    out += out[-64:-44]
+    out += bytes(rng.randrange(256) for _ in range(rng.randint(290, 330)))
+    while (len(out) + 14) % lanes != 1:
+        out.append(rng.randrange(256))
+
+    # Sources of the three matches, close behind so that no later insert replaces them in the dictionary
+    window_source, lane_0_source, source = len(out) - 60, len(out) - 45, len(out) - 30
+    out[source + 10] &= 0x7F
+    lane_0_byte = rng.randrange(256)
+    out[lane_0_source:lane_0_source + 6] = bytes([lane_0_byte]) + out[source:source + 5]
+
+    out += out[window_source:window_source + 7]
+    out.append(out[window_source + 7] ^ 0x55)
+    out += bytes(rng.randrange(256) for _ in range(5))
+    out.append(lane_0_byte)
+    position = len(out)
+    out += out[source:source + length]
+    out.append(out[source + length] ^ 0x55)
+    return position
+
+
+def late_resume_fits(page, position, length, lanes, released):
+    """True when the match at position is the next released one and the hash search leaves it unmeasured.
+
+    The match must also follow other tokens in its parse cycle, so that their bundle can hold the output
+    while the match is extended.
+    """
+    tokens, _ = lze_model.parse(page, lanes)
+    match = [token for token in tokens if token[1] == position]
+    if not match or match[0][0] != 'match' or match[0][3] != length or page[position + 10] >= 0x80:
+        return False
+    if released_lengths(page, lanes)[:len(released) + 1] != released + [length]:
+        return False
+
+    candidates = lze_model.search_candidates(page, lanes)
+    ahead = [at for at in range(position - position % lanes, position)
+             if lze_model.candidate_length(page, at, candidates[at]) == 6]
+    if not ahead or ahead[0] - candidates[ahead[0]] == match[0][2]:
+        return False
+
+    # A parse cycle takes the tokens that start within its lanes, and the next one starts after them
+    first = 0
+    for token in tokens:
+        if token[1] >= first + lanes:
+            first = token[1]
+        if token[1] == position:
+            return position > first
+    return False
+
+
+def late_resume_page(rng, lanes):
+    """Released matches of 11 and 12 bytes in turn, as many as the page holds."""
+    out = bytearray()
+    released = []
+
+    # A part takes at most 444 bytes
+    while len(out) + 444 <= PAGE:
+        length = 11 + len(released) % 2
+        for _ in range(400):
+            trial = bytearray(out)
+            position = late_resume_part(rng, trial, length, lanes)
+            page = bytes(trial) + bytes(rng.randrange(256) for _ in range(PAGE - len(trial)))
+            if late_resume_fits(page, position, length, lanes, released):
+                out = trial
+                released.append(length)
+                break
+        else:
+            sys.exit(f'no late-resume part with a released match of {length} after {len(released)}')
+    out += bytes(rng.randrange(256) for _ in range(PAGE - len(out)))
+    return bytes(out)
+
+
 def release_distance(page, lanes):
     """Output distance from the first pending nibble byte to the next long match, or None."""
     _, coded, _ = lze_model.compress_trace(page, lanes)
@@ -173,6 +253,11 @@ def main():
             break
     else:
         sys.exit('no page with a released nibble before a match of 14')
+
+    # Released matches of 11 and 12 bytes that match select extends itself, for the bench's sparse run
+    late_rng = random.Random(args.seed + 1011)
+    for _ in range(2):
+        pages.append(late_resume_page(late_rng, args.lanes))
 
     workload_first = len(pages)
     for _ in range(args.workload):

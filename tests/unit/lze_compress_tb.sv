@@ -134,10 +134,13 @@ module lze_compress_tb;
   int  lasts;
   bit  ready_gaps = 1'b0;
   bit  ready_long = 1'b0;
+  bit  ready_sparse = 1'b0;
   bit  expect_abort = 1'b0;
 
   always @(posedge clk) begin
-    if (ready_long) begin
+    if (ready_sparse) begin
+      word_ready <= (cycles % 16) == 0;
+    end else if (ready_long) begin
       word_ready <= (cycles % 900) < 300;
     end else if (ready_gaps) begin
       word_ready <= $urandom_range(2) != 0;
@@ -281,6 +284,15 @@ module lze_compress_tb;
     load_slow  = 1'b0;
     ready_long = 1'b0;
     $display("slow run: %0d pages checked", workload_first);
+
+    // Output taken one cycle in sixteen, so that the packer stays full. An extension that ends while its
+    // token bundle waits there resumes the parse late, from the registers of the finished match.
+    ready_sparse = 1'b1;
+    for (int p = 0; p < workload_first; p++) begin
+      run_page(p);
+    end
+    ready_sparse = 1'b0;
+    $display("sparse run: %0d pages checked", workload_first);
 
     // Page 1 loaded over page 0, with the loader stopped for 40 cycles after its first 32 bytes. With the
     // case script's pages (the zero page, then 32 zero bytes and no other zero), the page buffer holds
