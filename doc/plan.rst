@@ -211,9 +211,20 @@ pages 4 to 7 of class ``exact_14`` run at the pace of the hash search. The slowe
 literals, and which wait whenever the hash search could not measure a token start. No class of the slice and top
 benches holds back-to-back matches of 11 or 12 bytes from sources that share banks with the match, and the
 compression unit bench times such pages in its step ``unit-lze_compress-shared-bank`` (3.902 bytes a cycle).
-Matches of 15 bytes or more still stop the parse. Back to back, from sources that share banks with the match,
-15-byte matches ran at 3.556 in the compression unit bench with patch 0002, and no page class of the benches
-holds them.
+Matches of 15 bytes or more still stop the parse.
+
+In the derivative (patch ``0004-ring-current-words``) the extension takes the current side of a match from match
+select's ring where it can, so that only its source side reads the page buffer. Every ring entry holds its
+position's page byte, and at four lanes a page word is exactly two groups, so word w lies in ring slots 2w and
+2w+1 (mod 16). The extension takes word w from the ring while the ring holds both groups, that is, once group 2w+1
+has been written (2w+1 < tail) and until group 2w+16 writes over slot 2w (2w+16 >= tail). It reads the word only
+when the ring does not hold it. The word enters the same data register in the same cycle as a read would, so the
+compares and the resume are unchanged, and so are the tokens. A match with code 14 then needs only its two source
+words, which never share a bank, and takes three cycles where it took four when its sides shared banks.
+Back-to-back matches of 15 to 18 bytes from sources that share banks with the match run at 3.893 to 3.894 bytes a
+cycle in the compression unit bench (step ``unit-lze_compress-shared-bank-long``, which fails below 3.8), against
+3.719 to 3.760 without the patch. At three lanes a word does not fall on groups, and the extension reads both
+sides as before.
 
 Tokens to bytes
 ~~~~~~~~~~~~~~~
@@ -813,17 +824,19 @@ Patch                           Files                                       Chan
                                                                             0x4C5A0104
 ``0002-premeasure-14``          ``lze_hash_search``, ``lze_match_select``   Nine-byte pre-measure, exactly 14 coded
 ``0003-premeasure-11-12``       ``lze_hash_search``, ``lze_match_select``   11 and 12 coded with their rest bytes
+``0004-ring-current-words``     ``lze_match_extend``, ``lze_match_select``  Extension takes the current side's
+                                                                            words from the ring
 ``0010-tap-hold``               ``lze_data_dist``, ``lze_top``              Far columns' taps hold beats
-``0100-slice-floorplan-figure`` ``flow/lze_slice/setup.tcl``                Floorplan check at 56.6% utilization
+``0100-slice-floorplan-figure`` ``flow/lze_slice/setup.tcl``                Floorplan check at 57% utilization
 ``0101-eco-slew-rounds``        ``flow/scripts/eco.tcl``                    Up to three slew rounds in the ECO
 ==============================  ==========================================  ==========================================
 
-Patches 0002 and 0003 change only when the parse finds a token, so the tokens, the reference model and the case
+Patches 0002, 0003 and 0004 change only when the parse finds a token, so the tokens, the reference model and the case
 vectors' generator serve both lane counts (section Compression, Pre-measure and Page-buffer reads). Patch 0010 lets
 the far slices load a frame at the full 32 bytes a cycle, which the block needs at four lanes (section Top). The
 benches are those of the release, run with the four-lane case vectors of ``tests/cases/lanes4``.
 
-The slice's netlist fills the released outline to 56.6% at the floorplan, against 52.0% for release 1.0, with the
+The slice's netlist fills the released outline to 57.0% at the floorplan (56.95% with patch 0004), against 52.0% for release 1.0, with the
 same macro places, pins, grid and settings. The top places the derivative's slices by their own views in the
 released floorplan, so its abstract must equal the released one in outline, blockages and pins, which the hand-off
 check compares (``make handoff-compare-lanes4``).
