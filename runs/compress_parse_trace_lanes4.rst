@@ -286,3 +286,92 @@ Back-to-back matches of 15 to 18 bytes from sources that share banks with them r
 of 3.8. No page class of the benches holds such pages, so the sign-off runs do not see it. It stays on the pending
 list with this figure. A fix would carry the pre-measure further than the nine bytes the group's two words hold,
 which widens the hash search's span again.
+
+Current side from the ring
+--------------------------
+
+Patch ``eco/lanes4/0004-ring-current-words.patch`` (``lze_match_extend`` and ``lze_match_select`` only) lets the
+extension take the current side of a match from the page bytes in match select's ring. Every ring entry carries
+its position's byte for literals, and at four lanes a page-buffer word is exactly two groups, so word w lies in
+ring slots 2w and 2w+1 (mod 16). The extension takes a current word from there, in place of a read, while the
+ring holds both its groups: the second has landed (2w+1 < tail) and the first has not been written over by the
+group sixteen on (2w+16 >= tail). The word goes into the same register, in the same cycle, as a read would, so the
+compare, the resume and the source stream are unchanged. Only the source words then read the page buffer, and two
+consecutive words never share a bank. At three lanes a word does not fall on groups, match select passes a tail
+of zero, and the extension reads every word as before. The tokens are unchanged, so the model and
+``tests/cases/lanes4`` stay as they are.
+
+We took the trace of the shared-bank pages of 15 and 16 bytes (``--shared-bank --lengths 15,16,15,16``) with the
+copy of the unit bench described above. Before the patch, a code-14 match needs one compare. Its two current and
+two source words share banks, so one read waits a cycle (``rdy=01``) and the match takes four cycles::
+
+    34139 RUN  start=336 head=84 tail=93 go=1 long=1 res=0 rdy=11 lead=0 fin=0 npos=335 need=0
+    34140 WAIT start=336 head=84 tail=94 go=0 long=1 res=0 rdy=11 lead=0 fin=0 npos=335 need=d
+    34141 WAIT start=336 head=87 tail=95 go=0 long=1 res=0 rdy=01 lead=1 fin=0 npos=350 need=8
+    34142 WAIT start=336 head=87 tail=96 go=0 long=1 res=1 rdy=11 lead=1 fin=1 npos=350 need=0
+    34143 RUN  start=351 head=87 tail=97 go=1 long=1 res=0 rdy=11 lead=0 fin=0 npos=350 need=0
+
+Four cycles for 15 or 16 positions is slower than the hash search, so the parse falls about ten groups behind and
+the ring fills. The same stretch with the patch::
+
+    32815 RUN  start=336 head=84 tail=89 go=1 long=1 res=0 rdy=11 lead=0 fin=0 npos=335 need=0
+    32816 WAIT start=336 head=84 tail=90 go=0 long=1 res=0 rdy=11 lead=0 fin=0 npos=335 need=c
+    32817 WAIT start=336 head=87 tail=91 go=0 long=1 res=1 rdy=11 lead=1 fin=1 npos=350 need=0
+    32818 RUN  start=351 head=87 tail=92 go=1 long=1 res=0 rdy=11 lead=0 fin=0 npos=350 need=0
+    32819 WAIT start=351 head=87 tail=93 go=0 long=1 res=0 rdy=11 lead=0 fin=0 npos=350 need=6
+    32820 WAIT start=351 head=91 tail=94 go=0 long=1 res=0 rdy=01 lead=1 fin=0 npos=365 need=4
+    32821 WAIT start=351 head=91 tail=95 go=0 long=1 res=1 rdy=11 lead=1 fin=1 npos=365 need=0
+
+The match at 336 reads only its two source words (``need=c``) and takes three cycles. The match at 351 takes four,
+because group 93 of its second current word has not landed yet (``tail=93``), so that word is read and meets a
+source word in its bank. The parse now runs five or six groups behind the hash search, so many matches still take
+four cycles, but the parse no longer sets the pace. Counters of the four pages:
+
+=======  ======  ===========================  ================================  =========
+RTL      Cycles  Code 14 stops (3 cycles, 4)  Code 15 stops (4 cycles, 5 more)  Hash full
+=======  ======  ===========================  ================================  =========
+0003     4,405   953 (0, 953)                 68 (0, 68)                        187
+0004     4,209   775 (187, 588)               246 (183, 63)                     0
+=======  ======  ===========================  ================================  =========
+
+The pre-measure loses its banks more often with the patch (68 to 246 code-15 stops), since it now runs in the
+cycles in which the extension reads the source of the match before. The pages of 17 and 18 bytes behave alike:
+134 cycles with the hash search full before, none after.
+
+Per current word slot, the patch adds two comparisons with the tail, beside the existing comparison with
+``loaded``, and an 8-to-1 word select into the extension's data registers. No register is added. Slice synthesis
+of the derivative (``make lanes4-synth-lze_slice``)::
+
+    0003: [FLOW-040] 59984 cells, 10791 of them registers, area 10618.4; the clock of 1111 ps is met with 2 ps to spare
+    0003: [FLOW-046] the latest path runs from u_compress.u_select.u_extend.flight[1][0]$_DFF_P_/QN to
+          u_compress.u_select.remain[12]$_SDFFE_PP1P_/D
+    0004: [FLOW-040] 61528 cells, 10791 of them registers, area 10772.5; the clock of 1111 ps is met with 5 ps to spare
+    0004: [FLOW-046] the latest path runs from u_decompress.u_decoder.u_input.rd_onehot[26]$_SDFF_PP0_/QN to
+          u_decompress.u_decoder.u_input.rd_onehot[27]$_SDFF_PP0_/D
+
+Synthesis sizes to a 2 ps aim, so the figures show only that the clock is met. In synthesis's path estimate the
+latest compression path moved from ``flight[1][0]`` to ``remain[12]`` (2.3 ps) to ``head[1]`` to ``remain[12]``
+(4.5 ps), and the path from ``u_select.ext_req`` to the page buffer's read address is at 5.6 ps. The equivalence
+checker proves the netlist equal to the RTL.
+
+=====================================  ======  =====
+Compression unit bench, four lanes     Before  After
+=====================================  ======  =====
+Shared-bank matches of 11 and 12       3.902   3.902
+Shared-bank matches of 15 and 16       3.719   3.893
+Shared-bank matches of 17 and 18       3.760   3.894
+=====================================  ======  =====
+
+The other unit steps give 3.894 (four lanes), 2.944 (three lanes), 3.902 (vectors) and 3.894 (the synthesized
+netlist). In the slice bench's workload run, ``exact_14`` rises from 3.864 to 3.893 and ``dense_7_13`` from 3.893
+to 3.896. No class is slower, and the slowest is now ``lane_aligned`` at 3.892. The unit bench now holds the
+shared-bank steps to 3.8 bytes a cycle where ``rtl/lze_params.vh`` builds four lanes, and times matches of 15 to 18
+bytes in a step of their own (``unit-lze_compress-shared-bank-long``, 3.892). That step fails at 3.755 without the
+patch, and with 28,969 errors when the extension takes the wrong ring word.
+
+The top bench's slowest class rose from 29.980 to 30.173 bytes a cycle, and three classes are 0.1 to 0.4% lower
+(``end_before_candidate`` 30.341, ``lane_aligned`` 30.229, ``repeated_byte`` 30.454). Their slice figures are
+unchanged, and the sum of all class intervals fell, so we take this to be trunk waits moved from the earlier
+classes, which now finish sooner. That was not traced. No test reaches the written-over bound (2w+16 >= tail), and
+a copy without it passed every unit page set. The bound is kept so that the rule does not rest on the hash search's
+issue limit.
