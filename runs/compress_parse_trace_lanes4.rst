@@ -283,9 +283,10 @@ Match lengths       Bytes a cycle
 ==================  ================
 
 Back-to-back matches of 15 to 18 bytes from sources that share banks with them run 1 to 2% below the slice's limit
-of 3.8. No page class of the benches holds such pages, so the sign-off runs do not see it. It stays on the pending
-list with this figure. A fix would carry the pre-measure further than the nine bytes the group's two words hold,
-which widens the hash search's span again.
+of 3.8. No page class of the benches holds such pages, so the sign-off runs do not see it. It stood on the pending
+list with this figure until patch 0004 (next section). Carrying the pre-measure further than the nine bytes that
+the group's two words hold was not tried, since it would widen the hash search's span and need a third source
+word and new codes.
 
 Current side from the ring
 --------------------------
