@@ -13,7 +13,13 @@ The four-lane derivative changes the parse in its own patches, and each such pat
 requirements, the specification and the changed section alone: S13 and S14 come from the review of patch
 ``0002-premeasure-14``. The review of patch ``0003-premeasure-11-12`` worked released and page-end 11- and
 12-byte matches, groups short of host lanes and mixed codes through the compression unit bench and found no fault
-that it could show. The last column names the test or run that covers each.
+that it could show. The review of patch ``0004-ring-current-words`` compared every word that the extension took
+from the ring with the page bytes, in a copy of the compression unit bench over 35 generated page sets of 15 to 25
+bytes, and found no wrong byte. It raised the two wording faults S15 and S16. It also named the new paths into the
+extension's data registers as a timing risk, without a failing path: on the derivative's routed slice at SS
+(layout of release 1.1's clean run), the worst path into those registers has 119.9 ps of slack and the worst into
+the page buffer's read enables 80.7 ps, against 25.7 ps for the slice's worst path. The last column names the test
+or run that covers each.
 
 The four-lane derivative runs the tests and runs of the last column on its own build: the same bench runs with its
 case vectors, its own flat timing and clock report (R4, R13), its workload runs at four lanes (R6, R10) and sign-off's
@@ -159,9 +165,19 @@ returns them after its reset (R3), and the top bench's ``test=resets`` passes on
      - Back-to-back matches of 11 or 12 bytes from sources that share page-buffer banks with the match, each followed by its window literals (282 or 283 matches a page), get code 15 and stop the parse for each match. At four lanes they run at 3.426 and 3.439 bytes a cycle, below 0.95 x 4 = 3.8, with or without patch 0002. No page class of the benches holds such pages.
      - moderate
      - The derivative's hash search measures 11 and 12 as well and sends the bytes at p+10 and p+11 with the group, so match select codes them, and a released split, in the parse cycle (patch ``0003-premeasure-11-12``, specification, Compression, Pre-measure). The tokens are unchanged.
-     - Step ``unit-lze_compress-shared-bank`` of the compression unit bench on the derivative's sources, four pages of 11- and 12-byte matches: 3.902 bytes a cycle (3.431 with patch 0002 alone). The step checks every byte and prints the rate, which no check judges, since the released RTL that the same step also runs at four lanes does not have the patch.
+     - Step ``unit-lze_compress-shared-bank`` of the compression unit bench on the derivative's sources, four pages of 11- and 12-byte matches: 3.902 bytes a cycle (3.431 with patch 0002 alone). The step checks every byte, and fails below 3.8 bytes a cycle where the parameter header builds four lanes, which the released RTL does not.
    * - S14
      - The specification said a later lane at the same offset is coded when its first differing byte or the page end lies within the two source words. The RTL also codes it when the page ends at the first byte past the words: on a page whose bytes 4080 to 4095 are copied from 3920, the lane at 4083 gets code 13, its true length, where a checker written from the text expects code 15.
      - minor
      - The text states the rule as the RTL applies it: the lane is coded when its match ends inside the words, at a differing byte or at a page end no later than the first byte past them (specification, Compression, Pre-measure).
      - Text only. Every bench page checks its tokens against the model, whichever codes the hash search passes.
+   * - S15
+     - The specification quoted 3.893 to 3.894 bytes a cycle for step ``unit-lze_compress-shared-bank-long`` of the compression unit bench, which prints 3.892 with its first case seed. The range came from the two-length runs of step ``unit-lze_compress-shared-bank``. Without the patch the step gives 3.734 to 3.755 over case seeds 1 to 5, not the quoted 3.719 to 3.760.
+     - minor
+     - The text gives each step's figure with its seed and lengths (specification, Compression, Page-buffer reads).
+     - Text only. The step fails below 3.8 at four lanes.
+   * - S16
+     - The specification said that a code-14 match reads only its source words and takes three cycles. In the step's timed run, 192 of 962 extension requests found both current words of the next compare in the ring; the other code-14 matches read the page buffer as before and took 1.93 cycles on average from request to finish. The parse follows the hash search closely, so the second word is often not yet written.
+     - minor
+     - The text says when the ring holds both words (groups up to 2w+3 written), that the ring lets the parse catch up after it falls behind rather than bounding each match, and that matches can still take four cycles (specification, Compression, Page-buffer reads).
+     - Text only. The rate is held by the step's floor of 3.8 and by the slice bench's classes.

@@ -219,12 +219,16 @@ position's page byte, and at four lanes a page word is exactly two groups, so wo
 2w+1 (mod 16). The extension takes word w from the ring while the ring holds both groups, that is, once group 2w+1
 has been written (2w+1 < tail) and until group 2w+16 writes over slot 2w (2w+16 >= tail). It reads the word only
 when the ring does not hold it. The word enters the same data register in the same cycle as a read would, so the
-compares and the resume are unchanged, and so are the tokens. A match with code 14 then needs only its two source
-words, which never share a bank, and takes three cycles where it took four when its sides shared banks.
-Back-to-back matches of 15 to 18 bytes from sources that share banks with the match run at 3.893 to 3.894 bytes a
-cycle in the compression unit bench (step ``unit-lze_compress-shared-bank-long``, which fails below 3.8), against
-3.719 to 3.760 without the patch. At three lanes a word does not fall on groups, and the extension reads both
-sides as before.
+compares and the resume are unchanged, and so are the tokens. A match with code 14 whose two current words are
+both in the ring (the hash search has written groups up to 2w+3) reads only its two source words, which never
+share a bank, and takes three cycles. When the parse follows the hash search closely the second word is often
+not yet written, so it is read as before and the match can still take four cycles. The ring therefore does not
+bound each match. It lets the parse catch up whenever it has fallen behind, so that back-to-back matches run at
+the pace of the hash search. Back-to-back matches from sources that share banks with the match, in the
+compression unit bench with its first case seed, run at 3.893 bytes a cycle for lengths 15 and 16, 3.894 for 17
+and 18, and 3.892 for 15 to 18 in one run (step ``unit-lze_compress-shared-bank-long``, which fails below 3.8).
+Without the patch they ran at 3.719, 3.760 and 3.755, and at 3.734 to 3.755 over case seeds 1 to 5 of the last
+step. At three lanes a word does not fall on groups, and the extension reads both sides as before.
 
 Tokens to bytes
 ~~~~~~~~~~~~~~~
