@@ -833,6 +833,8 @@ Patch                           Files                                       Chan
 ``0010-tap-hold``               ``lze_data_dist``, ``lze_top``              Far columns' taps hold beats
 ``0100-slice-floorplan-figure`` ``flow/lze_slice/setup.tcl``                Floorplan check at 57% utilization
 ``0101-eco-slew-rounds``        ``flow/scripts/eco.tcl``                    Up to three slew rounds in the ECO
+``0102-eco-port-hold``          ``flow/lze_top/eco.tcl``                    Input ports' hold repaired again
+                                                                            with 12 ps more minimum delay
 ==============================  ==========================================  ==========================================
 
 Patches 0002, 0003 and 0004 change only when the parse finds a token, so the tokens, the reference model and the case
