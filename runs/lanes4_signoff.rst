@@ -1,6 +1,10 @@
 Four-lane derivative: whole sign-off runs
 =========================================
 
+These runs judged the derivative with patches 0001 to 0003 and 0010 to 0101. Release 1.1 adds patches 0004 and
+0102 and was signed off from a clean clone (run record *Release 1.1*), so the figures below are those of the
+earlier layouts.
+
 Sign-off ran whole on both levels of the derivative's working build, with every patch of ``eco/lanes4``, the layouts
 of run ``lanes4`` in the run table, which a clean clone of 56079f7 rebuilt to the same bytes (run record *Four-lane
 derivative: first layouts*). The slice ran first with ``--record``, then the top with ``--record``, and then the

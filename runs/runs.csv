@@ -128,3 +128,12 @@ lanes4,2026-12-26,lze_top_lanes4,4_cts,6.2,0.0,6.2,,,14518.1,75646,
 lanes4,2026-12-26,lze_top_lanes4,5_1_grt,-4.6,-4.6,5.3,0,,15521.7,87020,
 lanes4,2026-12-26,lze_top_lanes4,5_2_route,0.2,0.0,0.1,0,0,15521.7,87020,
 lanes4,2026-12-26,lze_top_lanes4,6_final,20.7,0.0,7.4,0,0,15096.2,81339,ECO slew rounds 22 -> 6 -> 2 -> 0 pins; 12303 hold buffers in the top
+lanes4_0385f6a,2026-12-26,lze_slice_lanes4,5_1_grt,17.9,0.0,11.1,0,,10092.2,70224,clean clone of 0385f6a (patches 0001-0004 and 0010-0101)
+lanes4_0385f6a,2026-12-26,lze_slice_lanes4,5_2_route,25.7,0.0,11.5,0,0,10092.2,70224,
+lanes4_0385f6a,2026-12-26,lze_slice_lanes4,6_final,25.7,0.0,12.4,0,0,10099.0,70312,sign-off: SIGNOFF PASS with --record and --release (setup +35.3 ps; hold +12.2 ps)
+lanes4_0385f6a,2026-12-26,lze_top_lanes4,3_place,106.7,0.0,15.9,,,13786.9,67929,
+lanes4_0385f6a,2026-12-26,lze_top_lanes4,4_cts,3.7,0.0,5.9,,,14528.0,75895,
+lanes4_0385f6a,2026-12-26,lze_top_lanes4,5_1_grt,35.8,0.0,6.9,0,,15517.3,86855,
+lanes4_0385f6a,2026-12-26,lze_top_lanes4,5_2_route,-31.6,-33.4,-3.0,0,0,15517.3,86855,
+lanes4_0385f6a,2026-12-26,lze_top_lanes4,6_final,49.8,0.0,7.5,,0,,,10153 hold buffers; one-corner FF report hold -2.1 ps; sign-off hold/func/FF -2.6 ps on 68 din_ endpoints (SIGNOFF FAIL)
+lanes4_32b9565,2026-12-26,lze_top_lanes4,6_final,40.1,0.0,7.5,13,0,15030.0,80290,patch 0102: second hold repair of the eng_clk inputs (929 more buffers); ECO global route overflow 13 and router violations 0; one-corner reports SS setup +12.8 ps and FF hold +7.6 ps
