@@ -192,21 +192,27 @@ Not checked: the files in the integrator's own tools and the top's Liberty model
 Four-lane derivative
 --------------------
 
-``make handoff-lanes4`` wrote the derivative's hand-off files and manifest from its working build (all patches of
-``eco/lanes4``) into ``build/lanes4/tree/build/handoff``, in 13 minutes, and ``make handoff-check-lanes4`` read
-them in the plain timer. Every session passed, with every register timed in both modes:
+``make handoff-lanes4`` wrote the derivative's hand-off files and manifest into
+``build/lanes4/tree/build/handoff``, from the final layouts of release 1.1's clean run (commit 32b9565, with every
+patch of ``eco/lanes4``), and ``make handoff-check-lanes4`` read them in the plain timer. Every session passed,
+with every register timed in both modes:
 
 =========  ======  ===========================  ===========================  ==================
 Level      Mode    Setup / hold, SS (ps)        Setup / hold, FF (ps)        Registers timed
 =========  ======  ===========================  ===========================  ==================
-slice      func    27.1 / 26.0 (flow 26.7)      158.1 / 9.3 (flow 9.3)       10,800 of 10,800
-slice      shift   7,225.4 / 26.0               7,347.1 / 9.3                10,800 of 10,800
-top        func    16.9 / 31.3 (flow 16.9)      232.3 / 7.9 (flow 7.8)       24,270 of 24,270
-top        shift   231.9 / 31.3                 651.5 / 7.9                  24,270 of 24,270
+slice      func    25.8 / 32.4 (flow 25.7)      159.0 / 12.4 (flow 12.4)     10,800 of 10,800
+slice      shift   7,235.2 / 32.4               7,348.0 / 12.4               10,800 of 10,800
+top        func    12.9 / 30.3 (flow 12.8)      232.1 / 7.7 (flow 7.6)       24,270 of 24,270
+top        shift   276.4 / 30.3                 536.4 / 7.7                  24,270 of 24,270
 =========  ======  ===========================  ===========================  ==================
 
+On the same clone's first top layout, before patch 0102, the check also passed all 12 sessions, and its FF
+sessions read the hold miss that sign-off failed (-1.9 ps against the flow's -2.1 ps, run record *Release 1.1*).
+The check compares the plain timer with the flow and counts untimed registers. It does not judge slack, so a miss
+that both timers see passes it.
+
 The top's shift constraints left the 1,102 clock gates' test enables out of the case analysis, as in the released
-block. Up to three output ports of the top read 7.8 to 15.0 ps apart from the flow, the known difference between the
+block. Up to three output ports of the top read 7.8 to 14.6 ps apart from the flow, the known difference between the
 two timers on output delays; the worst slacks agree within the check's 3 ps.
 
 ``make handoff-compare-lanes4`` found the derivative's abstracts equal to the released ones: the slice with 646 pins
