@@ -26,39 +26,38 @@ The four-lane derivative (``lze_top_lanes4`` with its slices ``lze_slice_lanes4`
 1.0. Its design is still the module ``lze_top`` with eight ``lze_slice``, and its ports, pins, outline, notch,
 abstract, bumps, straps, layers and clock and reset ports are those of release 1.0: the hand-off check found its
 abstracts equal to the released ones in outline, blockages and every pin (run record *Hand-off views and their check*, section
-Four-lane derivative). Everything in these notes holds for it, except the figures below. They come from the
-derivative's working build with every patch of ``eco/lanes4`` (run ``lanes4`` of the run table, run record
-*Four-lane derivative: first layouts*), whose layouts a clean clone rebuilt to the same bytes, and from sign-off's
-whole runs on it (figures in ``runs/signoff.csv``). Power and IR drop rest on the register files' stated power and
-are estimates, as for release 1.0.
+Four-lane derivative). Everything in these notes holds for it, except the figures below. They come from
+release 1.1's clean run of commit 32b9565, with every patch of ``eco/lanes4`` (run record *Release 1.1*), its
+sign-off runs (figures in ``runs/signoff.csv``) and its own checks. Power and IR drop rest on the register files'
+stated power and are estimates, as for release 1.0.
 
 =================================  ==============================  ==============================
 Item                               Release 1.0                     Four-lane derivative
 =================================  ==============================  ==============================
 ``ID`` register                    0x4C5A0103 (hash lanes 3)       0x4C5A0104 (hash lanes 4)
-Compression, slowest page class    2.897 a slice, 22.645 block     3.864 a slice, 29.980 block
+Compression, slowest page class    2.897 a slice, 22.645 block     3.892 a slice, 30.173 block
 Decompression                      7.877 a slice, 61.644 block     7.877 a slice, 61.692 block
-Cells, final layout                63,765 a slice, 76,674 top      67,906 a slice, 81,339 top
-Hold buffers in the top            8,552                           12,303
-Power at TT, workload              77.9 mW a slice, 649.0 block    79.9 mW a slice, 668.9 block
-Supply current at 0.70 V           927.1 mA                        955.6 mA
-Static IR drop                     0.39% slice, 1.27% / 1.35% top  0.39% slice, 1.30% / 1.39% top
-Insertion delay at the pin, SS     525.0 ps                        582.0 ps
-Insertion delay at the pin, TT     399.8 ps                        441.2 ps
-Insertion delay at the pin, FF     328.7 ps                        360.7 ps
+Cells, final layout                63,765 a slice, 76,674 top      70,312 a slice, 80,290 top
+Hold buffers in the top            8,552                           11,082
+Power at TT, workload              77.9 mW a slice, 649.0 block    80.3 mW a slice, 672.0 block
+Supply current at 0.70 V           927.1 mA                        960.0 mA
+Static IR drop                     0.39% slice, 1.27% / 1.35% top  0.40% slice, 1.31% VDD, 1.40% VSS top
+Insertion delay at the pin, SS     525.0 ps                        571.1 ps
+Insertion delay at the pin, TT     399.8 ps                        429.5 ps
+Insertion delay at the pin, FF     328.7 ps                        347.6 ps
 Slice scan chains                  2,443 or 2,444 flops            2,697 or 2,698 flops
 Top scan chains 32 to 34           8,068 flops                     8,076 or 8,077 flops
 Scan flops in the block            102,412                         110,582
 =================================  ==============================  ==============================
 
-The derivative's insertion delay is 32 to 57 ps longer than the release's, so a chip that takes it in place of
+The derivative's insertion delay is 19 to 46 ps longer than the release's, so a chip that takes it in place of
 release 1.0 must move its tree's lead at the ``eng_clk`` pin by as much at every corner. The longest chain takes
 8,077 shift cycles to load.
 
-Sign-off's whole runs of the derivative (``--record``) gave SIGNOFF PASS at both levels, the slice with 28 checks
-and the top with 29, and the slice's release run gave SIGNOFF PASS with 29. The top's worst setup slack is +8.6 ps
-at SS, on the path from ``cmpl_ready`` into the completion queue (+38.1 ps in release 1.0), and its worst hold +8.0
-ps at FF. The derivative's own release run of the top, from a clean checkout, has not been made (see the README).
+Sign-off's whole runs in release 1.1's clean run gave SIGNOFF PASS: the slice with ``--record`` (28 checks) and
+``--release`` (29), and the top with ``--record`` (29). The top's worst setup slack is +47.3 ps at SS, on the path
+from g_slice[5].u_slice/done_bytes[7], and its worst hold +7.8 ps at FF. The top's release run has not been made
+(see the README).
 
 Outline
 -------

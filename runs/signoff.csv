@@ -18,25 +18,25 @@ lze_slice,setup_slack_ns,0.037334
 lze_slice,synth_cells,55853
 lze_slice,timed_endpoints,41346
 lze_slice,wire_length_um,451375
-lze_slice_lanes4,bench_compress_bytes_per_cycle,3.864
+lze_slice_lanes4,bench_compress_bytes_per_cycle,3.892
 lze_slice_lanes4,bench_compress_mean_bytes_per_cycle,3.901
 lze_slice_lanes4,bench_decode_latency_cycles,6
 lze_slice_lanes4,bench_decompress_bytes_per_cycle,7.877
 lze_slice_lanes4,bench_decompress_peak_bytes_per_cycle,8
 lze_slice_lanes4,bench_hash_lanes,4
-lze_slice_lanes4,cell_area_um2,9758.8
-lze_slice_lanes4,compress_bytes_per_lane_cycle,0.966
+lze_slice_lanes4,cell_area_um2,10023.3
+lze_slice_lanes4,compress_bytes_per_lane_cycle,0.973
 lze_slice_lanes4,core_area_um2,20384.6
 lze_slice_lanes4,die_area_um2,20700.2
 lze_slice_lanes4,excepted_endpoints,0
 lze_slice_lanes4,exceptions,2
-lze_slice_lanes4,hold_slack_ns,0.009282
+lze_slice_lanes4,hold_slack_ns,0.012153
 lze_slice_lanes4,period_ns,1.111
-lze_slice_lanes4,power_mw,79.8896
-lze_slice_lanes4,setup_slack_ns,0.034274
-lze_slice_lanes4,synth_cells,59975
+lze_slice_lanes4,power_mw,80.3456
+lze_slice_lanes4,setup_slack_ns,0.035308
+lze_slice_lanes4,synth_cells,61519
 lze_slice_lanes4,timed_endpoints,45414
-lze_slice_lanes4,wire_length_um,496065
+lze_slice_lanes4,wire_length_um,521067
 lze_top,bench_compress_bytes_per_cycle,22.645
 lze_top,bench_compress_mean_bytes_per_cycle,22.9
 lze_top,bench_decompress_bytes_per_cycle,61.644
@@ -56,22 +56,22 @@ lze_top,setup_slack_ns,0.038141
 lze_top,synth_cells,47484
 lze_top,timed_endpoints,109096
 lze_top,wire_length_um,1.66186e+06
-lze_top_lanes4,bench_compress_bytes_per_cycle,29.98
+lze_top_lanes4,bench_compress_bytes_per_cycle,30.173
 lze_top_lanes4,bench_compress_mean_bytes_per_cycle,30.313
 lze_top_lanes4,bench_decompress_bytes_per_cycle,61.692
 lze_top_lanes4,bench_decompress_peak_bytes_per_cycle,64
 lze_top_lanes4,bench_hash_lanes,4
-lze_top_lanes4,cell_area_um2,14689.1
-lze_top_lanes4,compress_bytes_per_lane_cycle,0.936875
+lze_top_lanes4,cell_area_um2,14622.9
+lze_top_lanes4,compress_bytes_per_lane_cycle,0.942906
 lze_top_lanes4,core_area_um2,275435
 lze_top_lanes4,die_area_um2,276601
 lze_top_lanes4,excepted_endpoints,380
 lze_top_lanes4,exceptions,18
-lze_top_lanes4,hold_slack_ns,0.008044
+lze_top_lanes4,hold_slack_ns,0.007777
 lze_top_lanes4,max_delays_ns,17.222
 lze_top_lanes4,period_ns,1.111
-lze_top_lanes4,power_mw,668.875
-lze_top_lanes4,setup_slack_ns,0.00855
+lze_top_lanes4,power_mw,672.011
+lze_top_lanes4,setup_slack_ns,0.047347
 lze_top_lanes4,synth_cells,47486
 lze_top_lanes4,timed_endpoints,109200
-lze_top_lanes4,wire_length_um,1.71338e+06
+lze_top_lanes4,wire_length_um,1.70627e+06

@@ -21,44 +21,45 @@ then gave SIGNOFF PASS on each level (`runs/release_1.0.rst`). Make still rebuil
 
 The four-lane derivative (`lze_slice_lanes4`, `lze_top_lanes4`) takes the released block's place with the same
 ports, pins and outline and compresses at four lanes. It is built from the released sources and the patches of
-`eco/lanes4` (specification, section Four-lane derivative). On its working build, whose layouts a clean clone
-rebuilt byte for byte, sign-off's whole runs with `--record` gave SIGNOFF PASS at both levels, the slice's release
-run gave SIGNOFF PASS, and every own check passed. It is not released yet: the release run of the top and the clean
-release run of both levels have not been made, and one item is open in `tb/pending` (matches of 15 to 18 bytes, below).
+`eco/lanes4` (specification, section Four-lane derivative). Its release 1.1 run, a clean clone of 32b9565 with an
+empty `build/`, built both levels to GDS and rebuilt release 1.0 to its released bytes (`runs/release_1.1.rst`).
+The slice gives SIGNOFF PASS in its whole runs with `--record` and `--release`, the top gives SIGNOFF PASS in its whole run with `--record` (29 checks), and every own check passed. The top's release run has not been made, so release 1.1 is not complete. `tb/pending` holds no row.
 
 | Target | Limit | `lze_slice` | `lze_top` | `lze_slice_lanes4` | `lze_top_lanes4` |
 |---|---|---|---|---|---|
-| Clock `eng_clk` | 1,111 ps at SS, 5% OCV, 33/8 ps uncertainty | setup +37.3 ps, hold +8.8 ps (all modes and corners) | setup +38.1 ps, hold +8.4 ps (all modes and corners, slices timed by their views) | setup +34.3 ps, hold +9.3 ps | setup +8.6 ps, hold +8.0 ps |
+| Clock `eng_clk` | 1,111 ps at SS, 5% OCV, 33/8 ps uncertainty | setup +37.3 ps, hold +8.8 ps (all modes and corners) | setup +38.1 ps, hold +8.4 ps (all modes and corners, slices timed by their views) | setup +35.3 ps, hold +12.2 ps | setup +47.3 ps, hold +7.8 ps |
 | Hash lanes (`HASH_LANES`) | 3 to 4 (4 for the derivative) | 3 | 3 | 4 | 4 |
-| Compression, lowest of 11 page classes | 0.95 x lanes per slice, 0.9 x 8 x lanes for the block | 2.897 bytes/cycle (0.966 a lane; mean 2.942) | 22.645 bytes/cycle (0.944 a lane; mean 22.900) | 3.864 (0.966 a lane; mean 3.901) | 29.980 (0.937 a lane; mean 30.313) |
+| Compression, lowest of 11 page classes | 0.95 x lanes per slice, 0.9 x 8 x lanes for the block | 2.897 bytes/cycle (0.966 a lane; mean 2.942) | 22.645 bytes/cycle (0.944 a lane; mean 22.900) | 3.892 (0.973 a lane; mean 3.901) | 30.173 (0.943 a lane; mean 30.313) |
 | Decompression | 7.6 per slice, 60.8 for the block | 7.877 bytes/cycle | 61.644 bytes/cycle | 7.877 | 61.692 |
 | Peak decompression | 8 per slice, 64 for the block | 8.0 | 64.0 | 8.0 | 64.0 |
 | Decode latency | at most 9 cycles | 6 cycles | | 6 cycles | |
 | Die area | the outline at RTL freeze (the released outline for the derivative) | 20,700 um2 (goal 20,701) | 276,601 um2 bounding box (goal 276,602) | 20,700 um2 | 276,601 um2 |
-| Cells | about 26,000 a slice, 16,000 top (estimates) | 55,853 synthesized, 63,765 placed | 47,484 synthesized, 76,674 placed | 59,975 synthesized, 67,906 placed | 47,486 synthesized, 81,339 placed |
-| SLVT share | at most 25% | 0.70% of the routed slice | 0.01% of the routed top | 0.82% | 0.02% |
+| Cells | about 26,000 a slice, 16,000 top (estimates) | 55,853 synthesized, 63,765 placed | 47,484 synthesized, 76,674 placed | 61,519 synthesized, 70,312 placed | 47,486 synthesized, 80,290 placed |
+| SLVT share | at most 25% | 0.70% of the routed slice | 0.01% of the routed top | 0.63% | 0.02% |
 | Approved cell list | no off-list cell | pass, routed and ECO netlists | pass, routed and ECO netlists | pass | pass |
-| Static IR drop | 1.0% slice, 2.0% top | 0.39% | 1.27% VDD, 1.35% VSS | 0.39% | 1.30% VDD, 1.39% VSS |
-| Power (TT, workload) | | 77.9 mW | 649.0 mW with the slices | 79.9 mW | 668.9 mW with the slices |
+| Static IR drop | 1.0% slice, 2.0% top | 0.39% | 1.27% VDD, 1.35% VSS | 0.35% VDD, 0.40% VSS | 1.31% VDD, 1.40% VSS |
+| Power (TT, workload) | | 77.9 mW | 649.0 mW with the slices | 80.3 mW | 672.0 mW with the slices |
 | DRC, LVS | no error beyond a stock block's | pass | pass | pass | pass |
 | Coverage | 90% lines and branches | 99.6% / 99.1% | 99.6% / 98.6% | 99.7% / 99.1% | 99.4% / 98.4% |
-| Mutants | 85% all, 70% control | 29 of 30 / 16 of 20 | 26 of 30 / 17 of 20 | 28 of 30 / 17 of 20 | 27 of 30 / 18 of 20 |
+| Mutants | 85% all, 70% control | 29 of 30 / 16 of 20 | 26 of 30 / 17 of 20 | 28 of 30 / 17 of 20 | 26 of 30 / 18 of 20 |
 
 The figures of release 1.0 are from its whole sign-off runs (`runs/release_1.0.rst`, figures in `runs/signoff.csv`)
-and the own checks of the same `make signoff`. Those of the derivative are from its whole sign-off runs with
-`--record` on the working build and its own checks there (`runs/lanes4_layout.rst`, `runs/signoff.csv`). The register files' timing views are typical only, and the top times the
-slices by their views, so slack on paths through them is an estimate, and so are power and IR drop, which rest on the
-register files' stated power. The hand-off views and their manifest come from `make handoff` on the same clone.
+and the own checks of the same `make signoff`. Those of the derivative are from release 1.1's clean run: the
+slice's whole runs with `--record` and `--release`, the top's whole run with `--record`, and the own checks of the
+same clone (`runs/release_1.1.rst`, `runs/signoff.csv`). The register files' timing views are typical only, and the
+top times the slices by their views, so slack on paths through them is an estimate, and so are power and IR drop,
+which rest on the register files' stated power. The hand-off views and their manifest come from `make handoff` and
+`make handoff-lanes4` on the release clones.
 
 Known weaknesses, found but not fixed:
 
-- In the derivative, back-to-back matches of 15 to 18 bytes from sources that share page-buffer banks compress at
-  3.72 to 3.76 bytes a cycle against 3.8, because its parse still stops for every match longer than 14. No page
-  class of the benches holds such pages, so sign-off does not see it; it stands in `tb/pending` (run record
-  *Compression parse at four lanes: class exact_14*, section Matches of 15 to 18 bytes).
-- The derivative's top meets setup with only 8.6 ps at SS, on the `cmpl_ready` input into the completion queue,
-  and the slowest page class of its slice passes the limit by only 1.7%.
-
+- One mutant of the derivative top's draw survives that no earlier draw held, line 68 of the copy unit, and it has
+  not been run by hand or given a test yet (`tb/README.rst`, Four-lane derivative).
+- The layout flow's ECO repairs hold in a session with both corners loaded, which read the derivative top's input
+  ports about 10 ps looser at FF than sign-off. Patch 0102 repairs those ports again with a 12 ps allowance taken
+  from that one layout, so another layout can need another figure (`runs/release_1.1.rst`).
+- `make handoff-check` compares the plain timer with the flow and counts untimed registers, but does not judge
+  slack, so a hold miss that both timers read passes it.
 - OpenSTA reads the output delays of the project's constraints about 50 ps more leniently than the layout flow's
   timer at SS, so sign-off's output slack is optimistic against the flow's (`runs/handoff.rst`).
 - Two mutants of the release runs that only slow compression, and stay above the specification's rate, survive every
