@@ -21,7 +21,7 @@ then gave SIGNOFF PASS on each level (`runs/release_1.0.rst`). Make still rebuil
 
 The four-lane derivative (`lze_slice_lanes4`, `lze_top_lanes4`) takes the released block's place with the same
 ports, pins and outline and compresses at four lanes. It is built from the released sources and the patches of
-`eco/lanes4` (specification, section Four-lane derivative). Its release 1.1 run, a clean clone of 32b9565 with an
+`eco/lanes4` (specification, section Four-lane derivative). Its release 1.1 run, a clean clone of 0385f6a moved to 32b9565 with an
 empty `build/`, built both levels to GDS and rebuilt release 1.0 to its released bytes (`runs/release_1.1.rst`).
 The slice gives SIGNOFF PASS in its whole runs with `--record` and `--release`, the top gives SIGNOFF PASS in its whole run with `--record` (29 checks), and every own check passed. The top's release run has not been made, so release 1.1 is not complete. `tb/pending` holds no row.
 
