@@ -137,8 +137,8 @@ handoff-check: handoff $(foreach level,$(HANDOFF_LEVELS),$(FLOW_BUILD)/$(level)/
 	  $(call handoff_check_run,$(level),$(mode),$(corner))))) true
 	@$(call handoff_judge,$(addprefix $(HANDOFF_CHECK)/,$(addsuffix .log,$(HANDOFF_SESSIONS)))) --summary $(HANDOFF_CHECK)/summary.txt
 
-# The check must refuse constraints with a misspelt port, and shift constraints that hold scan_en at 1 on the
-# port, which leaves the registers behind the clock gates untimed. The abstract check must refuse a top
+# The check must refuse constraints with a misspelt port, shift constraints that hold scan_en at 1 on the
+# port, which leaves the registers behind the clock gates untimed, and a hold slack below 0. The abstract check must refuse a top
 # blocked over its notch.
 HANDOFF_SELFTEST := $(HANDOFF_WORK)/selftest
 
@@ -175,6 +175,7 @@ handoff-selftest: handoff handoff-gate-case
 	@mkdir -p $(HANDOFF_SELFTEST)
 	@$(call handoff_selftest_timing,func,tests/cases/handoff_misspelt_port.sdc,dout_tvaild)
 	@$(call handoff_selftest_timing,shift,tests/cases/handoff_scan_en_port.sdc,registers untimed .*such as [^ ]+)
+	@$(call handoff_selftest_timing,func,tests/cases/handoff_hold_uncertainty.sdc,hold slack -[0-9.]+ ps is below 0)
 	@out=$$($(PYTHON) scripts/handoff/check_lef.py tests/cases/handoff_box_abstract.lef --def $(FLOW_BUILD)/lze_top/6_final.def \
 	    --macro lze_top $(HANDOFF_LEF_LAYERS_lze_top) 2>&1); status=$$?; echo "$$out"; \
 	  if [ $$status -eq 1 ] && echo "$$out" | grep -q 'notch'; then echo "selftest: failed as it must"; \

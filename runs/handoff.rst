@@ -208,8 +208,8 @@ top        shift   276.4 / 30.3                 536.4 / 7.7                  24,
 
 On the same clone's first top layout, before patch 0102, the check also passed all 12 sessions, and its FF
 sessions read the hold miss that sign-off failed (-1.9 ps against the flow's -2.1 ps, run record *Release 1.1*).
-The check compares the plain timer with the flow and counts untimed registers. It does not judge slack, so a miss
-that both timers see passes it.
+The check then compared the plain timer with the flow and counted untimed registers, but did not judge slack, so a
+miss that both timers saw passed it. It judges slack since (section Slack judged).
 
 The top's shift constraints left the 1,102 clock gates' test enables out of the case analysis, as in the released
 block. Up to three output ports of the top read 7.8 to 14.6 ps apart from the flow, the known difference between the
@@ -219,3 +219,15 @@ two timers on output delays; the worst slacks agree within the check's 3 ps.
 and blockage on 11 layers, the top with 1,520 pins and blockage on 20 layers, the same outline and notch. The
 comparison was seen to fail on a copy of the released top with ``din_tdata[0]`` moved by one M4 track
 (``make handoff-compare-selftest``).
+
+Slack judged
+------------
+
+Since the derivative's first top layout passed the check with a hold miss, ``scripts/handoff/judge_timing.py`` now
+also fails a session whose worst setup or hold slack is below 0, or that times no path. ``make handoff-selftest``
+(run on the working tree of this change, on the release 1.0 layouts in ``build/flow``, with the hand-off files
+and flow sessions already built) appends 48 ps of hold uncertainty on ``eng_clk`` to the top's functional
+constraints at SS (``tests/cases/handoff_hold_uncertainty.sdc``): the session read hold -13.8 ps and the check
+failed on it, as it must; the misspelt port, the ``scan_en`` case and the notch also failed as before. The new
+judge, given the logs of the last sessions, passed all 12 of release 1.0's (``build/handoff_work/check``) and all
+12 of the derivative's from release 1.1's clean run (the table above). No session was run again for this.

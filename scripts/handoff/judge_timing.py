@@ -150,6 +150,13 @@ def judge(log_path, options, flow_reports):
     if setup is None:
         findings.append("the session gave no worst slack")
     else:
+        # The hand-off files must meet timing in the plain timer too: agreeing with the flow on a miss
+        # is no pass
+        for side, value in (("setup", setup), ("hold", hold)):
+            if not math.isfinite(value) or abs(value) >= 1e20:
+                findings.append(f"{side} slack {value} ps: no timed path")
+            elif value < 0:
+                findings.append(f"{side} slack {value:.1f} ps is below 0")
         for source, flow_setup, flow_hold in expected:
             if abs(setup - flow_setup) > options.tolerance:
                 findings.append(f"setup {setup:.1f} ps, the {source} {flow_setup:.1f} ps")
