@@ -53,13 +53,9 @@ which rest on the register files' stated power. The hand-off views and their man
 
 Known weaknesses, found but not fixed:
 
-- One mutant of the derivative top's draw survives that no earlier draw held, line 68 of the copy unit, and it has
-  not been run by hand or given a test yet (`tb/README.rst`, Four-lane derivative).
 - The layout flow's ECO repairs hold in a session with both corners loaded, which read the derivative top's input
   ports about 10 ps looser at FF than sign-off. Patch 0102 repairs those ports again with a 12 ps allowance taken
   from that one layout, so another layout can need another figure (`runs/release_1.1.rst`).
-- `make handoff-check` compares the plain timer with the flow and counts untimed registers, but does not judge
-  slack, so a hold miss that both timers read passes it.
 - OpenSTA reads the output delays of the project's constraints about 50 ps more leniently than the layout flow's
   timer at SS, so sign-off's output slack is optimistic against the flow's (`runs/handoff.rst`).
 - Two mutants of the release runs that only slow compression, and stay above the specification's rate, survive every
