@@ -33,7 +33,7 @@ CI_STEPS := model-test check-tools-selftest \
             ci-early-lze_slice ci-early-lze_top
 CI_STEPS_LANES4 := ci-signoff-lze_slice_lanes4 ci-signoff-lze_top_lanes4 ci-early-lze_slice_lanes4 ci-early-lze_top_lanes4
 
-# Coverage joined at the RTL freeze (doc/plan.rst, RTL freeze)
+# Coverage joined at the RTL freeze (specification, section RTL freeze)
 SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-signoff-% ci-early-lze_slice ci-early-lze_top check-floorplan-lze_slice

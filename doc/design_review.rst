@@ -55,7 +55,7 @@ returns them after its reset (R3), and the top bench's ``test=resets`` passes on
      - A clock trunk balanced to the slice clock pins clocks the slice's registers 85 to 120 ps late at FF. About 4,400 inbound bits then miss hold by 48 to 75 ps.
      - serious
      - The top's own trunk reaches each slice pin early by the slice's insertion delay at each corner.
-     - Flat timing at SS and FF across both levels, with the hold-buffer count of each routed run (``make own-flat-timing`` on the release top: hold across the boundary +22.3 ps at FF), and the clock report's boundary skew (``make own-clock-report``: -8.3 to +2.5 ps at FF against 20 ps), both in runs/release_1.0.rst.
+     - Flat timing at SS and FF across both levels, with the hold-buffer count of each routed run (``make own-flat-timing`` on the release top: hold across the boundary +22.3 ps at FF), and the clock report's boundary skew (``make own-clock-report``: -8.3 to +2.5 ps at FF against 20 ps), both in the run record *Release 1.0*.
    * - R5
      - A completion leaves before its page's last ``dout_`` beat, by up to 8 cycles, and without bound while ``dout_tready`` is low.
      - moderate

@@ -6,7 +6,7 @@ Algorithm, sections 2.3 and 2.4). One block serves one DDR5-7200 channel. It hol
 (``lze_slice``) around shared top logic (``lze_top``) and runs at 900 MHz (``eng_clk``, 1.111 ns) on ASAP7 with the
 approved cell list. Each slice works on one page job at a time, and the top spreads descriptors over the slices.
 
-What is seen at the block's ports and registers is specified in the interface document (``doc/interface.rst``). This
+What is seen at the block's ports and registers is specified in the interface document (*Naxos-LZE interface*). This
 document covers the inside: the slice's units and rules, the top's units, clocking and reset, and the floorplan.
 
 Plain LZ77 in brief
@@ -589,7 +589,7 @@ The top's first count came from 16 word credits a slice backed by word queues an
 clock-gated beat buffers and flop chains that store true and complement values in turn brought it to 43,737, and a
 trunk tap and a conveyor stage for each column of slices, which the layout asked for, raised it to 47,246. Head
 registers in the assemblers, the output register of ``dout_``, the port register of ``cmpl_`` and the input register
-of ``desc_``, which the first routed top asked for (runs/top_routed_ports.rst), brought it to 47,556. About
+of ``desc_``, which the first routed top asked for (run record *Top: first detailed routes, the port paths and the hold buffers*), brought it to 47,556. About
 half of the top's cells are flops of the 512-bit trunk, the beat assembly and the output queue. The locked planned sizes
 are 52,000 cells for the slice and 32,000 for the top, and both levels stay inside sign-off's bar of 1.5 times them.
 
@@ -763,7 +763,7 @@ inverts. The slices' chains go straight to the top's scan ports. The clock gates
 At the top the chains are stitched a second time once the clock tree stands. Each chain keeps its strip of flops,
 but takes them leaf by leaf of the tree (the buffer or clock gate that drives the clock pins), so that most shift
 paths start and end on one leaf. Stitched by location only, neighbours hung on different clock gates, and the tree
-stage needed 16,431 hold buffers; along the leaves it needed 6,385 (runs/top_routed_ports.rst).
+stage needed 16,431 hold buffers; along the leaves it needed 6,385 (run record *Top: first detailed routes, the port paths and the hold buffers*).
 
 The ``scan_en`` tree runs from a root at the port through a trunk, which the layout repairs like any long net, to
 branch buffers and leaves. The scan stage bins the flops before the final placement moves them, so the top's ECO

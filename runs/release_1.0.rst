@@ -133,7 +133,7 @@ slice   FF      160.2, 9.2                      160.2, 9.3                      
 These are the functional mode's sessions. In shift mode the top's registers behind held-open clock gates go untimed in
 OpenSTA, as the run record *Hand-off views and their check* explains, and their slacks are not compared. ``make
 cell-report`` found no off-list cell in the synthesized, ECO or final netlist of either level, with 8,552 hold buffers
-and 1,849 clock-tree cells in the top and SLVT at 0.01% of the top and 0.70% of the slice (``runs/cell_report.rst``).
+and 1,849 clock-tree cells in the top and SLVT at 0.01% of the top and 0.70% of the slice (*Cell report* of release 1.0).
 
 Open
 ----

@@ -93,7 +93,7 @@ Hand-off
 ``make handoff-check-lanes4`` passed all 12 sessions with every register timed (top 24,270 and slice 10,800 in
 each mode), and ``make handoff-compare-lanes4`` found both abstracts equal to release 1.0's (slice 646 pins, top
 1,520 pins, outline and blockages). ``make cell-report-lanes4`` found no off-list cell in any netlist of either
-level (``runs/cell_report_lanes4.rst``).
+level (the derivative's *Cell report*).
 
 ======  ======  ==============================  ==============================
 Level   Corner  Final report (setup, hold, ps)  Hand-off in sta (setup, hold)

@@ -3,7 +3,7 @@ Top: whole sign-off run on the final top
 
 Layout: RTL 4ada518, flow d834d36 (tap names without backslashes, scan budgets of chain 35, ECO slew repair with
 15% in hand), ``make build/flow/lze_top/6_final.gds views-lze_top bumps-lze_top`` with eight threads; 89,849 cells,
-65.85% utilization, router violations 0. The slice is the signed-off one (``runs/slice_signoff_f0ab4d4.rst``),
+65.85% utilization, router violations 0. The slice is the signed-off one (run record *Slice sign-off runs at three lanes: a scan_en tree that the timer could not see*),
 with its GDS of that run. Sign-off: ``signoff run signoff/lze_top.toml --record``, whole, in both modes at SS, TT
 and FF.
 

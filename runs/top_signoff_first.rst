@@ -57,4 +57,4 @@ that script. The clock report failed at FF: the trunk leads the slice pins by 67
 placement estimates, every lead was within 7 ps of its aim; the routed trunk is 17 to 39 ps slower, the more the
 further a column lies from the clock pin. Flat hold across the boundary is still +17.5 ps at FF.
 
-The layout was rebuilt with these fixes and sign-off run again (``runs/top_signoff.rst``).
+The layout was rebuilt with these fixes and sign-off run again (run record *Top: whole sign-off run on the final top*).

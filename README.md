@@ -8,21 +8,21 @@ nine SRAM macros, 72 in the block.
 
 ![The top after routing: five slices in the lower row, three in the upper row, the notch at the northeast](runs/lze_top_routed.png)
 
-The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
-[doc/interface.rst](doc/interface.rst), the design review is in [doc/design_review.rst](doc/design_review.rst), and
-the chip team's notes are in [doc/integration.rst](doc/integration.rst).
+The specification is the [Naxos-LZE specification](doc/plan.rst), the ports and registers are in the
+[Naxos-LZE interface](doc/interface.rst), the design review is in the [Design review](doc/design_review.rst), and
+the chip team's notes are in the [Naxos-LZE integration notes](doc/integration.rst).
 
 ## Status
 
 Release 1.0 is commit 5ef1aef. A clean clone of it, with an empty `build/`, ran `make signoff`: both levels from RTL
 to GDS, sign-off's whole run on each (`--record`) and every own check. Both levels give SIGNOFF PASS, and `signoff run --release`
-then gave SIGNOFF PASS on each level (`runs/release_1.0.rst`). Make still rebuilds it to the released bytes
+then gave SIGNOFF PASS on each level (run record *Release 1.0*). Make still rebuilds it to the released bytes
 (`make check-release-1.0`, seen on a clean clone of 56079f7).
 
 The four-lane derivative (`lze_slice_lanes4`, `lze_top_lanes4`) takes the released block's place with the same
 ports, pins and outline and compresses at four lanes. It is built from the released sources and the patches of
 `eco/lanes4` (specification, section Four-lane derivative). Its release 1.1 run, a clean clone of 0385f6a moved to 32b9565 with an
-empty `build/`, built both levels to GDS and rebuilt release 1.0 to its released bytes (`runs/release_1.1.rst`).
+empty `build/`, built both levels to GDS and rebuilt release 1.0 to its released bytes (run record *Release 1.1*).
 The slice gives SIGNOFF PASS in its whole runs with `--record` and `--release`, the top gives SIGNOFF PASS in its whole run with `--record` (29 checks), and every own check passed. The top's release run has not been made, so release 1.1 is not complete. `tb/pending` holds no row.
 
 | Target | Limit | `lze_slice` | `lze_top` | `lze_slice_lanes4` | `lze_top_lanes4` |
@@ -43,10 +43,10 @@ The slice gives SIGNOFF PASS in its whole runs with `--record` and `--release`, 
 | Coverage | 90% lines and branches | 99.6% / 99.1% | 99.6% / 98.6% | 99.7% / 99.1% | 99.4% / 98.4% |
 | Mutants | 85% all, 70% control | 29 of 30 / 16 of 20 | 26 of 30 / 17 of 20 | 28 of 30 / 17 of 20 | 26 of 30 / 18 of 20 |
 
-The figures of release 1.0 are from its whole sign-off runs (`runs/release_1.0.rst`, figures in `runs/signoff.csv`)
+The figures of release 1.0 are from its whole sign-off runs (run record *Release 1.0*, figures in `runs/signoff.csv`)
 and the own checks of the same `make signoff`. Those of the derivative are from release 1.1's clean run: the
 slice's whole runs with `--record` and `--release`, the top's whole run with `--record`, and the own checks of the
-same clone (`runs/release_1.1.rst`, `runs/signoff.csv`). The register files' timing views are typical only, and the
+same clone (run record *Release 1.1*, figures in `runs/signoff.csv`). The register files' timing views are typical only, and the
 top times the slices by their views, so slack on paths through them is an estimate, and so are power and IR drop,
 which rest on the register files' stated power. The hand-off views and their manifest come from `make handoff` and
 `make handoff-lanes4` on the release clones.
@@ -55,18 +55,18 @@ Known weaknesses, found but not fixed:
 
 - The layout flow's ECO repairs hold in a session with both corners loaded, which read the derivative top's input
   ports about 10 ps looser at FF than sign-off. Patch 0102 repairs those ports again with a 12 ps allowance taken
-  from that one layout, so another layout can need another figure (`runs/release_1.1.rst`).
+  from that one layout, so another layout can need another figure (run record *Release 1.1*).
 - OpenSTA reads the output delays of the project's constraints about 50 ps more leniently than the layout flow's
-  timer at SS, so sign-off's output slack is optimistic against the flow's (`runs/handoff.rst`).
+  timer at SS, so sign-off's output slack is optimistic against the flow's (run record *Hand-off views and their check*).
 - Two mutants of the release runs that only slow compression, and stay above the specification's rate, survive every
-  bench run (`tb/README.rst`, Mutants).
+  bench run (bench document *Testbenches*, section Mutants).
 - The top's bump pitch and the phasing of its rows to the slices are this block's choice and need the chip's bump map
-  to agree (`doc/integration.rst`, Bumps).
+  to agree (*Naxos-LZE integration notes*, section Bumps).
 
 ## Building and testing
 
 The repository needs the installed tools of the machine: the `signoff` command (the project's sign-off), the
-synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD, Yosys,
+synthesis, layout, simulation and equivalence tools named in [Tools](tools/README.rst), OpenROAD, Yosys,
 Verilator, KLayout and Python 3, with the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 | Command | What it does |
