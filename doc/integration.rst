@@ -55,9 +55,8 @@ release 1.0 must move its tree's lead at the ``eng_clk`` pin by as much at every
 8,077 shift cycles to load.
 
 Sign-off's whole runs in release 1.1's clean run gave SIGNOFF PASS: the slice with ``--record`` (28 checks) and
-``--release`` (29), and the top with ``--record`` (29). The top's worst setup slack is +47.3 ps at SS, on the path
-from g_slice[5].u_slice/done_bytes[7], and its worst hold +7.8 ps at FF. The top's release run has not been made
-(see the README).
+``--release`` (29), and the top with ``--record`` (29) and ``--release`` (30). The top's worst setup slack is
++47.3 ps at SS, on the path from g_slice[5].u_slice/done_bytes[7], and its worst hold +7.8 ps at FF.
 
 Outline
 -------

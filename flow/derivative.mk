@@ -47,6 +47,23 @@ check-release-1.0-selftest:
 	  echo "selftest: the derivative's slice passed as released"; exit 1; \
 	else echo "selftest: failed as it must"; fi
 
+# The derivative's release 1.1 bytes, for the jobs after it that must keep it buildable
+RELEASE_1_1_SHA256 := runs/release_1.1.sha256
+
+.PHONY: check-release-1.1 check-release-1.1-selftest
+check-release-1.1:
+	@grep -v '^#' $(RELEASE_1_1_SHA256) | sha256sum --check --strict
+	@echo "release 1.1: $$(grep -vc '^#' $(RELEASE_1_1_SHA256)) files equal to the released bytes"
+
+# The same list with the released slice in place of the derivative's must fail
+check-release-1.1-selftest:
+	@mkdir -p $(LANES4_DIR)
+	@grep -v '^#' $(RELEASE_1_1_SHA256) | sed 's# $(LANES4_TREE)/build/flow/lze_slice/# build/flow/lze_slice/#' \
+	  > $(LANES4_DIR)/release_1.1_selftest.sha256
+	@if sha256sum --check --strict --quiet $(LANES4_DIR)/release_1.1_selftest.sha256; then \
+	  echo "selftest: the released slice passed as the derivative's"; exit 1; \
+	else echo "selftest: failed as it must"; fi
+
 # Hand-off views of the derivative, with their own manifest in its tree's build/handoff, and the cell report of
 # its netlists beside the released one
 .PHONY: handoff-lanes4 handoff-check-lanes4 cell-report-lanes4

@@ -4,13 +4,15 @@ Release 1.1
 Release 1.1 is the four-lane derivative (``lze_slice_lanes4``, ``lze_top_lanes4``) at commit 32b9565, built from the
 released sources and the patches of ``eco/lanes4``. Its run was made in a clean clone with an empty ``build/`` and
 the locked limits beside it. Release 1.0 stays as released, and the same clone rebuilt it to its released bytes.
-The top's release run is not part of this record (section Open).
+Both levels give SIGNOFF PASS in their whole runs with ``--record`` and in their release runs. The top's release run
+was made in a later session on the same clone and layouts (section The top's release run).
 
 ::
 
     SIGNOFF PASS lze_slice_lanes4: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS lze_slice_lanes4: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults      (--release)
     SIGNOFF PASS lze_top_lanes4: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS lze_top_lanes4: 30 passed; not applicable: frozen, antenna, rebuilt, faults                (--release)
 
 How it ran
 ----------
@@ -106,11 +108,30 @@ slice   TT      123.1, 20.7                     123.1, 20.7
 slice   FF      159.0, 12.4                     159.0, 12.4
 ======  ======  ==============================  ==============================
 
+The top's release run
+---------------------
+
+``signoff run signoff/lze_top_lanes4.toml --release --out build/signoff/lze_top_lanes4.release`` ran alone in the
+same clone, moved to 725a1c7 (commits after 32b9565 change only documents and run records, and ``runs/signoff.csv``
+equalled the record runs' output), on the layouts of 32b9565 that the record runs had judged (top GDS sha256
+3f06c5c6...). It gave SIGNOFF PASS with 30 checks in 171 min, the record check comparing 21 of 21 figures::
+
+    PASS  record       21 of 21 items passed, 0 s
+    slack setup/func/SS 0.047347 ns (at least 0), g_slice[5].u_slice/done_bytes[7] to g_slice[5].u_channel.u_done_data.stage[0][7]$_DFF_P_/D
+    slack output_setup/func/SS 0.063422 ns (at least 0), g_slice[4].u_channel.u_up_control.stage[3][2]$_DFF_P_/QN to din_tready
+    mutants all 86.667 % (at least 85), 26 of 30 caught
+    mutants control 90 % (at least 70), 18 of 20 caught
+    figures: ... power_mw=672.01 ... setup_slack_ns=0.047347 hold_slack_ns=0.007777 ... compress_bytes_per_lane_cycle=0.94291
+    SIGNOFF PASS lze_top_lanes4: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The mutant draw and its six survivors are those of the record run (bench document *Testbenches*, section Four-lane
+derivative). In the same clone, ``sha256sum --check`` of ``runs/release_1.1.sha256`` (``make check-release-1.1``)
+found the eight files of both derivative levels equal to the bytes listed there, and ``runs/release_1.0.sha256``
+still found release 1.0's eight files equal.
+
 Open
 ----
 
-The top's release run (``signoff run signoff/lze_top_lanes4.toml --release``) has not been made on this layout,
-so release 1.1 is not complete: the slice has passed its release run, and the top its whole record run. The next
-step is that run alone on a clean clone of this commit, after ``make signoff SIGNOFF_BUILDS=lanes4`` or on the
-layouts that make rebuilds byte for byte. Nothing is on the pending lists. The DRC deck saw a fraction of the top's
-windows, as in every run, and the register files have no layout.
+Nothing is on the pending lists. The DRC deck saw a fraction of the top's windows, as in every run, and the register
+files have no layout. Patch 0102's 12 ps allowance on the input ports' hold was taken from this layout; another layout
+of the derivative can need another figure, which sign-off's hold check would show.

@@ -23,7 +23,10 @@ The four-lane derivative (`lze_slice_lanes4`, `lze_top_lanes4`) takes the releas
 ports, pins and outline and compresses at four lanes. It is built from the released sources and the patches of
 `eco/lanes4` (specification, section Four-lane derivative). Its release 1.1 run, a clean clone of 0385f6a moved to 32b9565 with an
 empty `build/`, built both levels to GDS and rebuilt release 1.0 to its released bytes (run record *Release 1.1*).
-The slice gives SIGNOFF PASS in its whole runs with `--record` and `--release`, the top gives SIGNOFF PASS in its whole run with `--record` (29 checks), and every own check passed. The top's release run has not been made, so release 1.1 is not complete. `tb/pending` holds no row.
+Both levels give SIGNOFF PASS in their whole runs with `--record` and in `signoff run --release` (the slice 28 and
+29 checks, the top 29 and 30), and every own check passed, so release 1.1 is signed off. `tb/pending` holds no row.
+The bytes of its layouts and netlists (commit 32b9565) are listed in `runs/release_1.1.sha256`, which
+`make check-release-1.1` compares with a build; a second build of that commit has not been compared yet.
 
 | Target | Limit | `lze_slice` | `lze_top` | `lze_slice_lanes4` | `lze_top_lanes4` |
 |---|---|---|---|---|---|
@@ -45,7 +48,7 @@ The slice gives SIGNOFF PASS in its whole runs with `--record` and `--release`, 
 
 The figures of release 1.0 are from its whole sign-off runs (run record *Release 1.0*, figures in `runs/signoff.csv`)
 and the own checks of the same `make signoff`. Those of the derivative are from release 1.1's clean run: the
-slice's whole runs with `--record` and `--release`, the top's whole run with `--record`, and the own checks of the
+whole runs of both levels with `--record` and `--release`, and the own checks of the
 same clone (run record *Release 1.1*, figures in `runs/signoff.csv`). The register files' timing views are typical only, and the
 top times the slices by their views, so slack on paths through them is an estimate, and so are power and IR drop,
 which rest on the register files' stated power. The hand-off views and their manifest come from `make handoff` and
@@ -77,7 +80,7 @@ Verilator, KLayout and Python 3, with the ASAP7 platform of OpenROAD-flow-script
 | `make place-lze_slice`, `make gds-lze_slice`, `make views-lze_slice` | The layout stages of the slice (the same targets exist for the top) |
 | `make signoff` | Every level of both blocks from a clean checkout to GDS, the sign-off command on each (`--record`), and the project's own checks (`SIGNOFF_BUILDS=released` or `lanes4` for one block) |
 | `make lanes4-TARGET` | Any target above on the four-lane derivative, in its patched copy of the sources under `build/lanes4/tree` (`make lanes4-gds-lze_top`, say) |
-| `make check-release-1.0` | The release 1.0 layouts and netlists in `build/` against their released sha256 (`runs/release_1.0.sha256`) |
+| `make check-release-1.0`, `make check-release-1.1` | The release 1.0 layouts and netlists in `build/`, and the derivative's of release 1.1 in `build/lanes4/tree/build/`, against their released sha256 (`runs/release_1.0.sha256`, `runs/release_1.1.sha256`) |
 | `signoff run signoff/LEVEL.toml --release` | The release bars on each level, after `make signoff` has recorded its figures |
 | `make handoff`, `make handoff-check` | The hand-off views of both levels with their manifest in `build/handoff/`, and their check in a plain timer, which fails on any untimed register |
 | `make handoff-lanes4`, `make handoff-check-lanes4`, `make handoff-compare-lanes4` | The same for the derivative, in its tree's `build/handoff/`, and the comparison of its abstracts with the released ones |
