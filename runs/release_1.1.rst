@@ -129,6 +129,11 @@ derivative). In the same clone, ``sha256sum --check`` of ``runs/release_1.1.sha2
 found the eight files of both derivative levels equal to the bytes listed there, and ``runs/release_1.0.sha256``
 still found release 1.0's eight files equal.
 
+A second clean clone, of a8c8628, built only the derivative's levels (``make lanes4-gds-lze_slice
+lanes4-gds-lze_top``, 1,335 s at the flow's 8 threads), and ``make check-release-1.1`` there found all eight files
+equal to the listed bytes, so the release rebuilds byte for byte. CI (``.ci/run`` with an empty HOME) on a clean
+clone of the same commit: 14 passed, 0 failed, 19.8 min.
+
 Open
 ----
 

@@ -25,8 +25,9 @@ ports, pins and outline and compresses at four lanes. It is built from the relea
 empty `build/`, built both levels to GDS and rebuilt release 1.0 to its released bytes (run record *Release 1.1*).
 Both levels give SIGNOFF PASS in their whole runs with `--record` and in `signoff run --release` (the slice 28 and
 29 checks, the top 29 and 30), and every own check passed, so release 1.1 is signed off. `tb/pending` holds no row.
-The bytes of its layouts and netlists (commit 32b9565) are listed in `runs/release_1.1.sha256`, which
-`make check-release-1.1` compares with a build; a second build of that commit has not been compared yet.
+The bytes of its layouts and netlists (commit 32b9565) are listed in `runs/release_1.1.sha256`, and a second clean
+clone, of a8c8628, rebuilt all eight to those bytes (`make lanes4-gds-lze_slice lanes4-gds-lze_top`, 22 min, then
+`make check-release-1.1`).
 
 | Target | Limit | `lze_slice` | `lze_top` | `lze_slice_lanes4` | `lze_top_lanes4` |
 |---|---|---|---|---|---|
