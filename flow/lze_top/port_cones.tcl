@@ -3,8 +3,8 @@
 # On the routed top the placer left some of the registers behind the ports
 # far from them: cmpl_'s port register drove its pins through 540 ps of wire
 # and din_tready came through its logic from the middle of the spine
-# (runs/top_routed_ports.rst). These cells are kept in a region of the
-# spine beside the pins.
+# (run record *Top: first detailed routes, the port paths and the hold buffers*).
+# These cells are kept in a region of the spine beside the pins.
 
 proc is_register {inst} {
   return [expr {[master_kind [[$inst getMaster] getName]] ne ""}]

@@ -54,7 +54,7 @@ set slice_m7_pitch_um 2.7
 set scan_chains {{32 eng_clk} {33 eng_clk} {34 eng_clk} {35 reg_clk}}
 set scan_band_um 5.4
 # The top's flops stand far denser than the slice's: bins of 12 um gave leaves of up to 240 SE pins and 4 ns of
-# slew on the route (runs/top_routed_ports.rst)
+# slew on the route (run record *Top: first detailed routes, the port paths and the hold buffers*)
 set scan_bin_um 6.0
 set sync_modules {lze_sync lze_reset_sync}
 set sync_name_patterns {*sync?stage?*}

@@ -7,7 +7,7 @@ import sys
 from pathlib import Path
 
 # Largest skew between the registers on the two sides of a block boundary, by corner (ps). A bare
-# flop-to-flop path across the boundary then holds without a buffer: see README.rst beside this script.
+# flop-to-flop path across the boundary then holds without a buffer: see *Own sign-off checks*.
 BOUNDARY_SKEW_PS = {"FF": 20.0, "SS": 50.0}
 
 SLACK = re.compile(r"^(setup|hold) (inside|across|top|ports) worst (\S+) violations (\d+)(?: from (\S+) to (\S+))?$")
