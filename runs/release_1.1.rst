@@ -134,6 +134,11 @@ lanes4-gds-lze_top``, 1,335 s at the flow's 8 threads), and ``make check-release
 equal to the listed bytes, so the release rebuilds byte for byte. CI (``.ci/run`` with an empty HOME) on a clean
 clone of the same commit: 14 passed, 0 failed, 19.8 min.
 
+Commits a0d595f and b26a4e8 changed comments in the top's flow files and the layout tool's settings (citations by
+title), which reran the top's layout stages of both blocks. On b26a4e8 the release clone rebuilt release 1.0's top
+(969 s) and the second clone the derivative's (959 s); ``make check-release-1.0`` and ``make check-release-1.1``
+then found all eight files of each release equal to the listed bytes.
+
 Open
 ----
 
