@@ -12,6 +12,7 @@ include flow/synth.mk
 include flow/flow.mk
 include flow/handoff.mk
 include flow/derivative.mk
+include flow/eco1.mk
 include model/model.mk
 -include tb/bench.mk
 -include scripts/signoff.mk

@@ -229,6 +229,24 @@ changing                           ``JOBS_DONE`` and ``JOBS_FAILED`` count every
 ``cmpl_ready`` held low            Completions wait in the order of their last beats. A slice keeps its job until the
                                    completion is taken, so dispatch stops once every enabled slice holds all the jobs
                                    it may, while the output of the jobs already running goes on.
+ECO 1: a cut job and jobs that     A job whose last beat is accepted after the cut beat, and before the cut job's
+end during its discard             slice has finished its page, may complete ahead of the cut job, and its completion
+                                   is never held behind it. The cut job's completion takes its place when both its cut
+                                   beat has been accepted and its slice has finished the page. Where that falls in
+                                   the cycle in which another job's last beat is accepted, their order is free.
+ECO 1: a ``CTRL`` write of         The same rule as for the other ``CTRL`` fields, since a job reads the enable at its
+``limit_enable`` while jobs run    dispatch. A job whose descriptor is accepted after ``csr_ack`` rose obeys the new
+                                   value, and a job whose frame's first beat was accepted before ``csr_req`` rose
+                                   obeys the old one. For a job in between, either is correct. A job already cut is
+                                   not made whole by a write of 0, and a job dispatched with the enable at 0 is never
+                                   cut.
+ECO 1: ``dout_tready`` held low    The cut beat waits on ``dout_`` like any beat. The discard goes on while the output
+during a discard                   queue has room and stops with the other slices' beats once it is full, because the
+                                   discarded beats still pass the output merge in their slice's own turns. No
+                                   discarded beat reaches ``dout_``. The cut job's completion waits for its cut beat.
+ECO 1: ``cmpl_ready`` held low     The discard goes on and the cut job's completion waits behind the completions
+during a discard                   ahead of it. The slice keeps the cut job until its completion is taken, as for
+                                   every job.
 =================================  ====================================================================================
 
 Resets
@@ -250,6 +268,12 @@ Reset            Minimum low time      Why
 ===============  ====================  ===========================================================================
 
 The clock of the domain must run during its reset. The two resets may assert and release in any order.
+
+With ECO 1, an engine reset clears a cut job like any job in flight, whatever phase its discard is in: before the cut
+beat leaves, while the cut beat is offered on ``dout_``, during the discard, or after the slice has finished the page
+while the completion waits. The cut job gets no completion, and no beat of it appears after the reset. ``CTRL``
+returns to its reset value, so ``limit_enable`` is 0 again, and a job dispatched after the reset is cut only if the
+host has written the enable again before its dispatch.
 
 Engine reset alone
 ~~~~~~~~~~~~~~~~~~
@@ -288,3 +312,62 @@ Register reset alone
 gets no acknowledge. It is done once if the first ``reg_clk`` edge that saw ``csr_req`` came before the reset
 asserted, and not at all otherwise. If the host still holds ``csr_req`` when the reset ends, the access starts again,
 which for a write stores the same value a second time.
+
+ECO 1 of the four-lane block: output limit
+------------------------------------------
+
+ECO 1 lets the host bound the output of a compression job. The hypervisor stores a page raw when it does not
+compress below a threshold, and with the limit it learns that after the threshold's beats rather than after the whole
+frame. Everything above holds for ECO 1, except what this section changes. It applies to the four-lane block alone
+(``lze_top_lanes4_eco1``). Releases 1.0 and 1.1 have no limit.
+
+==========  =========  ========================================================================================
+Item        Field      ECO 1
+==========  =========  ========================================================================================
+Descriptor  23:16      ``limit``: the most output beats that a compression job may send. 0 is no limit. A
+                       decompression job ignores it. Read only while ``limit_enable`` is 1, and a reserved bit
+                       otherwise
+``CTRL``    1          ``limit_enable``, RW, reset 0. ``CTRL`` keeps its reset value 0x0000FF01
+``ID``      15:8       Version 2, reset value 0x4C5A0204
+Completion  11:9       Status 6, ``limit``, added
+==========  =========  ========================================================================================
+
+A job reads ``limit_enable`` at its dispatch, so a driver written for release 1.1, which may carry other data in the
+reserved bits, sees the released behaviour as long as it leaves the enable at 0. The limit applies to a compression
+job whose descriptor has a ``limit`` other than 0 and that is dispatched while ``limit_enable`` is 1.
+
+Such a job sends its frame unchanged when the frame fits in ``limit`` beats, exactly or with room. A frame that needs
+more beats is cut. The job sends its first ``limit`` beats, every one of them full (``dout_tkeep`` all ones), and the
+last of them carries ``dout_tlast``. This is the cut beat. The rest of the frame is discarded inside the block and
+never reaches ``dout_``. The completion of a cut job has status 6 and ``bytes`` = 64 x ``limit``, which is the number
+of bytes sent. A slice's own error status outranks the cut: a compression frame of other than 4096 bytes whose
+output is cut completes with status 5, and ``bytes`` is still 64 x ``limit``. ``JOBS_FAILED`` counts status 6 like any
+status other than 0. No compressed page needs more than 73 beats, so a limit of 73 or more never cuts.
+
+=============  ===========  ===================================================================================
+Status         Name         Cause
+=============  ===========  ===================================================================================
+6              limit        The compressed frame needs more than ``limit`` beats and was cut after the first
+                            ``limit`` beats
+=============  ===========  ===================================================================================
+
+Examples, for a page that compresses to 130 bytes (three beats, the last with two bytes):
+
+=========  =========================================  =========================================
+``limit``  Beats on ``dout_``                         Completion
+=========  =========================================  =========================================
+0          three, the last with 2 bytes               status 0, ``bytes`` 130
+1          one full beat with ``dout_tlast``          status 6, ``bytes`` 64
+2          two full beats, the second with            status 6, ``bytes`` 128
+           ``dout_tlast``
+3 or more  three, the last with 2 bytes               status 0, ``bytes`` 130
+=========  =========================================  =========================================
+
+The discarded part of the frame takes no ``dout_`` cycle, and the slice that made it is not slowed beyond its own
+output rate of eight bytes a cycle, so the other slices' beats are never held up by a discard. A cut job takes its
+place in the completion order when its cut beat has been accepted and its slice has finished the page, not at the
+cut beat alone. Completions of jobs whose last beat is accepted in between may therefore leave before the cut job's.
+A completion still never leaves before its job's ``dout_tlast`` beat, so the rule of section Completion holds with
+the cut beat as the cut job's last beat. The slice stays busy, and takes no new job, until the cut job's completion
+is accepted. The meetings of a cut job with other requests and with the resets are in the tables above, marked
+ECO 1.

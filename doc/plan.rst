@@ -847,3 +847,69 @@ same macro places, pins, grid and settings. The top places the derivative's slic
 released floorplan, so its abstract must equal the released one in outline, blockages and pins, which the hand-off
 check compares (``make handoff-compare-lanes4``).
 
+
+ECO 1 of the four-lane block: output limit
+------------------------------------------
+
+ECO 1 adds a limit on the output of a compression job to the released four-lane top (interface document, section ECO
+1 of the four-lane block). The hypervisor stores a page raw when it does not compress below a threshold, and with the
+limit it learns that as soon as the threshold's beats have left. The slices, the outline, the pins and the placement
+of release 1.1 stay as they are. Its level is ``lze_top_lanes4_eco1``, still the module ``lze_top``, with the released
+``lze_slice_lanes4`` as its macro.
+
+The released sources, benches and scripts stay unchanged, so make still rebuilds releases 1.0 and 1.1 to their
+listed bytes. ECO 1 is a copy of the derivative's tree with the patches of ``eco/eco1`` applied after those of
+``eco/lanes4`` (``make eco1-tree``, built in ``build/eco1/tree``), and its layout is a scripted stage on the released
+top's final routed database (section ECO 1 stage below).
+
+What the top does
+~~~~~~~~~~~~~~~~~
+
+The slice still compresses the whole page and sends every word, so its time per job is unchanged. The top keeps each
+job's limit from its dispatch, counts the beats of the job that leave the output merge at the west edge, marks the
+beat at the limit as the last one, and drops the job's later beats there, up to and including its own last beat.
+
+* Dispatch. The descriptor's input register takes bits 23:16 as well (eight new port registers). The queue keeps a
+  seven-bit limit with each entry, 0 for a field of 128 or more, since no page needs more than 73 beats. At dispatch
+  the limit is passed on with the route of the job when the job is a compression and ``limit_enable`` is 1, and as 0
+  otherwise.
+* Merge. For each slice, a register holds the limit of its current job, loaded at every dispatch to the slice. This
+  is safe because a compression job only goes to a slice with no job, so every beat of the slice's earlier jobs has
+  already left, and a decompression job only joins a decompression job, both with limit 0. A second register counts
+  the job's beats that have left the conveyor's west stage. When a beat of a slice leaves that stage, the slice's
+  state decides what happens to it. If the slice is discarding, the beat is dropped, and the discard ends with the
+  job's own last beat. If the beat is the limit's beat and not the job's last, it goes into the output queue with its
+  last bit set, which makes it the cut beat, and the slice starts discarding. Otherwise it goes on as before.
+* Completion order. A job's place in the completion order is still the order of its end at the merge. For an uncut
+  job that is its ``dout_tlast`` beat's acceptance, as before. For a cut job it is the later of two events: the cut
+  beat's acceptance on ``dout_`` and the drop of the job's own last beat, which shows that the slice has finished the
+  page. A cut job's end waits in a flag of its slice and enters the order in the first cycle without an uncut job's
+  end, because the order queue takes one entry a cycle.
+* Completion record. A slice's record is patched as it leaves the per-slice records for the staging register: a cut
+  job's status becomes 6 unless the slice reported an error, and its ``bytes`` becomes 64 x the limit, which the
+  merge still holds because the slice takes no new job until this completion is accepted.
+* Registers. ``CTRL`` bit 1 is ``limit_enable``, and ``ID`` reads version 2.
+
+Why the merge
+~~~~~~~~~~~~~
+
+The logic can sit beside each beat assembler or beside the merge at the west edge. We put it beside the merge, so
+all of it sits at the west edge next to the units that it talks to: the dispatch, which gives the limit, the output
+queue, whose input it gates, and the completion queue, which takes the ends. No new wire runs along the channel.
+Beside the assemblers, the limit would have to travel east on a shared bus with the slice number, one stage a
+column (about 55 flops), the counters would sit in the channels, whose free rows are the fullest of the top, and each
+cut job's end would still have to come back west through two to four channel stages. At the merge the cost is that
+discarded beats still ride the conveyor. They only use their own slice's slots, which come once every eight cycles,
+as often as a slice can fill a beat at its peak of eight bytes a cycle, so they never delay another slice and never
+slow their own slice while ``dout_`` is taken. When the output queue is full and the conveyor stops, the discard
+stops with it.
+
+The beats of one slice leave the west stage at least eight cycles apart, because they only ride their own slots. The
+per-slice state is therefore always settled when the slice's next beat arrives, and every decision at the west stage
+reads registered flags: a one-bit select by the beat's slice number into the output queue's load enables and into
+the last bit that the queue stores. The completion queue's patch adds a two-way select and a seven-bit select by slice
+number ahead of its staging register. None of these paths crosses a column, and each adds about three gate levels
+to a path that starts and ends at the west edge.
+
+The change is budgeted at 220 flops and 900 cells of synthesis at SS (under 2% of the top's own cells), and it is
+counted by a trial resynthesis before any layout work.
