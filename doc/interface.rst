@@ -229,21 +229,23 @@ changing                           ``JOBS_DONE`` and ``JOBS_FAILED`` count every
 ``cmpl_ready`` held low            Completions wait in the order of their last beats. A slice keeps its job until the
                                    completion is taken, so dispatch stops once every enabled slice holds all the jobs
                                    it may, while the output of the jobs already running goes on.
-ECO 1: a cut job and jobs that     A job whose last beat is accepted after the cut beat, and before the cut job's
-end during its discard             slice has finished its page, may complete ahead of the cut job, and its completion
-                                   is never held behind it. The cut job's completion takes its place when both its cut
-                                   beat has been accepted and its slice has finished the page. Where that falls in
-                                   the cycle in which another job's last beat is accepted, their order is free.
+ECO 1: a cut job and jobs that     The cut job's completion comes after the completion of every job whose
+end during its discard             ``dout_tlast`` beat was accepted before its cut beat, and after its own cut beat.
+                                   Against jobs whose ``dout_tlast`` beat is accepted after its cut beat, other cut
+                                   jobs among them, the order is free, and their completions are never held until
+                                   the cut job's slice has finished its page.
 ECO 1: a ``CTRL`` write of         The same rule as for the other ``CTRL`` fields, since a job reads the enable at its
 ``limit_enable`` while jobs run    dispatch. A job whose descriptor is accepted after ``csr_ack`` rose obeys the new
                                    value, and a job whose frame's first beat was accepted before ``csr_req`` rose
                                    obeys the old one. For a job in between, either is correct. A job already cut is
                                    not made whole by a write of 0, and a job dispatched with the enable at 0 is never
                                    cut.
-ECO 1: ``dout_tready`` held low    The cut beat waits on ``dout_`` like any beat. The discard goes on while the output
-during a discard                   queue has room and stops with the other slices' beats once it is full, because the
-                                   discarded beats still pass the output merge in their slice's own turns. No
-                                   discarded beat reaches ``dout_``. The cut job's completion waits for its cut beat.
+ECO 1: ``dout_tready`` held low    The cut beat waits on ``dout_`` like any beat. The discarded beats still pass the
+during a discard                   output merge in their slice's own turns, so the discard stops whenever the merge
+                                   stops for the output queue, and no discarded beat reaches ``dout_``. The cut job's
+                                   completion does not wait for the discard: once the cut beat has been accepted and
+                                   the slice has finished the page, it can leave while ``dout_tready`` is still low.
+                                   The slice takes no new job until its discard has ended.
 ECO 1: ``cmpl_ready`` held low     The discard goes on and the cut job's completion waits behind the completions
 during a discard                   ahead of it. The slice keeps the cut job until its completion is taken, as for
                                    every job.
@@ -364,10 +366,22 @@ Examples, for a page that compresses to 130 bytes (three beats, the last with tw
 =========  =========================================  =========================================
 
 The discarded part of the frame takes no ``dout_`` cycle, and the slice that made it is not slowed beyond its own
-output rate of eight bytes a cycle, so the other slices' beats are never held up by a discard. A cut job takes its
-place in the completion order when its cut beat has been accepted and its slice has finished the page, not at the
-cut beat alone. Completions of jobs whose last beat is accepted in between may therefore leave before the cut job's.
-A completion still never leaves before its job's ``dout_tlast`` beat, so the rule of section Completion holds with
-the cut beat as the cut job's last beat. The slice stays busy, and takes no new job, until the cut job's completion
-is accepted. The meetings of a cut job with other requests and with the resets are in the tables above, marked
-ECO 1.
+output rate of eight bytes a cycle, so the other slices' beats are never held up by a discard.
+
+A cut job takes its place in the completion order when its cut beat has been accepted and its slice has finished
+the page, not at the cut beat alone, because the slice only reports its own status at the end of the page. Its
+completion therefore comes after the completions of every job whose ``dout_tlast`` beat was accepted before its cut
+beat, and never before its cut beat. Against jobs whose ``dout_tlast`` beat is accepted after its cut beat the order
+is free. This is the one exception to the rule of section Completion that completions leave in the order of the
+``dout_tlast`` beats. A completion still never leaves before its job's ``dout_tlast`` beat, and it never waits for
+``dout_`` once that beat has been accepted, so a host may hold ``dout_tready`` low while it waits for a completion.
+
+At the cut beat the host sees ``limit`` full beats ending with ``dout_tlast``. The job was either cut or fits in
+exactly ``limit`` full beats, and only the completion tells which. For a cut job the completion comes when the slice
+has finished the page, about as late as it would without the limit. What the limit saves is the rest of the frame on
+``dout_`` and in the host's buffers.
+
+A slice holds a cut job, and shows busy, until its completion has been accepted, and it then takes no new job until
+the rest of the cut frame has passed the output merge. Dispatch therefore has one more condition for ECO 1: the slice
+has no cut job whose discard is still going on. The meetings of a cut job with other requests and with the resets
+are in the tables above, marked ECO 1.

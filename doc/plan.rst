@@ -874,20 +874,31 @@ beat at the limit as the last one, and drops the job's later beats there, up to 
   the limit is passed on with the route of the job when the job is a compression and ``limit_enable`` is 1, and as 0
   otherwise.
 * Merge. For each slice, a register holds the limit of its current job, loaded at every dispatch to the slice. This
-  is safe because a compression job only goes to a slice with no job, so every beat of the slice's earlier jobs has
-  already left, and a decompression job only joins a decompression job, both with limit 0. A second register counts
-  the job's beats that have left the conveyor's west stage. When a beat of a slice leaves that stage, the slice's
-  state decides what happens to it. If the slice is discarding, the beat is dropped, and the discard ends with the
-  job's own last beat. If the beat is the limit's beat and not the job's last, it goes into the output queue with its
-  last bit set, which makes it the cut beat, and the slice starts discarding. Otherwise it goes on as before.
-* Completion order. A job's place in the completion order is still the order of its end at the merge. For an uncut
-  job that is its ``dout_tlast`` beat's acceptance, as before. For a cut job it is the later of two events: the cut
-  beat's acceptance on ``dout_`` and the drop of the job's own last beat, which shows that the slice has finished the
-  page. A cut job's end waits in a flag of its slice and enters the order in the first cycle without an uncut job's
-  end, because the order queue takes one entry a cycle.
-* Completion record. A slice's record is patched as it leaves the per-slice records for the staging register: a cut
-  job's status becomes 6 unless the slice reported an error, and its ``bytes`` becomes 64 x the limit, which the
-  merge still holds because the slice takes no new job until this completion is accepted.
+  is safe because a compression job only goes to a slice with no job and no discard, so every beat of the slice's
+  earlier jobs has already left, and a decompression job only joins a decompression job, both with limit 0. A
+  second register counts the job's beats that have left the conveyor's west stage, and clears with the job's last
+  beat, whether that beat goes on or is dropped. A limit of 0 disables the compare. When a beat of a slice leaves
+  that stage, the slice's state decides what happens to it. If the slice is discarding, the beat is dropped, and the
+  discard ends with the job's own last beat. If the beat is the limit's beat and not the job's last, it goes into
+  the output queue with its last bit set, which makes it the cut beat, and the slice starts discarding. Otherwise
+  it goes on as before.
+* Cut bit. The acceptance of a beat with ``dout_tlast`` from a slice whose cut beat is pending is the cut beat's
+  acceptance. It sets the slice's cut bit, which says that the slice's current job was cut and clears when that
+  job's record leaves for the staging register.
+* Completion order. For an uncut job the place in the order is its ``dout_tlast`` beat's acceptance, as before. For
+  a cut job it is the later of the cut beat's acceptance and the arrival of the slice's ``done_`` record at the
+  completion queue, which shows that the slice has finished the page. The drop of the job's own last beat at the
+  merge would show it as well, but that drop needs the conveyor, which stops while ``dout_tready`` is low, and a host
+  may wait for a completion before it takes more output. A cut job's end waits in a flag of its slice and enters
+  the order in the first cycle without an uncut job's end, because the order queue takes one entry a cycle. Where
+  several cut ends wait, the lowest slice goes first.
+* Dispatch. A slice whose discard is still going on gets no new job, even after its cut job's completion has been
+  accepted. The merge gives the dispatch a discard flag for each slice, set when the cut beat enters the output
+  queue and cleared with the drop of the job's own last beat. The cut beat enters the queue before its acceptance,
+  so the flag is always set before the completion can be accepted.
+* Completion record. A slice's record is patched as it leaves the per-slice records for the staging register: when
+  the slice's cut bit is set, the status becomes 6 unless the slice reported an error, and ``bytes`` becomes 64 x the
+  limit, which the merge still holds because the slice takes no new job until this completion is accepted.
 * Registers. ``CTRL`` bit 1 is ``limit_enable``, and ``ID`` reads version 2.
 
 Why the merge
@@ -902,7 +913,9 @@ cut job's end would still have to come back west through two to four channel sta
 discarded beats still ride the conveyor. They only use their own slice's slots, which come once every eight cycles,
 as often as a slice can fill a beat at its peak of eight bytes a cycle, so they never delay another slice and never
 slow their own slice while ``dout_`` is taken. When the output queue is full and the conveyor stops, the discard
-stops with it.
+stops with it. This is why a cut job's completion waits for the slice's ``done_`` record, which comes over the
+channel, and not for the drop of its last beat: a host that holds ``dout_tready`` low until a completion arrives
+would otherwise stop the merge and the completion together.
 
 The beats of one slice leave the west stage at least eight cycles apart, because they only ride their own slots. The
 per-slice state is therefore always settled when the slice's next beat arrives, and every decision at the west stage
@@ -911,5 +924,10 @@ the last bit that the queue stores. The completion queue's patch adds a two-way 
 number ahead of its staging register. None of these paths crosses a column, and each adds about three gate levels
 to a path that starts and ends at the west edge.
 
-The change is budgeted at 220 flops and 900 cells of synthesis at SS (under 2% of the top's own cells), and it is
-counted by a trial resynthesis before any layout work.
+The change is budgeted at 220 flops and 900 cells of synthesis at SS, and it is counted by a trial resynthesis before
+any layout work. The state it needs is eight port registers, 28 bits in the descriptor queue, and for each slice
+seven bits of limit, seven of beat count and four flags (cut pending, discarding, cut bit, end waiting), plus the
+enable: 197 flops. The ECO level's size limit follows the top's corrected estimate of 48,000 cells (section Size and
+design review E2), not the release's planned size of 32,000, which release 1.1's top already fills to 47,494 cells
+against sign-off's bar of 1.5 times it. The column "Planned size from now on" of section Size gives that corrected
+estimate.
