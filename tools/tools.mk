@@ -6,6 +6,8 @@ PNR ?= laypnr
 # Settings of that tool which OpenROAD's commands do not reach, sourced by the layout scripts of the levels that
 # ask for them (empty: none)
 PNR_SETTINGS ?= tools/pnr_settings.tcl
+# Options of that tool's repair for the stage of a functional ECO (empty: OpenROAD's repair as it is)
+ECO_REPAIR_SETTINGS ?= tools/eco_repair.tcl
 EQUIV_TOOL ?= eqcheck
 SIGNOFF_SDC_DIR ?= /opt/signoff
 TOOL_VERSIONS := $(shell $(SYNTH_TOOL) --version 2>&1 | head -1) $(shell $(EQUIV_TOOL) --version 2>&1 | head -1)
