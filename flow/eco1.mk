@@ -23,3 +23,67 @@ eco1-tree: lanes4-tree
 # Any target of the released build on the ECO's sources: make eco1-bench-lze_top, eco1-synth-lze_top, ...
 eco1-%: eco1-tree
 	@$(ECO1_MAKE) $*
+
+# The ECO's layout: the netlist change from the old and new synthesis, then one stage on the released top's final
+# database and the final files. Only the top changes; the slices are release 1.1's.
+ECO1_FLOW := build/eco1/flow/lze_top
+ECO1_START := $(LANES4_TREE)/build/flow/lze_top
+ECO1_SLICE := $(LANES4_TREE)/build/flow/lze_slice
+ECO1_OLD_NETLIST := $(LANES4_TREE)/build/synth/lze_top/lze_top.v
+ECO1_NETLIST := $(ECO1_TREE)/build/synth/lze_top/lze_top.v
+ECO1_SDC := $(ECO1_TREE)/constraints/lze_top_func.sdc
+ECO1_PATCH := $(ECO1_FLOW)/eco_patch.tcl
+ECO1_SCRIPTS := $(wildcard flow/eco1/*.tcl) $(FLOW_LIBRARY) flow/lze_top/setup.tcl $(PNR_SETTINGS) $(ECO_REPAIR_SETTINGS)
+ECO1_VIEWS := $(ECO1_SLICE)/views/lze_slice.lef $(foreach corner,$(FLOW_CORNERS),$(ECO1_SLICE)/views/lze_slice_$(corner).lib)
+
+eco1_environment = DESIGN=lze_top BUILD_DIR=$(abspath $(ECO1_FLOW)) THREADS=$(FLOW_THREADS) \
+  SDC="$(abspath $(ECO1_SDC))" START_DB="$(abspath $(ECO1_START)/6_final.odb)" \
+  START_SPEF="$(abspath $(ECO1_START)/6_final.spef)" ECO_PATCH="$(abspath $(ECO1_PATCH))" \
+  KIT_TECH_LEF="$(abspath $(KIT_TECH_LEF))" KIT_LEFS="$(abspath $(KIT_LEF))" \
+  KIT_LIBS_SS="$(abspath $(KIT_LIB_SS))" KIT_LIBS_FF="$(abspath $(KIT_LIB_FF))" KIT_LIBS_TT="$(abspath $(KIT_LIB_TT))" \
+  MACRO_LEFS="$(abspath $(KIT_MACRO_LEF) $(ECO1_SLICE)/views/lze_slice.lef)" \
+  $(foreach corner,$(FLOW_CORNERS),MACRO_LIBS_$(corner)="$(abspath $(KIT_MACRO_LIB) $(ECO1_SLICE)/views/lze_slice_$(corner).lib)") \
+  BLOCK_VIEWS="$(abspath $(ECO1_SLICE)/views)" \
+  KIT_RC_TCL="$(KIT_RC_TCL)" KIT_TRACKS_TCL="$(KIT_TRACKS_TCL)" KIT_RCX_RULES="$(KIT_RCX_RULES)" \
+  FLOW_DONT_USE="$(KIT_DONT_USE_CELLS)" PNR_SETTINGS="$(if $(PNR_SETTINGS),$(abspath $(PNR_SETTINGS)))" \
+  ECO_REPAIR_SETTINGS="$(if $(ECO_REPAIR_SETTINGS),$(abspath $(ECO_REPAIR_SETTINGS)))"
+
+.PHONY: eco1-netlist eco1-patch eco1-layout eco1-final eco1-gds
+eco1-netlist: eco1-tree
+	@$(ECO1_MAKE) synth-lze_top
+
+$(ECO1_FLOW)/patch.inputs: flow-content eco1-netlist
+	$(call flow_stamp,scripts/eco/cone_patch.py $(ECO1_OLD_NETLIST) $(ECO1_NETLIST) $(ECO1_START)/6_final.v \
+	  $(ECO1_SLICE)/views/lze_slice.lef $(KIT_LIB_SS),patch)
+
+$(ECO1_PATCH): $(ECO1_FLOW)/patch.inputs
+	$(PYTHON) scripts/eco/cone_patch.py --old $(ECO1_OLD_NETLIST) --new $(ECO1_NETLIST) \
+	  --layout $(ECO1_START)/6_final.v --block-lef $(ECO1_SLICE)/views/lze_slice.lef \
+	  $(addprefix --liberty ,$(KIT_LIB_SS)) --out $@ --report $(ECO1_FLOW)/eco_patch.rpt
+eco1-patch: $(ECO1_PATCH)
+
+# $(1) stage, $(2) script, $(3) further inputs
+define eco1_stage
+$(ECO1_FLOW)/$(1).inputs: flow-content $(KIT_DONE) $(3)
+	$$(call flow_stamp,$(2) $(ECO1_SCRIPTS) $(ECO1_SDC) $(ECO1_VIEWS) $(3),$$(PNR) $(FLOW_THREADS))
+
+$(ECO1_FLOW)/$(1).odb: $(ECO1_FLOW)/$(1).inputs
+	@mkdir -p $(ECO1_FLOW)/logs
+	@echo "flow: ECO 1 $(1)"
+	@start=$$$$(date +%s); \
+	if $$(eco1_environment) $$(PNR) -exit -no_init -threads $(FLOW_THREADS) $(2) > $(ECO1_FLOW)/logs/$(1).log 2>&1; then \
+	  echo "flow: ECO 1 $(1) done in $$$$(( $$$$(date +%s) - start )) s"; \
+	else \
+	  tail -n 30 $(ECO1_FLOW)/logs/$(1).log; echo "flow: ECO 1 $(1) failed"; exit 1; \
+	fi
+endef
+$(eval $(call eco1_stage,eco1,flow/eco1/eco.tcl,$(ECO1_PATCH) $(ECO1_START)/6_final.odb $(ECO1_START)/6_final.spef))
+$(eval $(call eco1_stage,eco1_final,flow/eco1/final.tcl,$(ECO1_FLOW)/eco1.odb))
+eco1-layout: $(ECO1_FLOW)/eco1.odb
+eco1-final: $(ECO1_FLOW)/eco1_final.odb
+
+$(ECO1_FLOW)/eco1_final.gds: $(ECO1_FLOW)/eco1_final.odb flow/scripts/gds.py $(ECO1_SLICE)/6_final.gds
+	@echo "flow: ECO 1 GDS"
+	@$(call flow_gds_command,$(ECO1_FLOW)/eco1_final.def,lze_top,$(KIT_TECH_LEF) $(KIT_LEF) $(KIT_MACRO_LEF) \
+	  $(ECO1_SLICE)/views/lze_slice.lef,$(KIT_GDS) $(ECO1_SLICE)/6_final.gds,$@,$(ECO1_FLOW)/logs/gds.log)
+eco1-gds: $(ECO1_FLOW)/eco1_final.gds

@@ -1,0 +1,228 @@
+# ECO 1 stage on the released four-lane top's final database: the netlist change from the resynthesis, the new
+# registers as scan flops on the clock tree's leaves and in the top's chains, the new cells placed beside their
+# connections with every released cell held, repair of what changed, and a route of the touched nets
+
+set flow_dir [file normalize [file join [file dirname [info script]] ..]]
+source [file join $flow_dir lib common.tcl]
+source [file join $flow_dir eco1 edits.tcl]
+start_stage
+set clock_tree_built 1
+
+read_physical_libraries
+read_corners $timing_corners
+read_db [flow_files START_DB]
+read_constraints [flow_files SDC]
+free_scan_enable
+set_layer_parasitics
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use [flow_env FLOW_DONT_USE]
+set_dont_use $placement_dont_use
+set_propagated_clock [all_clocks]
+if {[flow_env PNR_SETTINGS ""] ne ""} {
+  source [flow_env PNR_SETTINGS]
+}
+read_spef [flow_files START_SPEF]
+report_stage_timing eco1_start
+
+set block [ord::get_db_block]
+set start_insts [dict create]
+foreach inst [$block getInsts] {
+  dict set start_insts [$inst getName] [$inst getPlacementStatus]
+}
+set start_count [dict size $start_insts]
+
+remove_fillers
+set before [net_pin_places]
+global_route -start_incremental
+
+# Netlist change
+source [flow_files ECO_PATCH]
+set eco_nets [dict create]
+foreach name $eco_new_nets {
+  dict set eco_nets $name [odb::dbNet_create $block $name]
+}
+set new_insts {}
+foreach gate $eco_gates {
+  lassign $gate name master_name pins
+  set inst [odb::dbInst_create $block [find_master $master_name] $name]
+  foreach {pin net_name} $pins {
+    [$inst findITerm $pin] connect [eco_net $net_name]
+  }
+  lappend new_insts $inst
+}
+set new_flops {}
+foreach flop $eco_flops {
+  lassign $flop name master_name d_net qn_net clock_source
+  set inst [odb::dbInst_create $block [find_master [string map {DFFHQN SDFH} $master_name]] $name]
+  [$inst findITerm D] connect [eco_net $d_net]
+  [$inst findITerm QN] connect [eco_net $qn_net]
+  lappend new_insts $inst
+  lappend new_flops [list $inst $clock_source]
+}
+set old_drivers {}
+foreach rewire $eco_rewires {
+  lassign $rewire inst_name pin net_name
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "eco: the database has no instance $inst_name"
+  }
+  set iterm [$inst findITerm $pin]
+  set old_net [$iterm getNet]
+  if {$old_net ne "NULL" && [$old_net getFirstOutput] ne "NULL"} {
+    lappend old_drivers [[$old_net getFirstOutput] getInst]
+  }
+  $iterm disconnect
+  $iterm connect [eco_net $net_name]
+}
+set removed [sweep_dead_cells $old_drivers]
+puts "eco1: [llength $eco_gates] gates and [llength $eco_flops] registers added, [llength $eco_rewires] pins\
+  rewired, [llength $removed] cells left without loads removed"
+
+# Places of the new cells from their data connections. Clock, scan and reset-like nets of many pins do not pull.
+set skip_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" || [string match scan_en* [$net getName]]} {
+    dict set skip_nets [$net getName] 1
+  }
+}
+set targets [connection_targets $new_insts $skip_nets 24]
+foreach inst $new_insts {
+  if {![dict exists $targets [$inst getName]]} {
+    error "eco: [$inst getName] has no placed connection"
+  }
+  lassign [dict get $targets [$inst getName]] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# Each new register takes the clock leaf and the scan-enable leaf of the nearest flop on the same clock source,
+# and follows that flop in its chain
+set scan_flops_placed {}
+foreach inst [$block getInsts] {
+  if {[regexp {^SDFH} [[$inst getMaster] getName]] && [dict exists $start_insts [$inst getName]]} {
+    lassign [instance_center $inst] x y
+    lappend scan_flops_placed [list $x $y $inst]
+  }
+}
+set inserted 0
+foreach item $new_flops {
+  lassign $item flop source
+  lassign [instance_center $flop] x y
+  set done 0
+  foreach member [nearest_flops $scan_flops_placed $x $y 40] {
+    if {[clock_source_of $member] ne $source} {
+      continue
+    }
+    if {[insert_after $flop $member]} {
+      set done 1
+      break
+    }
+  }
+  if {!$done} {
+    error "eco: no flop on $source near [$flop getName] to share its leaf and chain"
+  }
+  incr inserted
+}
+puts "eco1: $inserted new registers on clock leaves and in the chains"
+
+# Released cells hold their places while the new ones are legalized
+proc hold_start_cells {statuses lock} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $statuses $name]} {
+      continue
+    }
+    set status [dict get $statuses $name]
+    if {$status ne "PLACED"} {
+      continue
+    }
+    $inst setPlacementStatus [expr {$lock ? "LOCKED" : "PLACED"}]
+  }
+}
+hold_start_cells $start_insts 1
+detailed_placement
+hold_start_cells $start_insts 0
+check_placement -verbose
+save_stage eco1_placed
+report_stage_timing eco1_placed
+
+# Repair on what changed: the released cells keep their sizes and places, so repair buffers and sizes only the new
+# cells. The layout tool's own options for an ECO, if it has any, come from its settings.
+set eco_setup_options {}
+set eco_hold_options {}
+if {[flow_env ECO_REPAIR_SETTINGS ""] ne ""} {
+  source [flow_env ECO_REPAIR_SETTINGS]
+}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_insts [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+repair_design -slew_margin 15
+repair_timing -setup -setup_margin 5 -repair_tns 100 {*}$eco_setup_options
+source [file join $flow_dir eco1 port_hold.tcl]
+repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin 40 {*}$eco_hold_options
+hold_start_cells $start_insts 1
+detailed_placement
+hold_start_cells $start_insts 0
+foreach inst [$block getInsts] {
+  if {[dict exists $start_insts [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
+
+# Route of the touched nets
+set touched [destroy_changed_wires $before]
+route_globally [report_file eco1.congestion.rpt] -end_incremental
+report_route_overflow eco1
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -output_drc [report_file eco1.drc.rpt] -verbose 1
+reroute_violations [report_file eco1.drc.rpt] 3 $bottom_layer $top_layer
+check_antennas -report_file [report_file eco1.antenna.rpt]
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_supplies
+report_router_violations eco1 [report_file eco1.drc.rpt]
+if {$router_violations > 0} {
+  save_stage eco1
+  error "eco1: the router leaves $router_violations violations"
+}
+
+# Figures of the change against the released database
+set added 0
+set hold_buffers 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    continue
+  }
+  if {![dict exists $start_insts $name]} {
+    incr added
+    if {[string match hold* $name]} {
+      incr hold_buffers
+    }
+  }
+}
+set out [open [report_file eco1.figures] w]
+puts $out "cells_added $added"
+puts $out "cells_removed [llength $removed]"
+puts $out "hold_buffers_added $hold_buffers"
+puts $out "nets_rerouted $touched"
+puts $out "registers_added [llength $eco_flops]"
+puts $out "gates_copied [llength $eco_gates]"
+puts $out "pins_rewired [llength $eco_rewires]"
+close $out
+set out [open [report_file eco1.removed] w]
+foreach name [lsort $removed] {
+  puts $out $name
+}
+close $out
+puts "eco1: $added cells added, [llength $removed] removed, $hold_buffers hold buffers, $touched nets routed again"
+
+extract_for_timing [file join $build_dir eco1.spef]
+report_design_figures eco1
+report_stage_timing eco1
+save_stage eco1

@@ -1,0 +1,216 @@
+# Procedures of ECO 1's stage: the netlist change, its registers on the clock tree and in the scan chains, and the
+# placement of the new cells
+
+# A net by name; a port without a net gets one
+proc eco_net {name} {
+  set block [ord::get_db_block]
+  if {[dict exists $::eco_nets $name]} {
+    return [dict get $::eco_nets $name]
+  }
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    return $net
+  }
+  set bterm [$block findBTerm $name]
+  if {$bterm ne "NULL" && [$bterm getNet] eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+    return $net
+  }
+  error "eco: no net $name in the database"
+}
+
+proc is_sequential {inst} {
+  return [regexp {^(DFF|SDF|ICG|DHL|DLL)} [[$inst getMaster] getName]]
+}
+
+# Gates left driving nothing go, and then the gates that only fed them
+proc sweep_dead_cells {candidates} {
+  set removed {}
+  while {[llength $candidates] > 0} {
+    set next {}
+    foreach inst [lsort -unique $candidates] {
+      if {[catch {$inst getName} name] || [$inst getMaster] eq "NULL"} {
+        continue
+      }
+      if {[[$inst getMaster] isBlock] || [is_sequential $inst] || [$inst getPlacementStatus] in {FIXED COVER}} {
+        continue
+      }
+      set used 0
+      set inputs {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+          continue
+        }
+        if {[$iterm isOutputSignal]} {
+          if {[llength [$net getBTerms]] > 0} {
+            set used 1
+          }
+          foreach other [$net getITerms] {
+            if {[$other isInputSignal]} {
+              set used 1
+            }
+          }
+        } elseif {[$iterm isInputSignal]} {
+          lappend inputs $net
+        }
+      }
+      if {$used} {
+        continue
+      }
+      set outputs {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend outputs [$iterm getNet]
+        }
+      }
+      lappend removed $name
+      odb::dbInst_destroy $inst
+      foreach net $outputs {
+        if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+          odb::dbNet_destroy $net
+        }
+      }
+      foreach net $inputs {
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL"} {
+          lappend next [$driver getInst]
+        }
+      }
+    }
+    set candidates $next
+  }
+  return $removed
+}
+
+# Clock source behind a flop: "gate NAME" for a clock gate, "port NAME" for a clock port
+proc clock_source_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return "port [$bterm getName]"
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set source [$driver getInst]
+    if {[regexp {^ICG} [[$source getMaster] getName]]} {
+      return "gate [$source getName]"
+    }
+    set input [$source findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Centre of an instance, or of its pin's box for a placed instance
+proc pin_point {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Places of the new cells: each at the mean of the pins that it connects to, taking placed cells' pins as they
+# stand and new cells at their last estimate, over a few rounds. Clock, scan and supply nets and nets of more than
+# the given fanout do not pull.
+proc connection_targets {new_insts skip_nets fanout} {
+  set targets [dict create]
+  set is_new [dict create]
+  foreach inst $new_insts {
+    dict set is_new [$inst getName] 1
+  }
+  for {set round 0} {$round < 6} {incr round} {
+    set moved [dict create]
+    foreach inst $new_insts {
+      set sum_x 0.0
+      set sum_y 0.0
+      set count 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL} || [dict exists $skip_nets [$net getName]]} {
+          continue
+        }
+        set others [$net getITerms]
+        if {[llength $others] > $fanout} {
+          continue
+        }
+        foreach other $others {
+          set other_inst [$other getInst]
+          if {$other_inst eq $inst} {
+            continue
+          }
+          set other_name [$other_inst getName]
+          if {[dict exists $is_new $other_name]} {
+            if {![dict exists $targets $other_name]} {
+              continue
+            }
+            lassign [dict get $targets $other_name] x y
+          } else {
+            lassign [pin_point $other] x y
+          }
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+          incr count
+        }
+        foreach bterm [$net getBTerms] {
+          set box [$bterm getBBox]
+          set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+          set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+          incr count
+        }
+      }
+      if {$count > 0} {
+        dict set moved [$inst getName] [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+      }
+    }
+    set targets [dict merge $targets $moved]
+  }
+  return $targets
+}
+
+# Scan flops near a point, nearest first, from a list of {x y inst}
+proc nearest_flops {flops x y count} {
+  set keyed {}
+  foreach item $flops {
+    lassign $item flop_x flop_y inst
+    lappend keyed [list [expr {abs($flop_x - $x) + abs($flop_y - $y)}] $inst]
+  }
+  set found {}
+  foreach item [lrange [lsort -integer -index 0 $keyed] 0 [expr {$count - 1}]] {
+    lappend found [lindex $item 1]
+  }
+  return $found
+}
+
+# The flop's successor in its chain: the scan input that its output feeds
+proc chain_successor {inst} {
+  set net [[$inst findITerm QN] getNet]
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# A new scan flop behind the given chain member: it takes the member's clock leaf and scan-enable leaf, and its
+# output goes on to the member's old successor
+proc insert_after {flop member} {
+  set successor [chain_successor $member]
+  if {$successor eq "NULL"} {
+    return 0
+  }
+  [$flop findITerm CLK] connect [[$member findITerm CLK] getNet]
+  [$flop findITerm SE] connect [[$member findITerm SE] getNet]
+  [$flop findITerm SI] connect [[$member findITerm QN] getNet]
+  $successor disconnect
+  $successor connect [[$flop findITerm QN] getNet]
+  return 1
+}

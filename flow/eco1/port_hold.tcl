@@ -1,0 +1,1 @@
+# Input ports' hold, read as sign-off reads it
