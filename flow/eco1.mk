@@ -87,3 +87,18 @@ $(ECO1_FLOW)/eco1_final.gds: $(ECO1_FLOW)/eco1_final.odb flow/scripts/gds.py $(E
 	@$(call flow_gds_command,$(ECO1_FLOW)/eco1_final.def,lze_top,$(KIT_TECH_LEF) $(KIT_LEF) $(KIT_MACRO_LEF) \
 	  $(ECO1_SLICE)/views/lze_slice.lef,$(KIT_GDS) $(ECO1_SLICE)/6_final.gds,$@,$(ECO1_FLOW)/logs/gds.log)
 eco1-gds: $(ECO1_FLOW)/eco1_final.gds
+
+# The [frozen] table of the ECO's sign-off configuration names the cells that the stage removed. The configuration
+# reads a committed copy, which must equal what the stage gives.
+ECO1_FROZEN := signoff/lze_top_lanes4_eco1.frozen.toml
+.PHONY: eco1-frozen check-eco1-frozen
+eco1-frozen: $(ECO1_FLOW)/eco1.odb
+	$(PYTHON) scripts/eco/frozen_table.py --start $(ECO1_START)/6_final.def --removed $(ECO1_FLOW)/reports/eco1.removed \
+	  --out $(ECO1_FROZEN)
+
+check-eco1-frozen: $(ECO1_FLOW)/eco1.odb
+	@$(PYTHON) scripts/eco/frozen_table.py --start $(ECO1_START)/6_final.def --removed $(ECO1_FLOW)/reports/eco1.removed \
+	  --out $(ECO1_FLOW)/frozen.toml > /dev/null
+	@cmp -s $(ECO1_FLOW)/frozen.toml $(ECO1_FROZEN) || { \
+	  echo "eco1: $(ECO1_FROZEN) differs from the stage's removed cells; run make eco1-frozen"; exit 1; }
+	@echo "eco1: $(ECO1_FROZEN) matches the stage's removed cells"
