@@ -181,3 +181,71 @@ returns them after its reset (R3), and the top bench's ``test=resets`` passes on
      - minor
      - The text says when the ring holds both words (groups up to 2w+3 written), that the ring lets the parse catch up after it falls behind rather than bounding each match, and that matches can still take four cycles (specification, Compression, Page-buffer reads).
      - Text only. The rate is held by the step's floor of 3.8 and by the slice bench's classes.
+
+ECO 1 of the four-lane block
+----------------------------
+
+ECO 1 (output limit, specification section ECO 1 of the four-lane block) was reviewed twice before its RTL. The
+plan's own review raised E1 to E4. A second review read the requirements, the specification and the changed sections
+of the interface document alone, worked the cases of the change by hand, and raised E5 to E10. Each row's fix is in
+the specification and the interface document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 28 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A cut job entered the completion order at its cut beat, but its slice's record comes only at the end of the page. An incompressible page cut at 16 beats leaves its cut beat about 270 cycles into a 1,080-cycle page, and every job that ends in the next 785 cycles waits behind it, with its slice held. With one such page in eight the block compresses about 24.5 bytes a cycle against 28.8.
+     - serious
+     - A cut job takes its place in the completion order when its slice has finished the page. Jobs that end in between may pass it, and none leaves before its own last beat.
+     - Top bench run ``test=limit_workload`` (one cut page in every eight dispatches, limits 1 and 16), whose compression figure must reach 28.8, and the check of run ``test=limit`` that an uncut job's completion leaves within a fixed bound of its last beat while a cut page is still compressed.
+   * - E2
+     - The change was judged against the released top's size bar. Release 1.1's top synthesized to 47,486 cells against 48,000, and a limit carried through every slice's command stages costs about 264 flops and 700 cells.
+     - serious
+     - The ECO level's size limit follows the corrected estimate of 48,000 cells. The limit stays at the west edge, where dispatch, merge and completion queue meet, and a trial resynthesis counts the change against the specification's budget.
+     - The trial resynthesis's count in the specification, and sign-off's size check on ``lze_top_lanes4_eco1``.
+   * - E3
+     - ``desc_data[23:16]`` get new input registers. In release 1.1 the flow's two-corner ECO session read input ports' hold about 10 ps looser at FF than sign-off, and 68 port paths first failed sign-off by up to 2.6 ps.
+     - moderate
+     - The ECO stage repairs the ports' hold as sign-off reads it, and the new port registers' hold is read in sign-off's timing before the route is accepted.
+     - Sign-off's hold check at FF on ``lze_top_lanes4_eco1``, and the run record of ECO 1 with the correlation before and after.
+   * - E4
+     - The released interface called the descriptor bits above the tag reserved and ignored. A driver that carries a sequence number 0x0105 in bits 31:16 would have set limit 5 and had incompressible pages cut.
+     - moderate
+     - ``CTRL`` bit 1 (``limit_enable``, reset 0) enables the field, and a job reads it at its dispatch.
+     - The released bench's random reserved bits in every run with the enable at 0, and run ``test=limit``'s cases with the field set and the enable at 0 and with a ``CTRL`` write while jobs run.
+   * - E5
+     - The cut job's completion waited for the drop of its last discarded beat at the merge, which needs the conveyor and so ``dout_``. A host that takes the cut beat and then holds ``dout_tready`` low until that job's completion arrives stops the conveyor once other slices fill the output queue, and the completion never comes. The same host works on release 1.1.
+     - serious
+     - The cut job's end is the later of its cut beat's acceptance and the arrival of its slice's ``done_`` record, which comes over the channel. A slice takes no new job until its discard has ended.
+     - Run ``test=limit``: a host that holds ``dout_tready`` low after a cut beat until the cut job's completion arrives, with other slices streaming.
+   * - E6
+     - The interface placed the cut job's completion at the end of its page in the slice, which no port shows, so a verifier could not check its order against jobs that end after the cut beat.
+     - serious
+     - The interface states the order in port terms: after every completion whose last beat was accepted before the cut beat, after the cut beat itself, and free against jobs whose last beat is accepted after it.
+     - The completion-order check of the top bench in every run.
+   * - E7
+     - With a limit of 2, pages of 128 and 130 bytes both show two full beats with ``dout_tlast``. Only the completion tells the cut from the exact fit, and for the cut page it comes at the page's end, so the host learns the cut no earlier than without the limit.
+     - moderate
+     - The interface says what the host can learn at the cut beat and when, and that the limit saves ``dout_`` and the host's buffers. The completion timing is the one E1 asks for.
+     - Run ``test=limit``: limits of exactly and one under a frame's beats, with the status of each.
+   * - E8
+     - The specification budgeted 900 cells against the 506 cells that release 1.1's top left under the release's size bar.
+     - moderate
+     - The specification states the ECO level's size limit (E2) and the state that the change needs.
+     - As E2.
+   * - E9
+     - Nothing said which state marks a job as cut or when the per-slice state clears. Read one way, a cut job whose completion waits behind ``cmpl_ready`` goes out with status 0 and the slice's own byte count; read another, a limited job that fits gets status 6.
+     - minor
+     - A cut bit for each slice, set at the cut beat's acceptance and cleared when the job's record leaves, drives the patch. The beat count clears with each job's last beat, and a limit of 0 disables the compare.
+     - Run ``test=limit``: a cut job whose completion waits behind ``cmpl_ready`` low, a limited job that fits, and a decompression job on the same slice after a cut.
+   * - E10
+     - The specification referred to a section on the ECO's layout stage that did not exist, and "the placement stays" could be read two ways.
+     - minor
+     - The specification's section ECO 1 stage says what moves, what is routed again and what is checked.
+     - Sign-off's ``frozen`` check on ``lze_top_lanes4_eco1`` (placement, pins, pin order, outline).

@@ -931,3 +931,43 @@ enable: 197 flops. The ECO level's size limit follows the top's corrected estima
 design review E2), not the release's planned size of 32,000, which release 1.1's top already fills to 47,494 cells
 against sign-off's bar of 1.5 times it. The column "Planned size from now on" of section Size gives that corrected
 estimate.
+
+ECO 1 stage
+~~~~~~~~~~~
+
+The ECO's layout starts from the released four-lane top's final database, as make rebuilds it to the bytes of
+release 1.1 (``make check-release-1.1``). One scripted stage (``flow/eco1/eco.tcl``, ``make eco1-layout``) changes
+it, and ``make eco1-final`` writes the DEF, netlist and parasitics that sign-off reads.
+
+No tool computes the netlist change, so we derive it from two syntheses: the released top's and the patched RTL's
+(``make eco1-netlist``). Synthesis maps even unchanged logic differently after a small change, so
+``scripts/eco/cone_patch.py`` compares the cones of the two netlists by function rather than by structure. Every
+register, clock gate, block pin and port keeps its name from synthesis to layout, and these are the cones' inputs.
+Every net of both netlists is simulated over the same 8,192 patterns of those inputs, a quarter of them with each
+input at 1 in one pattern out of ten and a quarter at 9 in ten, so that compares with constants are reached. A
+register, clock gate, block input or output port whose cone gives other values in the new netlist, and every new
+register, gets its cone from the new netlist. The copy stops at nets whose values equal those of a net that the
+routed layout still has under its synthesis name and driver, which are reused. Equal values do not prove equal
+functions, so sign-off's equivalence check then proves the final netlist equal to the new synthesis. With only the
+``ID`` version changed, 2 of 56,872 cone ends differ and 10 gates are copied.
+
+The stage then works as follows, and writes its figures to ``reports/eco1.figures``:
+
+* The old driver of each rewired pin, and every gate that then drives nothing, is removed. The removed cells are
+  listed in the ``[frozen]`` table of the ECO's sign-off configuration (``make eco1-frozen``).
+* A new register becomes the ``SDFH`` twin of its synthesized flop. It takes the clock leaf and the ``scan_en``
+  leaf of the nearest released flop whose clock comes from the same source (the ``eng_clk`` port, or the same clock
+  gate) and follows that flop in its chain, so its shift path starts and ends on one leaf. The top's ``eng_clk``
+  chains (32 to 34) grow by the new registers.
+* Each new cell starts at the mean of the pins that it connects to, over six rounds so that chains of new cells
+  settle, and is legalized with every released cell locked in place. Clock, scan and supply nets and nets of more
+  than 24 pins do not pull.
+* Repair touches only the new cells: the released cells keep their sizes and places (``dont_touch`` and the layout
+  tool's ECO options in ``tools/``). Slew and setup are repaired first, then hold, with the input ports read as
+  sign-off reads them (section ECO 1 port hold below).
+* The nets whose pins changed lose their wires and are routed again, globally and in detail, within M2 to M7. The
+  stage stops on any router violation, and extracts the result.
+
+The ``[frozen]`` check keeps the released pins, pin order, outline and placement: no released cell may move or go,
+except the removed cells that the table names. The equivalence checks compare the final netlist with the new
+synthesis (``equiv``) and with the patched RTL (``rtl``).
