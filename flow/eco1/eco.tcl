@@ -8,20 +8,25 @@ source [file join $flow_dir eco1 edits.tcl]
 start_stage
 set clock_tree_built 1
 
+# The released extraction is read before the constraints, and again once the clocks are propagated, as sign-off
+# does. The port budgets count from the register nearest the mean clock arrival, which the constraints pick as they
+# are read: on pins without wires the release's ECO session picked one 25.6 ps late at FF, and read every input
+# port's hold that much looser than sign-off (run record ECO 1 of the four-lane top).
 read_physical_libraries
 read_corners $timing_corners
 read_db [flow_files START_DB]
+set_layer_parasitics
+read_spef [flow_files START_SPEF]
 read_constraints [flow_files SDC]
 free_scan_enable
-set_layer_parasitics
+set_propagated_clock [all_clocks]
+read_spef [flow_files START_SPEF]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use [flow_env FLOW_DONT_USE]
 set_dont_use $placement_dont_use
-set_propagated_clock [all_clocks]
 if {[flow_env PNR_SETTINGS ""] ne ""} {
   source [flow_env PNR_SETTINGS]
 }
-read_spef [flow_files START_SPEF]
 report_stage_timing eco1_start
 
 set block [ord::get_db_block]
@@ -160,7 +165,6 @@ foreach inst [$block getInsts] {
 }
 repair_design -slew_margin 15
 repair_timing -setup -setup_margin 5 -repair_tns 100 {*}$eco_setup_options
-source [file join $flow_dir eco1 port_hold.tcl]
 repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin 40 {*}$eco_hold_options
 hold_start_cells $start_insts 1
 detailed_placement

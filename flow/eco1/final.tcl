@@ -16,6 +16,12 @@ report_design_figures eco1_final
 save_stage eco1_final
 write_verilog [file join $build_dir eco1_final.v]
 
+# Timing as sign-off reads it: the constraints again on the extracted wires, so that the port budgets count from
+# the register that sign-off picks
 extract_for_timing [file join $build_dir eco1_final.spef]
+read_constraints [flow_files SDC]
+free_scan_enable
+set_propagated_clock [all_clocks]
+read_spef [file join $build_dir eco1_final.spef]
 report_stage_timing eco1_final
 report_clock_skew > [report_file eco1_final.skew]

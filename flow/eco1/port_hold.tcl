@@ -1,1 +1,0 @@
-# Input ports' hold, read as sign-off reads it
