@@ -222,7 +222,7 @@ the specification and the interface document.
    * - E5
      - The cut job's completion waited for the drop of its last discarded beat at the merge, which needs the conveyor and so ``dout_``. A host that takes the cut beat and then holds ``dout_tready`` low until that job's completion arrives stops the conveyor once other slices fill the output queue, and the completion never comes. The same host works on release 1.1.
      - serious
-     - The cut job's end is the later of its cut beat's acceptance and the arrival of its slice's ``done_`` record, which comes over the channel. A slice takes no new job until its discard has ended.
+     - The cut and the discard move from the merge to the beat assemblers beside the slices, so the slice's words are dropped before the merge whatever ``dout_tready`` does. The cut job's end is the later of its cut beat's acceptance and the arrival of its slice's ``done_`` record, which comes over the channel.
      - Run ``test=limit``: a host that holds ``dout_tready`` low after a cut beat until the cut job's completion arrives, with other slices streaming.
    * - E6
      - The interface placed the cut job's completion at the end of its page in the slice, which no port shows, so a verifier could not check its order against jobs that end after the cut beat.

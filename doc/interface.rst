@@ -240,12 +240,11 @@ ECO 1: a ``CTRL`` write of         The same rule as for the other ``CTRL`` field
                                    obeys the old one. For a job in between, either is correct. A job already cut is
                                    not made whole by a write of 0, and a job dispatched with the enable at 0 is never
                                    cut.
-ECO 1: ``dout_tready`` held low    The cut beat waits on ``dout_`` like any beat. The discarded beats still pass the
-during a discard                   output merge in their slice's own turns, so the discard stops whenever the merge
-                                   stops for the output queue, and no discarded beat reaches ``dout_``. The cut job's
-                                   completion does not wait for the discard: once the cut beat has been accepted and
-                                   the slice has finished the page, it can leave while ``dout_tready`` is still low.
-                                   The slice takes no new job until its discard has ended.
+ECO 1: ``dout_tready`` held low    The cut beat waits on ``dout_`` like any beat. The rest of the frame is dropped
+during a discard                   beside the slice, before the output merge, so the discard goes on whatever
+                                   ``dout_tready`` does, and no discarded byte reaches ``dout_``. Once the cut beat
+                                   has been accepted and the slice has finished the page, the cut job's completion
+                                   can leave while ``dout_tready`` is still low.
 ECO 1: ``cmpl_ready`` held low     The discard goes on and the cut job's completion waits behind the completions
 during a discard                   ahead of it. The slice keeps the cut job until its completion is taken, as for
                                    every job.
@@ -381,7 +380,5 @@ exactly ``limit`` full beats, and only the completion tells which. For a cut job
 has finished the page, about as late as it would without the limit. What the limit saves is the rest of the frame on
 ``dout_`` and in the host's buffers.
 
-A slice holds a cut job, and shows busy, until its completion has been accepted, and it then takes no new job until
-the rest of the cut frame has passed the output merge. Dispatch therefore has one more condition for ECO 1: the slice
-has no cut job whose discard is still going on. The meetings of a cut job with other requests and with the resets
-are in the tables above, marked ECO 1.
+A slice holds a cut job, and shows busy, until its completion has been accepted, as for every job. The meetings of a
+cut job with other requests and with the resets are in the tables above, marked ECO 1.

@@ -865,72 +865,72 @@ top's final routed database (section ECO 1 stage below).
 What the top does
 ~~~~~~~~~~~~~~~~~
 
-The slice still compresses the whole page and sends every word, so its time per job is unchanged. The top keeps each
-job's limit from its dispatch, counts the beats of the job that leave the output merge at the west edge, marks the
-beat at the limit as the last one, and drops the job's later beats there, up to and including its own last beat.
+The slice still compresses the whole page and sends every word, so its time per job is unchanged. The top sends each
+job's limit from its dispatch to the job's beat assembler beside the slice. The assembler counts the beats that it
+closes for the job, marks the beat at the limit as the last one, and then takes the slice's later words and drops
+them, up to and including the job's own last word.
 
 * Dispatch. The descriptor's input register takes bits 23:16 as well (eight new port registers). The queue keeps a
-  seven-bit limit with each entry, 0 for a field of 128 or more, since no page needs more than 73 beats. At dispatch
-  the limit is passed on with the route of the job when the job is a compression and ``limit_enable`` is 1, and as 0
-  otherwise.
-* Merge. For each slice, a register holds the limit of its current job, loaded at every dispatch to the slice. This
-  is safe because a compression job only goes to a slice with no job and no discard, so every beat of the slice's
-  earlier jobs has already left, and a decompression job only joins a decompression job, both with limit 0. A
-  second register counts the job's beats that have left the conveyor's west stage, and clears with the job's last
-  beat, whether that beat goes on or is dropped. A limit of 0 disables the compare. When a beat of a slice leaves
-  that stage, the slice's state decides what happens to it. If the slice is discarding, the beat is dropped, and the
-  discard ends with the job's own last beat. If the beat is the limit's beat and not the job's last, it goes into
-  the output queue with its last bit set, which makes it the cut beat, and the slice starts discarding. Otherwise
-  it goes on as before.
-* Cut bit. The acceptance of a beat with ``dout_tlast`` from a slice whose cut beat is pending is the cut beat's
-  acceptance. It sets the slice's cut bit, which says that the slice's current job was cut and clears when that
-  job's record leaves for the staging register.
+  seven-bit limit with each entry, 0 for a field of 128 or more, since no page needs more than 73 beats. The command
+  register takes the limit with the operation and the tag: the queued limit for a compression dispatched while
+  ``limit_enable`` is 1, and 0 otherwise.
+* Limit bus. The limit of the command in flight travels east on one seven-bit bus along the channel, with the same
+  number of register stages to each column as the command's own channel stages (two to columns 0 to 2, three to
+  column 3, four to column 4). A slice's assembler therefore finds its command's limit on its column's stage in the
+  cycle in which the command reaches the slice, and loads it then. The first stage stands between the west edge and
+  column 1 and feeds the stages of columns 0 to 2, so no hop is much longer than a column.
+* Assembler. With each command the assembler loads the limit and restarts its count of the job's beats. A limit of
+  0 disables the cut. When the assembler closes the beat at the limit and the job has more output, that beat goes
+  out as the job's last, marked as a cut beat, and the assembler starts discarding: each later word of the job is
+  taken as soon as it reaches the head of the word queue, returns its credit and is written nowhere, and the word
+  that carries the job's last flag ends the discard. The beat at the limit is full, because a beat closes short only
+  on the job's last word. A frame that fits in the limit, exactly or with room, is unchanged.
+* Merge. The beat fields gain a cut bit, which rides the conveyor and the output queue with the beat. The
+  acceptance of a beat with ``dout_tlast`` and the cut bit is the cut beat's acceptance, not the end of the job.
 * Completion order. For an uncut job the place in the order is its ``dout_tlast`` beat's acceptance, as before. For
-  a cut job it is the later of the cut beat's acceptance and the arrival of the slice's ``done_`` record at the
-  completion queue, which shows that the slice has finished the page. The drop of the job's own last beat at the
-  merge would show it as well, but that drop needs the conveyor, which stops while ``dout_tready`` is low, and a host
-  may wait for a completion before it takes more output. A cut job's end waits in a flag of its slice and enters
-  the order in the first cycle without an uncut job's end, because the order queue takes one entry a cycle. Where
-  several cut ends wait, the lowest slice goes first.
-* Dispatch. A slice whose discard is still going on gets no new job, even after its cut job's completion has been
-  accepted. The merge gives the dispatch a discard flag for each slice, set when the cut beat enters the output
-  queue and cleared with the drop of the job's own last beat. The cut beat enters the queue before its acceptance,
-  so the flag is always set before the completion can be accepted.
-* Completion record. A slice's record is patched as it leaves the per-slice records for the staging register: when
-  the slice's cut bit is set, the status becomes 6 unless the slice reported an error, and ``bytes`` becomes 64 x the
-  limit, which the merge still holds because the slice takes no new job until this completion is accepted.
+  a cut job it is the later of the cut beat's acceptance and the arrival of its slice's ``done_`` record at the
+  completion queue, which shows that the slice has finished the page. A compression job is alone on its slice, so
+  the record then present is its own. A cut job's end waits in a flag of its slice and enters the order in the
+  first cycle without an uncut job's end, because the order queue takes one entry a cycle. Where several cut ends
+  wait, the lowest slice goes first.
+* Completion record. The completion queue keeps each slice's limit from its dispatch, and a cut bit for each slice,
+  set at the cut beat's acceptance and cleared when the job's record leaves for the staging register. As the record
+  leaves, the set cut bit makes the status 6 unless the slice reported an error, and ``bytes`` 64 x the limit. The
+  slice takes no new job before this completion is accepted, so the limit is still the job's.
 * Registers. ``CTRL`` bit 1 is ``limit_enable``, and ``ID`` reads version 2.
 
-Why the merge
-~~~~~~~~~~~~~
+The discard needs nothing of the merge or of ``dout_``, so a cut job's slice finishes its page at its own pace
+whatever ``dout_tready`` does, and its completion can leave while ``dout_`` is held. The assembler may still be
+dropping the last words of a cut job when its completion is accepted and the slice's next command arrives. That is
+harmless: the slice's words leave in order, so every word before the old job's last word belongs to the old job,
+and the new job's count starts with its own first word.
 
-The logic can sit beside each beat assembler or beside the merge at the west edge. We put it beside the merge, so
-all of it sits at the west edge next to the units that it talks to: the dispatch, which gives the limit, the output
-queue, whose input it gates, and the completion queue, which takes the ends. No new wire runs along the channel.
-Beside the assemblers, the limit would have to travel east on a shared bus with the slice number, one stage a
-column (about 55 flops), the counters would sit in the channels, whose free rows are the fullest of the top, and each
-cut job's end would still have to come back west through two to four channel stages. At the merge the cost is that
-discarded beats still ride the conveyor. They only use their own slice's slots, which come once every eight cycles,
-as often as a slice can fill a beat at its peak of eight bytes a cycle, so they never delay another slice and never
-slow their own slice while ``dout_`` is taken. When the output queue is full and the conveyor stops, the discard
-stops with it. This is why a cut job's completion waits for the slice's ``done_`` record, which comes over the
-channel, and not for the drop of its last beat: a host that holds ``dout_tready`` low until a completion arrives
-would otherwise stop the merge and the completion together.
+Why beside the assemblers
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The beats of one slice leave the west stage at least eight cycles apart, because they only ride their own slots. The
-per-slice state is therefore always settled when the slice's next beat arrives, and every decision at the west stage
-reads registered flags: a one-bit select by the beat's slice number into the output queue's load enables and into
-the last bit that the queue stores. The completion queue's patch adds a two-way select and a seven-bit select by slice
-number ahead of its staging register. None of these paths crosses a column, and each adds about three gate levels
-to a path that starts and ends at the west edge.
+The cut could also sit beside the merge at the west edge, where the dispatch, the output queue and the completion
+queue already meet, and no new wire would run along the channel. It was first planned there, and the review of
+ECO 1 showed why it fails (design review E5). Discarded beats at the merge still ride the conveyor, which stops
+while ``dout_tready`` is low. The cut job's slice then cannot send the rest of its page, never sends its ``done_``
+record, and a host that takes the cut beat and holds ``dout_`` until that job's completion waits forever. Beside
+the assemblers the discard frees the slice's words at the channel, before the merge.
 
-The change is budgeted at 220 flops and 900 cells of synthesis at SS, and it is counted by a trial resynthesis before
-any layout work. The state it needs is eight port registers, 28 bits in the descriptor queue, and for each slice
-seven bits of limit, seven of beat count and four flags (cut pending, discarding, cut bit, end waiting), plus the
-enable: 197 flops. The ECO level's size limit follows the top's corrected estimate of 48,000 cells (section Size and
-design review E2), not the release's planned size of 32,000, which release 1.1's top already fills to 47,494 cells
-against sign-off's bar of 1.5 times it. The column "Planned size from now on" of section Size gives that corrected
-estimate.
+The cost is the bus and the assemblers' state in the channels. The bus has one seven-bit stage near the west edge
+and one for each column, beside the column's assemblers. Each assembler adds a seven-bit
+limit, a seven-bit count, the discard flag and a cut bit for each of its two beat buffers. The cut decision uses the
+count and the buffer state that the assembler already has for closing a beat, so it adds a few gates to the
+buffer-closing logic, which starts and ends at registers beside the slice. At the west edge the cut bit adds one
+bit to the conveyor's stages, the output queue and its output register, and the completion queue's patch adds a
+two-way select and a seven-bit select by slice number ahead of its staging register.
+
+The change is budgeted at 330 flops and 1,100 cells of synthesis at SS, and it is counted by a trial resynthesis
+before any layout work. The state it needs is eight port registers, 28 bits in the descriptor queue and seven in
+the command register, 42 bits of limit bus, for each assembler 7 bits of limit, 7 of count, the discard flag and two
+cut bits, nine cut bits in the conveyor and output queue, and in the completion queue 7 bits of limit and two flags
+for each slice, plus the enable: about 300 flops. The ECO level's size limit follows the top's corrected estimate of
+48,000 cells (section Size and design review E2), not the release's planned size of 32,000, which release 1.1's top
+already fills to 47,494 cells against sign-off's bar of 1.5 times it. The column "Planned size from now on" of
+section Size gives that corrected estimate.
 
 ECO 1 stage
 ~~~~~~~~~~~
