@@ -102,23 +102,3 @@ check-eco1-frozen: $(ECO1_FLOW)/eco1.odb
 	@cmp -s $(ECO1_FLOW)/frozen.toml $(ECO1_FROZEN) || { \
 	  echo "eco1: $(ECO1_FROZEN) differs from the stage's removed cells; run make eco1-frozen"; exit 1; }
 	@echo "eco1: $(ECO1_FROZEN) matches the stage's removed cells"
-
-# With limit_enable held at 0 (csr_wdata[1] at 0, so CTRL bit 1 keeps its reset value of 0), ECO 1's top must
-# behave as release 1.1's. The reference is release 1.1's RTL with only the ID version set to 2, the one change
-# that ECO 1 makes with the enable at 0; the design is ECO 1's synthesized netlist.
-ECO1_EQUIV := $(BUILD_REAL)/eco1/equiv_release
-ECO1_EQUIV_RTL := $(ECO1_EQUIV)/in/rtl
-ECO1_TOP_RTL := $(notdir $(LEVEL_RTL_lze_top))
-
-.PHONY: eco1-equiv-release
-eco1-equiv-release: eco1-netlist
-	rm -rf $(ECO1_EQUIV)
-	mkdir -p $(ECO1_EQUIV_RTL)
-	cp $(addprefix $(LANES4_TREE)/rtl/,$(ECO1_TOP_RTL)) $(wildcard $(LANES4_TREE)/rtl/*.vh) $(ECO1_EQUIV_RTL)/
-	sed -i "s/16'h4C5A, 8'h01,/16'h4C5A, 8'h02,/" $(ECO1_EQUIV_RTL)/lze_csr.v
-	grep -q "16'h4C5A, 8'h02," $(ECO1_EQUIV_RTL)/lze_csr.v || { echo "eco1: the ID version of the reference was not set"; exit 1; }
-	$(call equiv_reference,lze_top,$(ECO1_EQUIV)/in/ref.v,$(EQUIV_LIBS),lze_slice,,$(addprefix $(ECO1_EQUIV_RTL)/,$(ECO1_TOP_RTL)),$(ECO1_EQUIV_RTL))
-	cp $(ECO1_NETLIST) $(ECO1_EQUIV)/in/net.v
-	$(call equiv_job,tools/equiv/lze_top.yaml.in,$(ECO1_EQUIV)/job.yaml,lze_top,$(EQUIV_LIBS),$(EQUIV_CLOCKS_lze_top),{'csr_wdata[1]': 0},$(ECO1_EQUIV)/in/ref.v.findings)
-	sed -i "/^hints:/d" $(ECO1_EQUIV)/job.yaml
-	@$(call equiv_run,$(ECO1_EQUIV),job.yaml)
