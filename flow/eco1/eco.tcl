@@ -100,8 +100,10 @@ foreach inst $new_insts {
   $inst setPlacementStatus PLACED
 }
 
-# Each new register takes the clock leaf and the scan-enable leaf of the nearest flop on the same clock source,
-# and follows that flop in its chain
+# Each new register takes the clock leaf and the scan-enable leaf of the released flop on the same clock source
+# (the eng_clk port, or the same clock gate) nearest its data connections, follows that flop in its chain and is
+# placed beside it, so that its clock and shift wires stay as short as the leaf's own. The gates are then placed
+# again against the registers' places.
 set scan_flops_placed {}
 foreach inst [$block getInsts] {
   if {[regexp {^SDFH} [[$inst getMaster] getName]] && [dict exists $start_insts [$inst getName]]} {
@@ -110,11 +112,12 @@ foreach inst [$block getInsts] {
   }
 }
 set inserted 0
+set new_flop_insts {}
 foreach item $new_flops {
   lassign $item flop source
   lassign [instance_center $flop] x y
   set done 0
-  foreach member [nearest_flops $scan_flops_placed $x $y 40] {
+  foreach member [nearest_flops $scan_flops_placed $x $y 4000] {
     if {[clock_source_of $member] ne $source} {
       continue
     }
@@ -124,11 +127,27 @@ foreach item $new_flops {
     }
   }
   if {!$done} {
-    error "eco: no flop on $source near [$flop getName] to share its leaf and chain"
+    set seen {}
+    foreach member [lrange [nearest_flops $scan_flops_placed $x $y 40] 0 4] {
+      lappend seen "[$member getName] ([clock_source_of $member], successor [chain_successor $member])"
+    }
+    error "eco: no flop on $source near [$flop getName] at ($x, $y) to share its leaf and chain; nearest: [join $seen {; }]"
   }
+  set location [$member getLocation]
+  $flop setLocation [lindex $location 0] [lindex $location 1]
+  lappend new_flop_insts $flop
   incr inserted
 }
 puts "eco1: $inserted new registers on clock leaves and in the chains"
+
+set new_gates [lmap inst $new_insts {expr {[lsearch -exact $new_flop_insts $inst] < 0 ? $inst : [continue]}}]
+set targets [connection_targets $new_gates $skip_nets 24]
+foreach inst $new_gates {
+  if {[dict exists $targets [$inst getName]]} {
+    lassign [dict get $targets [$inst getName]] x y
+    $inst setLocation $x $y
+  }
+}
 
 # Released cells hold their places while the new ones are legalized
 proc hold_start_cells {statuses lock} {
@@ -144,10 +163,23 @@ proc hold_start_cells {statuses lock} {
     $inst setPlacementStatus [expr {$lock ? "LOCKED" : "PLACED"}]
   }
 }
+set wanted [dict create]
+foreach inst $new_insts {
+  dict set wanted [$inst getName] [$inst getLocation]
+}
 hold_start_cells $start_insts 1
 detailed_placement
 hold_start_cells $start_insts 0
 check_placement -verbose
+set shifts {}
+foreach inst $new_insts {
+  lassign [dict get $wanted [$inst getName]] x y
+  lassign [$inst getLocation] legal_x legal_y
+  lappend shifts [to_um [expr {abs($legal_x - $x) + abs($legal_y - $y)}]]
+}
+set shifts [lsort -real $shifts]
+puts [format "eco1: legalization moved the new cells by %.1f um at the median, %.1f um at the 90th percentile, %.1f um at most" \
+  [lindex $shifts [expr {[llength $shifts] / 2}]] [lindex $shifts [expr {[llength $shifts] * 9 / 10}]] [lindex $shifts end]]
 save_stage eco1_placed
 report_stage_timing eco1_placed
 

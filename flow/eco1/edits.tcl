@@ -186,15 +186,39 @@ proc nearest_flops {flops x y count} {
   return $found
 }
 
-# The flop's successor in its chain: the scan input that its output feeds
+# The pin on the flop's output net that leads to the next scan input of its chain: that scan input itself, or the
+# first of the hold buffers that serve only the shift path to it
 proc chain_successor {inst} {
   set net [[$inst findITerm QN] getNet]
   if {$net eq "NULL"} {
     return NULL
   }
   foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
     if {[[$iterm getMTerm] getName] eq "SI"} {
       return $iterm
+    }
+    set pin $iterm
+    for {set depth 0} {$depth < 32} {incr depth} {
+      set buffer [$pin getInst]
+      if {![regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} {
+        break
+      }
+      set loads {}
+      foreach load [[[$buffer findITerm Y] getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads $load
+        }
+      }
+      if {[llength $loads] != 1} {
+        break
+      }
+      set pin [lindex $loads 0]
+      if {[[$pin getMTerm] getName] eq "SI"} {
+        return $iterm
+      }
     }
   }
   return NULL
@@ -207,10 +231,18 @@ proc insert_after {flop member} {
   if {$successor eq "NULL"} {
     return 0
   }
-  [$flop findITerm CLK] connect [[$member findITerm CLK] getNet]
-  [$flop findITerm SE] connect [[$member findITerm SE] getNet]
-  [$flop findITerm SI] connect [[$member findITerm QN] getNet]
+  connect_held [$flop findITerm CLK] [[$member findITerm CLK] getNet]
+  connect_held [$flop findITerm SE] [[$member findITerm SE] getNet]
+  connect_held [$flop findITerm SI] [[$member findITerm QN] getNet]
   $successor disconnect
-  $successor connect [[$flop findITerm QN] getNet]
+  connect_held $successor [[$flop findITerm QN] getNet]
   return 1
+}
+
+# The scan_en tree's nets are held against repair; a new pin joins one with the hold lifted for that moment
+proc connect_held {iterm net} {
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $iterm connect $net
+  $net setDoNotTouch $held
 }
