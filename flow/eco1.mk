@@ -102,3 +102,46 @@ check-eco1-frozen: $(ECO1_FLOW)/eco1.odb
 	@cmp -s $(ECO1_FLOW)/frozen.toml $(ECO1_FROZEN) || { \
 	  echo "eco1: $(ECO1_FROZEN) differs from the stage's removed cells; run make eco1-frozen"; exit 1; }
 	@echo "eco1: $(ECO1_FROZEN) matches the stage's removed cells"
+
+# The ECO's final layout stands in the ECO tree's build/flow as the final layout of its top, beside release 1.1's
+# slice, so that the own checks, the hand-off views and the cell report run there as on any build. make takes the
+# linked layouts as up to date (-o), so it never lays them out again in that tree.
+ECO1_VIEW := $(ECO1_TREE)/build/flow
+ECO1_HELD := -o build/flow/lze_top/6_final.odb -o build/flow/lze_top/6_final.gds -o build/flow/lze_slice/6_final.odb \
+  -o build/flow/lze_slice/6_final.gds -o build/flow/lze_slice/views/lze_slice.lef
+ECO1_VIEW_MAKE = $(ECO1_MAKE) $(ECO1_HELD)
+ECO1_BUILT := ECO 1 of the four-lane top, its sources patched by eco/lanes4 and eco/eco1 in build/eco1/tree and its layout made by make eco1-final
+
+.PHONY: eco1-view eco1-own-checks eco1-handoff eco1-handoff-check eco1-handoff-compare eco1-cell-report eco1-picture
+eco1-view: $(ECO1_FLOW)/eco1_final.gds
+	@mkdir -p $(ECO1_VIEW)/lze_top $(ECO1_TREE)/build/handoff
+	@ln -sfn $(abspath $(ECO1_SLICE)) $(ECO1_VIEW)/lze_slice
+	@for ext in odb def v spef gds; do ln -sf $(abspath $(ECO1_FLOW))/eco1_final.$$ext $(ECO1_VIEW)/lze_top/6_final.$$ext; done
+	@ln -sf $(abspath $(ECO1_FLOW))/eco1.def $(ECO1_VIEW)/lze_top/5_3_eco.def
+	@ln -sfn $(abspath $(LANES4_TREE))/build/handoff/lze_slice $(ECO1_TREE)/build/handoff/lze_slice
+	@echo "eco1: the ECO's final top and release 1.1's slice stand in $(ECO1_VIEW)"
+
+# The own checks of the ECO's top with the released slices: flat timing in both modes, the clock report, the
+# shift simulation through all 36 chains, the reset check on the ECO's RTL, the cell list and the SLVT share
+eco1-own-checks: eco1-view
+	@$(ECO1_VIEW_MAKE) own-checks
+
+# The ECO's hand-off: its top's views with their manifest (the slice's are release 1.1's), their check in a plain
+# timer, and its abstract against release 1.1's
+eco1-handoff: eco1-view
+	@$(ECO1_VIEW_MAKE) handoff HANDOFF_LEVELS=lze_top MANIFEST_ARGS="--repo $(CURDIR) --build '$(ECO1_BUILT) (make eco1-handoff)'"
+
+eco1-handoff-check: eco1-handoff
+	@$(ECO1_VIEW_MAKE) handoff-check HANDOFF_LEVELS=lze_top
+
+eco1-handoff-compare: eco1-handoff
+	$(PYTHON) scripts/handoff/compare_lef.py $(ECO1_TREE)/build/handoff/lze_top/lze_top.lef \
+	  $(LANES4_TREE)/build/handoff/lze_top/lze_top.lef
+
+eco1-cell-report: eco1-view
+	@$(ECO1_VIEW_MAKE) cell-report CELL_REPORT=$(abspath runs/cell_report_eco1.rst) \
+	  CELL_REPORT_ARGS="--repo $(CURDIR) --build '$(ECO1_BUILT) (make eco1-cell-report)'"
+
+eco1-picture: eco1-view
+	@$(ECO1_VIEW_MAKE) build/flow/lze_top/lze_top_routed.png
+	convert $(ECO1_VIEW)/lze_top/lze_top_routed.png -resize 1000x -colors 256 runs/lze_top_lanes4_eco1_routed.png

@@ -38,16 +38,17 @@ OWN_DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))
 # --release'), under which an open item fails
 SIGNOFF_ARGS ?= --record
 
-# Builds to sign off: the released levels, and the four-lane derivative from its patched copy (make signoff
-# SIGNOFF_BUILDS=lanes4 for the derivative alone). Each build's make is called in its own tree.
-SIGNOFF_BUILDS ?= released lanes4
+# Builds to sign off: the released levels, the four-lane derivative from its patched copy, and ECO 1 of the
+# four-lane top (make signoff SIGNOFF_BUILDS=lanes4 for the derivative alone). Each build's make is called in its own
+# tree. ECO 1 has only its top, a stage on the derivative's final top, so it comes after the derivative.
+SIGNOFF_BUILDS ?= released lanes4 eco1
 signoff_make_released = $(MAKE) --no-print-directory
 signoff_make_lanes4 = $(MAKE) --no-print-directory lanes4-tree > /dev/null && $(LANES4_MAKE)
 signoff_suffix_released :=
 signoff_suffix_lanes4 := _lanes4
 
 signoff:
-	@if [ -n "$(OWN_DRY_RUN)" ]; then echo "signoff: for $(SIGNOFF_BUILDS), layouts of both levels, their sign-off runs, $(OWN_CHECKS)"; exit 0; fi; \
+	@if [ -n "$(OWN_DRY_RUN)" ]; then echo "signoff: for $(SIGNOFF_BUILDS), layouts of every level, their sign-off runs, $(OWN_CHECKS)"; exit 0; fi; \
 	mkdir -p $(OWN_DIR); rm -f $(OWN_DIR)/signoff.summary; failed=0; \
 	step() { name=$$1; shift; start=$$(date +%s); \
 	  if "$$@"; then verdict=pass; else verdict=FAIL; failed=1; fi; \
@@ -57,7 +58,7 @@ signoff:
 	  signoff run signoff/$$1.toml $(SIGNOFF_ARGS) --out build/signoff/$$1 > build/signoff/$$1.log 2>&1; \
 	  result=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' build/signoff/$$1.log | tail -n 1); \
 	  echo "$$1: $${result:-no verdict, log in build/signoff/$$1.log}"; case "$$result" in "SIGNOFF PASS $$1:"*) ;; *) false ;; esac; }; \
-	$(foreach build,$(SIGNOFF_BUILDS),\
+	$(foreach build,$(filter-out eco1,$(SIGNOFF_BUILDS)),\
 	build_make() { $(signoff_make_$(build)) "$$@"; }; \
 	step "layout lze_slice$(signoff_suffix_$(build))" build_make route-lze_slice gds-lze_slice views-lze_slice \
 	  && slice_built=1 || slice_built=0; \
@@ -66,6 +67,10 @@ signoff:
 	if [ $$slice_built = 1 ]; then step "signoff lze_slice$(signoff_suffix_$(build))" signoff_level lze_slice$(signoff_suffix_$(build)); fi; \
 	if [ $$top_built = 1 ]; then step "signoff lze_top$(signoff_suffix_$(build))" signoff_level lze_top$(signoff_suffix_$(build)); fi; \
 	for check in $(OWN_CHECKS); do step $${check}$(signoff_suffix_$(build)) build_make $$check; done; ) \
+	$(if $(filter eco1,$(SIGNOFF_BUILDS)),\
+	step "layout lze_top_lanes4_eco1" $(MAKE) --no-print-directory eco1-view check-eco1-frozen \
+	  && step "signoff lze_top_lanes4_eco1" signoff_level lze_top_lanes4_eco1; \
+	step "own checks lze_top_lanes4_eco1" $(MAKE) --no-print-directory eco1-own-checks;) \
 	echo; cat $(OWN_DIR)/signoff.summary; \
 	if [ $$failed -eq 0 ]; then echo "signoff: every level and check passed"; else echo "signoff: FAILED"; fi; \
 	exit $$failed
