@@ -240,11 +240,12 @@ ECO 1: a ``CTRL`` write of         The same rule as for the other ``CTRL`` field
                                    obeys the old one. For a job in between, either is correct. A job already cut is
                                    not made whole by a write of 0, and a job dispatched with the enable at 0 is never
                                    cut.
-ECO 1: ``dout_tready`` held low    The cut beat waits on ``dout_`` like any beat. The rest of the frame is dropped
-during a discard                   beside the slice, before the output merge, so the discard goes on whatever
-                                   ``dout_tready`` does, and no discarded byte reaches ``dout_``. Once the cut beat
-                                   has been accepted and the slice has finished the page, the cut job's completion
-                                   can leave while ``dout_tready`` is still low.
+ECO 1: ``dout_tready`` held low    The cut beat and the beats before it wait on ``dout_`` like any beats, and the
+during a discard                   slice waits with them, as any slice whose output is held. Once the cut beat has
+                                   been accepted, the rest of the frame is dropped beside the slice, before the
+                                   output merge, so the discard goes on whatever ``dout_tready`` does, and no
+                                   discarded byte reaches ``dout_``. The cut job's completion can then leave, once the
+                                   slice has finished the page, while ``dout_tready`` is still low.
 ECO 1: ``cmpl_ready`` held low     The discard goes on and the cut job's completion waits behind the completions
 during a discard                   ahead of it. The slice keeps the cut job until its completion is taken, as for
                                    every job.

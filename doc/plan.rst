@@ -880,11 +880,14 @@ them, up to and including the job's own last word.
   cycle in which the command reaches the slice, and loads it then. The first stage stands between the west edge and
   column 1 and feeds the stages of columns 0 to 2, so no hop is much longer than a column.
 * Assembler. With each command the assembler loads the limit and restarts its count of the job's beats. A limit of
-  0 disables the cut. When the assembler closes the beat at the limit and the job has more output, that beat goes
-  out as the job's last, marked as a cut beat, and the assembler starts discarding: each later word of the job is
-  taken as soon as it reaches the head of the word queue, returns its credit and is written nowhere, and the word
-  that carries the job's last flag ends the discard. The beat at the limit is full, because a beat closes short only
-  on the job's last word. A frame that fits in the limit, exactly or with room, is unchanged.
+  0 disables the cut. A full buffer closes when the next word arrives. If it holds the beat at the limit and that
+  word has bytes, the beat closes as the job's last, marked as a cut beat, and the assembler starts discarding. The
+  word and every later word of the job are then taken, returning their credits, as in the released assembler: they
+  are written into the open buffer, which does not close again, and the word that carries the job's last flag ends
+  the discard. Taking a word and the byte enables of the buffers are decided exactly as in the release, so the ECO
+  changes no cone of the 1,024 buffer flops, their 128 clock gates or the word queue, only the buffers' closing and
+  fill state. The beat at the limit is full, because a beat closes short only on the job's last word. A frame that
+  fits in the limit, exactly or with room, is unchanged.
 * Merge. The beat fields gain a cut bit, which rides the conveyor and the output queue with the beat. The
   acceptance of a beat with ``dout_tlast`` and the cut bit is the cut beat's acceptance, not the end of the job.
 * Completion order. For an uncut job the place in the order is its ``dout_tlast`` beat's acceptance, as before. For
@@ -899,8 +902,11 @@ them, up to and including the job's own last word.
   slice takes no new job before this completion is accepted, so the limit is still the job's.
 * Registers. ``CTRL`` bit 1 is ``limit_enable``, and ``ID`` reads version 2.
 
-The discard needs nothing of the merge or of ``dout_``, so a cut job's slice finishes its page at its own pace
-whatever ``dout_tready`` does, and its completion can leave while ``dout_`` is held. The assembler may still be
+Like any full beat, the cut beat closes only once the beat before it has left the other buffer. From then on the
+discard needs nothing of the merge or of ``dout_``, so a cut job's slice finishes its page at its own pace whatever
+``dout_tready`` does, and its completion can leave while ``dout_`` is held. A host sees the cut beat only after both
+beats have left the assembler, so a host that waits for the cut job's completion with ``dout_tready`` low never
+holds up its discard. The assembler may still be
 dropping the last words of a cut job when its completion is accepted and the slice's next command arrives. That is
 harmless: the slice's words leave in order, so every word before the old job's last word belongs to the old job,
 and the new job's count starts with its own first word.
@@ -920,7 +926,8 @@ and one for each column, beside the column's assemblers. Each assembler adds a s
 limit, a seven-bit count, the discard flag and a cut bit for each of its two beat buffers. The cut decision uses the
 count and the buffer state that the assembler already has for closing a beat, so it adds a few gates to the
 buffer-closing logic, which starts and ends at registers beside the slice. At the west edge the cut bit adds one
-bit to the conveyor's stages, the output queue and its output register, and the completion queue's patch adds a
+bit, above the others so that every released bit keeps its place, to the conveyor's stages, the output queue and
+its output register, and the completion queue's patch adds a
 two-way select and a seven-bit select by slice number ahead of its staging register.
 
 The change is budgeted at 330 flops and 1,100 cells of synthesis at SS, and it is counted by a trial resynthesis
