@@ -14,6 +14,7 @@ include flow/handoff.mk
 include flow/derivative.mk
 include flow/eco1.mk
 include model/model.mk
+include model/eco1.mk
 -include tb/bench.mk
 -include scripts/signoff.mk
 -include $(wildcard tests/unit/*.mk)
