@@ -223,7 +223,7 @@ the specification and the interface document.
      - The cut job's completion waited for the drop of its last discarded beat at the merge, which needs the conveyor and so ``dout_``. A host that takes the cut beat and then holds ``dout_tready`` low until that job's completion arrives stops the conveyor once other slices fill the output queue, and the completion never comes. The same host works on release 1.1.
      - serious
      - The cut and the discard move from the merge to the beat assemblers beside the slices, so the slice's words are dropped before the merge whatever ``dout_tready`` does. The cut job's end is the later of its cut beat's acceptance and the arrival of its slice's ``done_`` record, which comes over the channel.
-     - Run ``test=limit``: a host that holds ``dout_tready`` low after a cut beat until the cut job's completion arrives, with other slices streaming.
+     - The top unit bench on the ECO's tree (``make eco1-unit-lze_top``): a host that takes a cut beat and then holds ``dout_tready`` low while seven other slices fill the output queue must get that job's completion within 4,000 cycles. It came 627 cycles after the cut beat with seed 1, and the check fails on a copy of the RTL that drops the discarded beats at the merge, as the first RTL did. Run ``test=limit`` of the top bench checks that a completion follows its waiting cut beat within 40 cycles once the beat is taken.
    * - E6
      - The interface placed the cut job's completion at the end of its page in the slice, which no port shows, so a verifier could not check its order against jobs that end after the cut beat.
      - serious
