@@ -58,7 +58,7 @@ foreach gate $eco_gates {
 set new_flops {}
 foreach flop $eco_flops {
   lassign $flop name master_name d_net qn_net clock_source
-  set inst [odb::dbInst_create $block [find_master [string map {DFFHQN SDFH} $master_name]] $name]
+  set inst [odb::dbInst_create $block [find_master [string map {DFFHQN SDFH} $master_name]] [db_name $name]]
   [$inst findITerm D] connect [eco_net $d_net]
   [$inst findITerm QN] connect [eco_net $qn_net]
   lappend new_insts $inst
@@ -67,7 +67,7 @@ foreach flop $eco_flops {
 set old_drivers {}
 foreach rewire $eco_rewires {
   lassign $rewire inst_name pin net_name
-  set inst [$block findInst $inst_name]
+  set inst [eco_inst $inst_name]
   if {$inst eq "NULL"} {
     error "eco: the database has no instance $inst_name"
   }
@@ -111,18 +111,43 @@ foreach inst [$block getInsts] {
     lappend scan_flops_placed [list $x $y $inst]
   }
 }
+# New registers near each other follow the same released flop, up to four on one clock leaf, so that few released
+# nets of the chains and the trees change.
 set inserted 0
 set new_flop_insts {}
+set members_used [dict create]
+set leaf_loads [dict create]
+set leaf_limit 4
 foreach item $new_flops {
   lassign $item flop source
   lassign [instance_center $flop] x y
-  set done 0
+  set candidates {}
   foreach member [nearest_flops $scan_flops_placed $x $y 4000] {
-    if {[clock_source_of $member] ne $source} {
+    if {[plain_name [clock_source_of $member]] ne [plain_name $source]} {
       continue
     }
+    set leaf [[[$member findITerm CLK] getNet] getName]
+    if {[dict exists $leaf_loads $leaf] && [dict get $leaf_loads $leaf] >= $leaf_limit} {
+      continue
+    }
+    lappend candidates $member
+    if {[llength $candidates] >= 12} {
+      break
+    }
+  }
+  set ordered {}
+  foreach member $candidates {
+    if {[dict exists $members_used [$member getName]]} {
+      lappend ordered $member
+    }
+  }
+  lappend ordered {*}$candidates
+  set done 0
+  foreach member $ordered {
     if {[insert_after $flop $member]} {
       set done 1
+      dict set members_used [$member getName] 1
+      dict incr leaf_loads [[[$member findITerm CLK] getNet] getName]
       break
     }
   }
@@ -148,6 +173,8 @@ foreach inst $new_gates {
     $inst setLocation $x $y
   }
 }
+set joined [join_nearest_copies $new_insts]
+puts "eco1: $joined inputs of new cells joined the nearest buffered copy of their released net"
 
 # Released cells hold their places while the new ones are legalized
 proc hold_start_cells {statuses lock} {
@@ -198,6 +225,7 @@ foreach inst [$block getInsts] {
 repair_design -slew_margin 15
 repair_timing -setup -setup_margin 5 -repair_tns 100 {*}$eco_setup_options
 repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin 40 {*}$eco_hold_options
+report_stage_timing eco1_repaired
 hold_start_cells $start_insts 1
 detailed_placement
 hold_start_cells $start_insts 0

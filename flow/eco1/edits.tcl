@@ -1,6 +1,26 @@
 # Procedures of ECO 1's stage: the netlist change, its registers on the clock tree and in the scan chains, and the
 # placement of the new cells
 
+# An instance name of the synthesized netlist as the database holds it, with the brackets of its hierarchy escaped
+proc db_name {name} {
+  return [string map {"\[" "\\\[" "\]" "\\\]"} $name]
+}
+
+# The same name with the escapes taken off, to compare names of either form
+proc plain_name {name} {
+  return [string map {"\\" ""} $name]
+}
+
+# An instance of the database by its synthesized name
+proc eco_inst {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst [db_name $name]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst $name]
+  }
+  return $inst
+}
+
 # A net by name; a port without a net gets one
 proc eco_net {name} {
   set block [ord::get_db_block]
@@ -245,4 +265,84 @@ proc connect_held {iterm net} {
   $net setDoNotTouch 0
   $iterm connect $net
   $net setDoNotTouch $held
+}
+
+# Nets that carry the same value as the given one through the buffers that repair put on it, the given one first
+proc buffered_copies {net} {
+  set copies [list $net]
+  set queue [list $net]
+  while {[llength $queue] > 0 && [llength $copies] < 400} {
+    set queue [lassign $queue current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![regexp {^BUF} [[$inst getMaster] getName]] || ![dict exists $::start_insts [$inst getName]]} {
+        continue
+      }
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL" && [lsearch -exact $copies $out] < 0} {
+        lappend copies $out
+        lappend queue $out
+      }
+    }
+  }
+  return $copies
+}
+
+# A place that stands for a net: its driver's pin
+proc net_point {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return {}
+  }
+  return [pin_point $driver]
+}
+
+# Each data input of a new cell that joins a released net is moved to the copy of that net, behind the repair
+# buffers that already carry it, whose driver is nearest the cell, so that a far new load does not hang on the root
+# of a net that repair spread over the die. Returns the count of inputs moved.
+proc join_nearest_copies {new_insts} {
+  set moved 0
+  set cache [dict create]
+  foreach inst $new_insts {
+    lassign [instance_center $inst] x y
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SE SI}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $::eco_nets [$net getName]]} {
+        continue
+      }
+      set name [$net getName]
+      if {![dict exists $cache $name]} {
+        dict set cache $name [buffered_copies $net]
+      }
+      set copies [dict get $cache $name]
+      if {[llength $copies] < 2} {
+        continue
+      }
+      set best $net
+      set best_distance 1e18
+      foreach copy $copies {
+        set point [net_point $copy]
+        if {$point eq {}} {
+          continue
+        }
+        set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+        if {$distance < $best_distance} {
+          set best $copy
+          set best_distance $distance
+        }
+      }
+      if {$best ne $net} {
+        $iterm disconnect
+        connect_held $iterm $best
+        incr moved
+      }
+    }
+  }
+  return $moved
 }

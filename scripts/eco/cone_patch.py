@@ -273,6 +273,11 @@ def block_output_pins(lef_paths):
     return outputs
 
 
+def new_net_name(prefix, net):
+    """A new net's name, without the brackets of a bus bit, which the layout reads as an escaped name."""
+    return prefix + 'net_' + net.replace('[', '_').replace(']', '_')
+
+
 def tcl_word(text):
     return '{' + text + '}'
 
@@ -365,7 +370,7 @@ def main():
             elif kind[0] == 'register':
                 name, pin = kind[1], kind[2]
                 if name in new_registers:
-                    resolved[current] = args.prefix + 'net_' + current
+                    resolved[current] = new_net_name(args.prefix, current)
                     new_nets.add(resolved[current])
                 else:
                     if name not in layout.cells or pin not in layout.cells[name][1]:
@@ -387,7 +392,7 @@ def main():
                     copied[name] = master
                     for pin, pin_net in pins.items():
                         if new.is_output(master, pin):
-                            resolved[pin_net] = args.prefix + 'net_' + pin_net
+                            resolved[pin_net] = new_net_name(args.prefix, pin_net)
                             new_nets.add(resolved[pin_net])
             work.pop()
         return resolved[net]
@@ -424,7 +429,7 @@ def main():
         connections = []
         for pin, net in sorted(pins.items()):
             if new.is_output(master, pin):
-                connections.append((pin, args.prefix + 'net_' + net))
+                connections.append((pin, new_net_name(args.prefix, net)))
             else:
                 connections.append((pin, resolved[net]))
         gate_lines.append((args.prefix + name.strip('_'), master, connections))
@@ -463,7 +468,7 @@ def main():
 def resolved_output(name, pins, prefix):
     if 'QN' not in pins:
         sys.exit(f'cone_patch: new register {name} has no QN output')
-    return prefix + 'net_' + pins['QN']
+    return new_net_name(prefix, pins['QN'])
 
 
 if __name__ == '__main__':
