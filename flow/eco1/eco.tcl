@@ -254,6 +254,59 @@ if {$router_violations > 0} {
   error "eco1: the router leaves $router_violations violations"
 }
 
+# Repair on the extracted wires: slew, setup and hold of what the route left, the changed nets routed again, up to
+# two rounds, each followed by a new extraction. Repair still touches only the new cells.
+proc route_touched {before report} {
+  global signal_layers fill_cells
+  set touched [destroy_changed_wires $before]
+  route_globally [file rootname $report].congestion.rpt -end_incremental
+  lassign [split $signal_layers -] bottom_layer top_layer
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -output_drc $report -verbose 1
+  reroute_violations $report 3 $bottom_layer $top_layer
+  check_antennas -report_file [file rootname $report].antenna.rpt
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+  check_supplies
+  return $touched
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+  extract_for_timing [file join $build_dir eco1.spef]
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  set slews [sta::max_slew_violation_count]
+  puts [format "eco1: extracted, setup %.1f ps, hold %.1f ps, %d pins over their slew limit" $setup $hold $slews]
+  if {($setup >= 0 && $hold >= 0 && $slews == 0) || $round == 3} {
+    break
+  }
+  remove_fillers
+  set before [net_pin_places]
+  global_route -start_incremental
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_insts [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+  repair_design -slew_margin 10
+  repair_timing -setup -setup_margin 5 {*}$eco_setup_options
+  repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin 20 {*}$eco_hold_options
+  hold_start_cells $start_insts 1
+  detailed_placement
+  hold_start_cells $start_insts 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_insts [$inst getName]]} {
+      $inst setDoNotTouch 0
+    }
+  }
+  incr touched [route_touched $before [report_file eco1_round$round.drc.rpt]]
+  report_router_violations eco1_round$round [report_file eco1_round$round.drc.rpt]
+  if {$router_violations > 0} {
+    save_stage eco1
+    error "eco1: the router leaves $router_violations violations after repair round $round"
+  }
+}
+
 # Figures of the change against the released database
 set added 0
 set hold_buffers 0
@@ -286,7 +339,6 @@ foreach name [lsort $removed] {
 close $out
 puts "eco1: $added cells added, [llength $removed] removed, $hold_buffers hold buffers, $touched nets routed again"
 
-extract_for_timing [file join $build_dir eco1.spef]
 report_design_figures eco1
 report_stage_timing eco1
 save_stage eco1
