@@ -21,6 +21,12 @@ read_constraints [flow_files SDC]
 free_scan_enable
 set_propagated_clock [all_clocks]
 read_spef [flow_files START_SPEF]
+
+# Sign-off holds scan_en constant in both modes (0 in func, 1 in shift), so no path from its port is timed there.
+# The flow frees it only to repair its tree's slew and the shift paths. Counted from sign-off's reference register,
+# its own port paths to the SE pins read up to 18 ps short of hold at FF on the released layout, on nets that the
+# released tree holds against repair, so the ECO leaves them out of its hold repair.
+set_false_path -hold -from [get_ports scan_en]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use [flow_env FLOW_DONT_USE]
 set_dont_use $placement_dont_use
