@@ -871,16 +871,18 @@ closes for the job, marks the beat at the limit as the last one, and then takes 
 them, up to and including the job's own last word.
 
 * Dispatch. The descriptor's input register takes bits 23:16 as well (eight new port registers). The queue keeps a
-  seven-bit limit with each entry, 0 for a field of 128 or more, since no page needs more than 73 beats. The command
-  register takes the limit with the operation and the tag: the queued limit for a compression dispatched while
-  ``limit_enable`` is 1, and 0 otherwise.
+  seven-bit limit with each entry, 0 for a field of 128 or more, since no page needs more than 73 beats. The new bits
+  stand above the released ones, so that every released bit keeps its register. The command register takes the
+  limit with the operation and the tag: the queued limit for a compression dispatched while ``limit_enable`` is 1,
+  and 0 otherwise.
 * Limit bus. The limit of the command in flight travels east on one seven-bit bus along the channel, with the same
   number of register stages to each column as the command's own channel stages (two to columns 0 to 2, three to
   column 3, four to column 4). A slice's assembler therefore finds its command's limit on its column's stage in the
   cycle in which the command reaches the slice, and loads it then. The first stage stands between the west edge and
   column 1 and feeds the stages of columns 0 to 2, so no hop is much longer than a column.
-* Assembler. With each command the assembler loads the limit and restarts its count of the job's beats. A limit of
-  0 disables the cut. A full buffer closes when the next word arrives. If it holds the beat at the limit and that
+* Assembler. With each command the assembler loads a seven-bit count of the beats left with the limit, and
+  counts it down, to 0 and no further, as the job's beats close. A limit of 0 therefore never cuts. A full buffer
+  closes when the next word arrives. If the count is 1, so that the buffer holds the beat at the limit, and that
   word has bytes, the beat closes as the job's last, marked as a cut beat, and the assembler starts discarding. The
   word and every later word of the job are then taken, returning their credits, as in the released assembler: they
   are written into the open buffer, which does not close again, and the word that carries the job's last flag ends
@@ -893,11 +895,12 @@ them, up to and including the job's own last word.
 * Completion order. For an uncut job the place in the order is its ``dout_tlast`` beat's acceptance, as before. For
   a cut job it is the later of the cut beat's acceptance and the arrival of its slice's ``done_`` record at the
   completion queue, which shows that the slice has finished the page. A compression job is alone on its slice, so
-  the record then present is its own. A cut job's end waits in a flag of its slice and enters the order in the
-  first cycle without an uncut job's end, because the order queue takes one entry a cycle. Where several cut ends
-  wait, the lowest slice goes first.
+  the record then present is its own. A cut job's end waits in a flag of its slice beside the output queue, and
+  takes the place of an uncut job's end in the collection's released end register in the first cycle without one,
+  because the order queue takes one entry a cycle. Where several cut ends wait, the lowest slice goes first. The
+  order queue itself keeps its released logic.
 * Completion record. The completion queue keeps each slice's limit from its dispatch, and a cut bit for each slice,
-  set at the cut beat's acceptance and cleared when the job's record leaves for the staging register. As the record
+  set while the cut job's end waits and cleared when the job's record leaves for the staging register. As the record
   leaves, the set cut bit makes the status 6 unless the slice reported an error, and ``bytes`` 64 x the limit. The
   slice takes no new job before this completion is accepted, so the limit is still the job's.
 * Registers. ``CTRL`` bit 1 is ``limit_enable``, and ``ID`` reads version 2.
@@ -923,7 +926,7 @@ the assemblers the discard frees the slice's words at the channel, before the me
 
 The cost is the bus and the assemblers' state in the channels. The bus has one seven-bit stage near the west edge
 and one for each column, beside the column's assemblers. Each assembler adds a seven-bit
-limit, a seven-bit count, the discard flag and a cut bit for each of its two beat buffers. The cut decision uses the
+count, the discard flag and a cut bit for each of its two beat buffers. The cut decision uses the
 count and the buffer state that the assembler already has for closing a beat, so it adds a few gates to the
 buffer-closing logic, which starts and ends at registers beside the slice. At the west edge the cut bit adds one
 bit, above the others so that every released bit keeps its place, to the conveyor's stages, the output queue and
@@ -932,12 +935,22 @@ two-way select and a seven-bit select by slice number ahead of its staging regis
 
 The change is budgeted at 330 flops and 1,100 cells of synthesis at SS, and it is counted by a trial resynthesis
 before any layout work. The state it needs is eight port registers, 28 bits in the descriptor queue and seven in
-the command register, 42 bits of limit bus, for each assembler 7 bits of limit, 7 of count, the discard flag and two
-cut bits, nine cut bits in the conveyor and output queue, and in the completion queue 7 bits of limit and two flags
-for each slice, plus the enable: about 300 flops. The ECO level's size limit follows the top's corrected estimate of
+the command register, 42 bits of limit bus, for each assembler 7 bits of count, the discard flag and two cut bits,
+nine cut bits in the conveyor and output queue, eight cut-wait flags, and in the completion queue 7 bits of limit
+and a cut bit for each slice, plus the enable: about 250 flops. The ECO level's size limit follows the top's corrected estimate of
 48,000 cells (section Size and design review E2), not the release's planned size of 32,000, which release 1.1's top
 already fills to 47,494 cells against sign-off's bar of 1.5 times it. The column "Planned size from now on" of
 section Size gives that corrected estimate.
+
+The trial resynthesis of the patched RTL (``make eco1-netlist``, the released synthesis at SS) counts 48,694 cells
+with 24,515 registers, against release 1.1's 47,494 and 24,262: 253 flops, within the budget, and 1,200 cells, 100
+over it. Part of the cell count is synthesis mapping released logic differently once anything changes: with the
+``ID`` version alone changed it counted 36 cells more. Two earlier forms of the RTL counted more and were made
+leaner before any layout work: the cut at the merge (first form, +1,241 cells, +189 flops, and design review E5),
+and the cut in the assemblers with a limit and a beat number in each and the cut ends joining the completion
+queue's order through new logic (+1,653 cells, +305 flops). The released bits of the descriptor registers and of
+the conveyor keep their places in the final form, so that the layout's netlist change stays small (run record
+*ECO 1: the layout stage*).
 
 ECO 1 stage
 ~~~~~~~~~~~

@@ -1,22 +1,29 @@
 ECO 1 of the four-lane top: output limit, RTL
 
 The dispatch takes descriptor bits 23:16 into its input register and keeps a seven-bit limit with
-each queued descriptor, 0 for a field of 128 or more. A compression job dispatched while CTRL bit 1
+each queued descriptor, 0 for a field of 128 or more. The new bits stand above the released ones in
+both registers, so that the released bits keep their places. A compression job dispatched while CTRL bit 1
 (limit_enable, reset 0) is set passes its limit on with its command, and every other job passes 0.
 ID reads version 2 (0x4C5A0204).
 
 The limit runs east on a seven-bit bus with the same number of stages to each column as the command
-itself, one stage near the west edge and one beside each column. Each beat assembler loads the limit
-with its command and counts the job's beats. When a full buffer at the limit closes and the next word
-has bytes, that beat goes out as the job's last with a cut bit, and the job's later words are taken
-as before and written into the open buffer, which does not close again, up to and including the
-job's last word. Taking a word and the byte enables are as released.
+itself, one stage near the west edge and one beside each column. Each beat assembler loads a
+seven-bit count of the beats left with its command's limit and counts it down, to 0 and no further,
+as beats close. A limit of 0 therefore never cuts. When a full buffer closes with the count at 1 and
+the next word has bytes, that beat goes out as the job's last with a cut bit, and the job's later
+words are taken as before and written into the open buffer, which does not close again, up to and
+including the job's last word. Taking a word and the byte enables are as released.
 
 The cut bit rides above the released bits of the conveyor and the output queue. The acceptance of a
-cut beat does not end its job: the completion queue places a cut job once its cut beat has been
-accepted and its slice's done_ record has come, in a cycle without the end of an uncut job, and gives
-the record status 6, unless the slice reported an error, and 64 x limit bytes as it leaves for the
-staging register.
+cut beat does not end its job. The data collection keeps a wait flag for the cut job's slice until
+the slice's done_ record is at the completion queue, and then puts the job's end into the released
+end register, in a cycle without an uncut job's accepted last beat and lowest slice first. A record
+counts from the cycle in which it arrives, since the end reaches the order a cycle later, when the
+record is present. The completion queue's order queue keeps its released logic. The acceptance of
+a cut beat is registered before its slice is decoded, to keep dout_tready's path short. The
+completion queue marks the slice as cut from the flag until the record leaves for the staging
+register, which keeps the mark, and the record then takes status 6, unless the slice reported an
+error, and 64 x limit bytes on its way from the staging register to the port register.
 
 diff -ruN a/rtl/lze_cmpl_queue.v b/rtl/lze_cmpl_queue.v
 --- a/rtl/lze_cmpl_queue.v
@@ -25,14 +32,14 @@ diff -ruN a/rtl/lze_cmpl_queue.v b/rtl/lze_cmpl_queue.v
  // Completion queue. done_ records wait per slice until their job's dout_tlast beat has been
  // accepted, and completions leave in the order of those beats, which a queue of slice
 -// numbers keeps. Each slice holds at most two jobs, so two records per slice are enough.
-+// numbers keeps. Each slice holds at most two jobs, so two records per slice are enough. A
-+// job cut to its output limit joins the order once its cut beat has been accepted and its
-+// record has come, and leaves with status 6, unless its slice reported an error, and with
-+// its limit's bytes.
++// numbers keeps. Each slice holds at most two jobs, so two records per slice are enough. The
++// end of a job cut to its output limit comes from the data collection like any other, once
++// its record is here, and its record leaves with status 6, unless its slice reported an
++// error, and with its limit's bytes.
  
  module lze_cmpl_queue (
    input         clk,
-@@ -16,8 +19,12 @@
+@@ -16,8 +19,13 @@
    input  [2:0]  issue_slice,
    input         issue_op,
  
@@ -41,22 +48,29 @@ diff -ruN a/rtl/lze_cmpl_queue.v b/rtl/lze_cmpl_queue.v
 +
    input         tlast_valid,
    input  [2:0]  tlast_slice,
-+  input  [7:0]  cut_accepted,
++  input  [7:0]  cut_wait,
++  output [7:0]  record_present,
  
    output [63:0] cmpl_data,
    output        cmpl_valid,
-@@ -90,7 +97,57 @@
+@@ -38,7 +46,6 @@
+   reg [1:0]  records_held [0:7];
+ 
+   wire [7:0] release_slice;
+-  wire [7:0] record_present;
+ 
+   genvar s;
+   generate
+@@ -90,6 +97,34 @@
      end
    endgenerate
  
--  // Order of accepted dout_tlast beats
 +  // Cut jobs. A compression job is alone on its slice, so the record present after its cut
 +  // beat is its own. The slice takes no new command before that completion has been accepted,
 +  // so the limit kept from the command is still the job's when the record leaves. Limits are
 +  // held as the complement, which the command register's inverted outputs give.
 +
 +  reg [6:0] limit_n [0:7];
-+  reg [7:0] cut_wait;
 +  reg [7:0] cut_record;
 +
 +  genvar c;
@@ -70,84 +84,43 @@ diff -ruN a/rtl/lze_cmpl_queue.v b/rtl/lze_cmpl_queue.v
 +    end
 +  endgenerate
 +
-+  // A cut end joins the order in a cycle without an accepted last beat, lowest slice first
-+  wire [7:0] cut_ready = cut_wait & record_present;
-+  wire [7:0] cut_first = cut_ready & (~cut_ready + 8'd1);
-+  wire [7:0] cut_join = tlast_valid ? 8'd0 : cut_first;
-+  wire       order_push = tlast_valid || (cut_ready != 8'd0);
-+
-+  reg [2:0] cut_slice;
-+
-+  integer n;
-+  always @(*) begin
-+    cut_slice = 3'd0;
-+    for (n = 0; n < 8; n = n + 1) begin
-+      if (cut_first[n]) begin
-+        cut_slice = n[2:0];
-+      end
-+    end
-+  end
-+
-+  wire [2:0] push_slice = tlast_valid ? tlast_slice : cut_slice;
-+
++  // Set while the cut end waits in the data collection, held until the record leaves
 +  always @(posedge clk) begin
 +    if (!rst_n) begin
-+      cut_wait   <= 8'd0;
 +      cut_record <= 8'd0;
 +    end else begin
-+      cut_wait   <= (cut_wait | cut_accepted) & ~cut_join;
-+      cut_record <= (cut_record | cut_accepted) & ~release_slice;
++      cut_record <= (cut_record | cut_wait) & ~release_slice;
 +    end
 +  end
 +
-+  // Order of job ends
+   // Order of accepted dout_tlast beats
  
    reg [2:0] order [0:15];
-   reg [3:0] order_rd;
-@@ -102,8 +159,8 @@
-   wire       order_valid = (order_count != 5'd0);
- 
-   always @(posedge clk) begin
--    if (tlast_valid) begin
--      order[order_wr] <= tlast_slice;
-+    if (order_push) begin
-+      order[order_wr] <= push_slice;
+@@ -165,13 +200,23 @@
      end
    end
  
-@@ -113,13 +170,13 @@
-       order_wr    <= 4'd0;
-       order_count <= 5'd0;
-     end else begin
--      if (tlast_valid) begin
-+      if (order_push) begin
-         order_wr <= order_wr + 4'd1;
-       end
-       if (order_pop) begin
-         order_rd <= order_rd + 4'd1;
-       end
--      order_count <= order_count + {4'd0, tlast_valid} - {4'd0, order_pop};
-+      order_count <= order_count + {4'd0, order_push} - {4'd0, order_pop};
-     end
-   end
- 
-@@ -165,9 +222,15 @@
-     end
-   end
- 
-+  // A cut job's record takes status 6 and its limit's bytes on its way to the staging register
-+  wire [24:0] head_record = record0[order_head];
-+  wire [2:0]  head_status = head_record[15:13];
-+  wire [2:0]  cut_status = (head_status == 3'd0) ? 3'd6 : head_status;
-+  wire [24:0] cut_patched = {head_record[24:16], cut_status, ~limit_n[order_head], 6'd0};
++  // A cut job's record takes status 6 and its limit's bytes on its way from the staging register
++  // to the port register. The staging register keeps the cut bit, and its slice still holds the
++  // job, so the slice's limit is still the job's.
++  reg out_cut;
++
++  wire [2:0]  out_record_status = out_record[15:13];
++  wire [2:0]  cut_status = (out_record_status == 3'd0) ? 3'd6 : out_record_status;
++  wire [24:0] cut_patched = {out_record[24:16], cut_status, ~limit_n[out_slice], 6'd0};
 +
    always @(posedge clk) begin
      if (order_pop) begin
--      out_record <= record0[order_head];
-+      out_record <= cut_record[order_head] ? cut_patched : head_record;
+       out_record <= record0[order_head];
        out_slice  <= order_head;
++      out_cut    <= cut_record[order_head];
      end
      if (port_load) begin
+-      port_record <= out_record;
++      port_record <= out_cut ? cut_patched : out_record;
+       port_slice  <= out_slice;
+     end
+   end
 diff -ruN a/rtl/lze_csr.v b/rtl/lze_csr.v
 --- a/rtl/lze_csr.v
 +++ b/rtl/lze_csr.v
@@ -214,17 +187,19 @@ diff -ruN a/rtl/lze_csr.v b/rtl/lze_csr.v
 diff -ruN a/rtl/lze_data_collect.v b/rtl/lze_data_collect.v
 --- a/rtl/lze_data_collect.v
 +++ b/rtl/lze_data_collect.v
-@@ -4,7 +4,8 @@
+@@ -4,7 +4,10 @@
  // slot in eight and a beat is only ever placed into an empty slot of its own slice. The
  // conveyor stops as a whole when the output queue at the west edge could overflow; the stop
  // takes effect three cycles after it is decided, and the queue keeps room for the beats
 -// already on their way.
-+// already on their way. The last beat of a job cut to its output limit carries a cut bit,
-+// and its acceptance goes to the completion queue apart from the ends of uncut jobs.
++// already on their way. The last beat of a job cut to its output limit carries a cut bit.
++// Such a job ends only once its cut beat has been accepted and its slice's done_ record has
++// reached the completion queue, and its end then takes the place of an uncut job's end in a
++// free cycle.
  
  module lze_data_collect #(
    parameter WORDS = 8,
-@@ -27,6 +28,7 @@
+@@ -27,6 +30,7 @@
    input  [7:0]    slice_idle,
    input  [7:0]    cmd_valid,
    input  [63:0]   cmd_tag,
@@ -232,13 +207,16 @@ diff -ruN a/rtl/lze_data_collect.v b/rtl/lze_data_collect.v
  
    output [511:0]  dout_tdata,
    output [63:0]   dout_tkeep,
-@@ -36,10 +38,12 @@
+@@ -35,11 +39,15 @@
+   output          dout_tvalid,
    input           dout_tready,
  
++  input  [7:0]    done_valid,
++  input  [7:0]    record_present,
    output          tlast_valid,
 -  output [2:0]    tlast_slice
 +  output [2:0]    tlast_slice,
-+  output [7:0]    cut_accepted
++  output [7:0]    cut_wait
  );
  
 -  localparam ENTRY = 531;
@@ -247,7 +225,7 @@ diff -ruN a/rtl/lze_data_collect.v b/rtl/lze_data_collect.v
    localparam OUT_POINTER = $clog2(OUT_DEPTH);
  
    // Conveyor advance, decided at the west edge and applied at every stage three cycles later.
-@@ -72,12 +76,14 @@
+@@ -72,12 +80,14 @@
    wire [511:0] beat_data0 [0:7];
    wire [511:0] beat_data1 [0:7];
    wire [18:0]  beat_fields [0:7];
@@ -262,7 +240,7 @@ diff -ruN a/rtl/lze_data_collect.v b/rtl/lze_data_collect.v
        wire [7:0]   tag;
  
        lze_top_assembler #(.WORDS(WORDS)) u_assembler (
-@@ -93,6 +99,7 @@
+@@ -93,6 +103,7 @@
          .slice_idle (slice_idle[s]),
          .cmd_valid  (cmd_valid[s]),
          .cmd_tag    (cmd_tag[8*s +: 8]),
@@ -270,7 +248,7 @@ diff -ruN a/rtl/lze_data_collect.v b/rtl/lze_data_collect.v
          .beat_ready (beat_ready[s]),
          .send       (send[s]),
          .beat_select(beat_select[s]),
-@@ -100,12 +107,14 @@
+@@ -100,12 +111,14 @@
          .beat_data1 (beat_data1[s]),
          .beat_count (count),
          .beat_last  (last),
@@ -285,7 +263,7 @@ diff -ruN a/rtl/lze_data_collect.v b/rtl/lze_data_collect.v
      end
    endgenerate
  
-@@ -152,8 +161,8 @@
+@@ -152,8 +165,8 @@
          inserted = {ENTRY{1'b0}};
          for (m = 0; m < 8; m = m + 1) begin
            inserted = inserted |
@@ -296,34 +274,67 @@ diff -ruN a/rtl/lze_data_collect.v b/rtl/lze_data_collect.v
          end
        end
  
-@@ -314,14 +323,21 @@
+@@ -314,22 +327,60 @@
      end
    endgenerate
  
-+  // An accepted last beat ends its job, except a cut beat, whose job ends in the completion
-+  // queue once its slice has finished the page
-+  wire head_cut = head[531];
++  // Job ends
 +
++  wire       head_cut = head[531];
++  wire       last_accepted = out_pop && dout_tlast && !head_cut;
++
++  // A cut beat's acceptance is registered first, which keeps the decode of its slice off the
++  // path from dout_tready
++  reg       cut_taken_q;
++  reg [2:0] cut_taken_slice_q;
++  reg [7:0] cut_wait_q;
++
++  wire [7:0] cut_accepted = cut_taken_q ? (8'd1 << cut_taken_slice_q) : 8'd0;
++
++  // A record counts from the cycle in which it arrives. The end chosen here enters the order
++  // a cycle later, when that record is present.
++  wire [7:0] cut_ready = cut_wait_q & (record_present | done_valid);
++  wire [7:0] cut_first = cut_ready & (~cut_ready + 8'd1);
++  wire       cut_end = !last_accepted && (cut_ready != 8'd0);
++
++  reg [2:0] cut_slice;
++
++  integer slice;
++  always @(*) begin
++    cut_slice = 3'd0;
++    for (slice = 0; slice < 8; slice = slice + 1) begin
++      if (cut_first[slice]) begin
++        cut_slice = slice[2:0];
++      end
++    end
++  end
++
++  // An uncut job's last beat goes first, and a waiting cut end takes the next free cycle
    reg       tlast_valid_q;
-+  reg       cut_valid_q;
    reg [2:0] tlast_slice_q;
  
    always @(posedge clk) begin
      if (!rst_n) begin
        tlast_valid_q <= 1'b0;
-+      cut_valid_q   <= 1'b0;
++      cut_taken_q   <= 1'b0;
++      cut_wait_q    <= 8'd0;
      end else begin
 -      tlast_valid_q <= out_pop && dout_tlast;
-+      tlast_valid_q <= out_pop && dout_tlast && !head_cut;
-+      cut_valid_q   <= out_pop && dout_tlast && head_cut;
++      tlast_valid_q <= last_accepted || cut_end;
++      cut_taken_q   <= out_pop && dout_tlast && head_cut;
++      cut_wait_q    <= (cut_wait_q | cut_accepted) & ~(cut_end ? cut_first : 8'd0);
      end
    end
  
-@@ -331,5 +347,6 @@
+   always @(posedge clk) begin
+-    tlast_slice_q <= head[2:0];
++    tlast_slice_q     <= cut_end ? cut_slice : head[2:0];
++    cut_taken_slice_q <= head[2:0];
+   end
  
    assign tlast_valid = tlast_valid_q;
    assign tlast_slice = tlast_slice_q;
-+  assign cut_accepted = cut_valid_q ? (8'd1 << tlast_slice_q) : 8'd0;
++  assign cut_wait = cut_wait_q;
  
  endmodule
 diff -ruN a/rtl/lze_desc_dispatch.v b/rtl/lze_desc_dispatch.v
@@ -386,11 +397,11 @@ diff -ruN a/rtl/lze_desc_dispatch.v b/rtl/lze_desc_dispatch.v
    wire       pop;
    wire       head_valid = (queue_count != 3'd0);
    wire [7:0] head_tag = queue[queue_rd][7:0];
-+  wire [6:0] head_limit = queue[queue_rd][14:8];
++  wire [6:0] head_limit = queue[queue_rd][15:9];
    reg        head_op;
  
 +  // A limit of 128 or more is queued as 0, since no page needs that many beats
-+  wire [6:0] in_limit = in_desc[15] ? 7'd0 : in_desc[14:8];
++  wire [6:0] in_limit = in_desc[16] ? 7'd0 : in_desc[15:9];
 +
    assign desc_ready = ready_q && port_enable;
  
@@ -400,26 +411,14 @@ diff -ruN a/rtl/lze_desc_dispatch.v b/rtl/lze_desc_dispatch.v
    always @(posedge clk) begin
      if (accept) begin
 -      in_desc <= {desc_data[0], desc_data[15:8]};
-+      in_desc <= {desc_data[0], desc_data[23:8]};
++      in_desc <= {desc_data[23:16], desc_data[0], desc_data[15:8]};
      end
    end
  
    always @(posedge clk) begin
      if (push) begin
 -      queue[queue_wr] <= in_desc;
-+      queue[queue_wr] <= {in_desc[16], in_limit, in_desc[7:0]};
-     end
-   end
- 
-@@ -86,9 +93,9 @@
- 
-   always @(posedge clk) begin
-     if (queue_count == {2'd0, pop}) begin
--      head_op <= in_desc[8];
-+      head_op <= in_desc[16];
-     end else begin
--      head_op <= queue[next_rd][8];
-+      head_op <= queue[next_rd][15];
++      queue[queue_wr] <= {in_limit, in_desc[8:0]};
      end
    end
  
@@ -556,11 +555,12 @@ diff -ruN a/rtl/lze_top.v b/rtl/lze_top.v
  
        lze_slice u_slice (
          .eng_clk     (eng_clk),
-@@ -299,29 +346,32 @@
+@@ -299,53 +346,63 @@
  
    wire       tlast_valid;
    wire [2:0] tlast_slice;
-+  wire [7:0] cut_accepted;
++  wire [7:0] cut_wait;
++  wire [7:0] record_present;
  
    lze_data_collect #(.STAGES(COLUMNS), .SLICE_STAGE(SLICE_COLUMN)) u_data_collect (
 -    .clk         (eng_clk),
@@ -584,44 +584,81 @@ diff -ruN a/rtl/lze_top.v b/rtl/lze_top.v
 -    .dout_tready (dout_tready),
 -    .tlast_valid (tlast_valid),
 -    .tlast_slice (tlast_slice)
-+    .clk          (eng_clk),
-+    .rst_n        (rst_n),
-+    .scan_en      (scan_en),
-+    .port_enable  (eng_rst_sync_n),
-+    .word_valid   (word_valid),
-+    .word_data    (word_data),
-+    .word_start   (word_start),
-+    .word_count   (word_count),
-+    .word_last    (word_last),
-+    .out_credit   (out_credit_near),
-+    .slice_idle   (done_idle_west),
-+    .cmd_valid    (cmd_valid_near),
-+    .cmd_tag      (cmd_tag_near),
-+    .cmd_limit    (cmd_limit_near),
-+    .dout_tdata   (dout_tdata),
-+    .dout_tkeep   (dout_tkeep),
-+    .dout_tlast   (dout_tlast),
-+    .dout_tid     (dout_tid),
-+    .dout_tvalid  (dout_tvalid),
-+    .dout_tready  (dout_tready),
-+    .tlast_valid  (tlast_valid),
-+    .tlast_slice  (tlast_slice),
-+    .cut_accepted (cut_accepted)
++    .clk            (eng_clk),
++    .rst_n          (rst_n),
++    .scan_en        (scan_en),
++    .port_enable    (eng_rst_sync_n),
++    .word_valid     (word_valid),
++    .word_data      (word_data),
++    .word_start     (word_start),
++    .word_count     (word_count),
++    .word_last      (word_last),
++    .out_credit     (out_credit_near),
++    .slice_idle     (done_idle_west),
++    .cmd_valid      (cmd_valid_near),
++    .cmd_tag        (cmd_tag_near),
++    .cmd_limit      (cmd_limit_near),
++    .dout_tdata     (dout_tdata),
++    .dout_tkeep     (dout_tkeep),
++    .dout_tlast     (dout_tlast),
++    .dout_tid       (dout_tid),
++    .dout_tvalid    (dout_tvalid),
++    .dout_tready    (dout_tready),
++    .done_valid     (done_valid_west),
++    .record_present (record_present),
++    .tlast_valid    (tlast_valid),
++    .tlast_slice    (tlast_slice),
++    .cut_wait       (cut_wait)
    );
  
    // Completions
-@@ -337,8 +387,11 @@
-     .issue_valid  (route_valid),
-     .issue_slice  (route_slice),
-     .issue_op     (route_op),
-+    .cmd_valid    (cmd_valid_west),
-+    .cmd_limit    (cmd_limit_west),
-     .tlast_valid  (tlast_valid),
-     .tlast_slice  (tlast_slice),
-+    .cut_accepted (cut_accepted),
-     .cmpl_data    (cmpl_data),
-     .cmpl_valid   (cmpl_valid),
-     .cmpl_ready   (cmpl_ready),
+ 
+   lze_cmpl_queue u_cmpl_queue (
+-    .clk          (eng_clk),
+-    .rst_n        (rst_n),
+-    .port_enable  (eng_rst_sync_n),
+-    .done_valid   (done_valid_west),
+-    .done_tag     (done_tag_west),
+-    .done_status  (done_status_west),
+-    .done_bytes   (done_bytes_west),
+-    .issue_valid  (route_valid),
+-    .issue_slice  (route_slice),
+-    .issue_op     (route_op),
+-    .tlast_valid  (tlast_valid),
+-    .tlast_slice  (tlast_slice),
+-    .cmpl_data    (cmpl_data),
+-    .cmpl_valid   (cmpl_valid),
+-    .cmpl_ready   (cmpl_ready),
+-    .job_end      (job_end),
+-    .count_done   (count_done),
+-    .count_failed (count_failed),
+-    .queue_empty  (cmpl_queue_empty)
++    .clk            (eng_clk),
++    .rst_n          (rst_n),
++    .port_enable    (eng_rst_sync_n),
++    .done_valid     (done_valid_west),
++    .done_tag       (done_tag_west),
++    .done_status    (done_status_west),
++    .done_bytes     (done_bytes_west),
++    .issue_valid    (route_valid),
++    .issue_slice    (route_slice),
++    .issue_op       (route_op),
++    .cmd_valid      (cmd_valid_west),
++    .cmd_limit      (cmd_limit_west),
++    .tlast_valid    (tlast_valid),
++    .tlast_slice    (tlast_slice),
++    .cut_wait       (cut_wait),
++    .record_present (record_present),
++    .cmpl_data      (cmpl_data),
++    .cmpl_valid     (cmpl_valid),
++    .cmpl_ready     (cmpl_ready),
++    .job_end        (job_end),
++    .count_done     (count_done),
++    .count_failed   (count_failed),
++    .queue_empty    (cmpl_queue_empty)
+   );
+ 
+   // Top chains 32 to 35 are stitched after synthesis
 diff -ruN a/rtl/lze_top_assembler.v b/rtl/lze_top_assembler.v
 --- a/rtl/lze_top_assembler.v
 +++ b/rtl/lze_top_assembler.v
@@ -653,18 +690,17 @@ diff -ruN a/rtl/lze_top_assembler.v b/rtl/lze_top_assembler.v
    output [7:0]   beat_tag
  );
  
-@@ -159,8 +164,22 @@
+@@ -159,8 +164,21 @@
    reg       send_select;
    reg [2:0] fill_slot;
    reg       full;
 +  reg       discard;
  
-+  // Output limit of the current job, held as the complement like the word queue, and the
-+  // number of the beat being filled, from 1. A limit of 0 never cuts.
-+  reg [6:0] limit_n;
-+  reg [6:0] beat_number;
++  // Beats left of the current job's limit, counted down to 0. The beat being filled is the
++  // limit's beat at 1, and a limit of 0 never cuts.
++  reg [6:0] beats_left;
 +
-+  wire at_limit = (beat_number == ~limit_n) && (limit_n != 7'h7F);
++  wire at_limit = (beats_left == 7'd1);
 +
 +  // Taking a word, and where its bytes go, is decided as in the released assembler, so a
 +  // discard changes no byte enable or queue read. A full buffer at the limit closes as the
@@ -676,7 +712,7 @@ diff -ruN a/rtl/lze_top_assembler.v b/rtl/lze_top_assembler.v
    wire       target = full ? !fill_select : fill_select;
    wire       sending_target = send && (send_select == target);
    wire       can_take = (full && empty_last) || !closed[target] || sending_target;
-@@ -176,10 +195,12 @@
+@@ -176,10 +194,12 @@
    wire       close_fill = take && (full || next_last);
    wire       close_target = take && full && !empty_last && next_last;
    wire [6:0] fill_count = full ? 7'd64 : new_bytes;
@@ -691,7 +727,7 @@ diff -ruN a/rtl/lze_top_assembler.v b/rtl/lze_top_assembler.v
    wire [1:0] send_mask = send ? (send_select ? 2'b10 : 2'b01) : 2'b00;
  
    always @(posedge clk) begin
-@@ -189,16 +210,20 @@
+@@ -189,16 +209,20 @@
        send_select <= 1'b0;
        fill_slot   <= 3'd0;
        full        <= 1'b0;
@@ -714,26 +750,25 @@ diff -ruN a/rtl/lze_top_assembler.v b/rtl/lze_top_assembler.v
              fill_select <= !fill_select;
            end
          end else if (next_last) begin
-@@ -214,6 +239,18 @@
+@@ -214,6 +238,17 @@
      end
    end
  
 +  // A compression job is alone on its slice, so its command comes after the last close of any
-+  // earlier job and before its own first word. A decompression's count may restart at the
-+  // command of the job behind it, which is harmless, since its limit is always 0.
++  // earlier job and before its own first word. A decompression may have the command of the
++  // job behind it load the count early, which is harmless, since both limits are 0.
 +  always @(posedge clk) begin
 +    if (cmd_valid) begin
-+      limit_n     <= ~cmd_limit;
-+      beat_number <= 7'd1;
-+    end else if (close_fill) begin
-+      beat_number <= beat_number + 7'd1;
++      beats_left <= cmd_limit;
++    end else if (close_fill && beats_left != 7'd0) begin
++      beats_left <= beats_left - 7'd1;
 +    end
 +  end
 +
    // Tags of the slice's jobs in order
  
    reg [7:0] tag_head;
-@@ -300,6 +337,8 @@
+@@ -300,6 +335,8 @@
    reg [6:0] count1;
    reg       last0;
    reg       last1;
@@ -742,7 +777,7 @@ diff -ruN a/rtl/lze_top_assembler.v b/rtl/lze_top_assembler.v
    reg [7:0] tag0;
    reg [7:0] tag1;
  
-@@ -310,19 +349,23 @@
+@@ -310,19 +347,23 @@
      if (field_fill[0]) begin
        count0 <= fill_count;
        last0  <= fill_last;
@@ -766,7 +801,7 @@ diff -ruN a/rtl/lze_top_assembler.v b/rtl/lze_top_assembler.v
        tag1   <= tag_head;
      end
    end
-@@ -333,6 +376,7 @@
+@@ -333,6 +374,7 @@
    assign beat_data1 = buffer1;
    assign beat_count = send_select ? count1 : count0;
    assign beat_last = send_select ? last1 : last0;

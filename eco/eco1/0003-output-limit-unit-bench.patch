@@ -4,8 +4,8 @@ The unit bench of lze_top reads ID version 2 and models the output limit: a comp
 limit field of 1 to 127, dispatched with CTRL bit 1 set, sends at most that many beats, and a cut job
 completes with status 6 (or the slice's error status) and 64 x limit bytes. Completions are checked
 against each job's end, which for a cut job is the later of its cut beat's acceptance and the arrival
-of its slice's done_ record at the completion queue. Each assembler must load the limit dispatched
-for its command's job.
+of its slice's done_ record at the completion queue. Each assembler's count of beats left must hold
+the limit dispatched for its command's job in the cycle after the command.
 
 Runs cover limits 0, 1, one under, exactly and one over a job's beats, fields of 128 and more,
 decompression jobs, the enable at 0, jobs that end during a discard, further jobs on the slice of a
@@ -181,7 +181,7 @@ diff -ruN a/tests/unit/lze_top_tb.sv b/tests/unit/lze_top_tb.sv
              for (int i = 0; i < length; i++) begin
                if (jobs[j].received[i] != expected_byte(j, i)) begin
                  fail($sformatf("tag %0d: byte %0d wrong", dout_tid, i));
-@@ -271,20 +325,80 @@
+@@ -271,20 +325,81 @@
        automatic int j = tag_job[tag];
        completions++;
        if (cmpl_data[11:9] != 0) failures++;
@@ -239,10 +239,11 @@ diff -ruN a/tests/unit/lze_top_tb.sv b/tests/unit/lze_top_tb.sv
 +    bit loaded = 0;
 +    int loaded_job;
 +
-+    // Nested, since a read of a missing job would create it
++    // Nested, since a read of a missing job would create it. The count holds the whole limit
++    // in the cycle after the command, which loads it ahead of any closing beat.
 +    always @(posedge eng_clk) begin
 +      if (loaded && jobs.exists(loaded_job)) begin
-+        automatic logic [6:0] limit = ~dut.u_data_collect.g_slice[a].u_assembler.limit_n;
++        automatic logic [6:0] limit = dut.u_data_collect.g_slice[a].u_assembler.beats_left;
 +        if (limit != 7'(jobs[loaded_job].limit)) begin
 +          fail($sformatf("slice %0d loaded limit %0d for tag %0d, %0d dispatched", a, limit, loaded_job % 256,
 +                         jobs[loaded_job].limit));
@@ -267,7 +268,7 @@ diff -ruN a/tests/unit/lze_top_tb.sv b/tests/unit/lze_top_tb.sv
    // Register port
  
    int acks = 0;
-@@ -330,6 +444,12 @@
+@@ -330,6 +445,12 @@
      if ((got & mask) != (value & mask)) fail($sformatf("register %03x read %08x, expected %08x", addr, got, value));
    endtask
  
@@ -280,7 +281,7 @@ diff -ruN a/tests/unit/lze_top_tb.sv b/tests/unit/lze_top_tb.sv
    // Helpers
  
    task automatic run_until_done(int limit);
-@@ -372,6 +492,7 @@
+@@ -372,6 +493,7 @@
      @(posedge eng_clk);
      #0.2;
      eng_rst_n = 1'b0;
@@ -288,7 +289,7 @@ diff -ruN a/tests/unit/lze_top_tb.sv b/tests/unit/lze_top_tb.sv
      #0.01;
      if (desc_ready || din_tready || dout_tvalid || cmpl_valid) fail("port live right after eng_rst_n");
      repeat (cycles) begin
-@@ -386,7 +507,8 @@
+@@ -386,7 +508,8 @@
      jobs.delete();
      desc_queue.delete();
      frame_queue.delete();
@@ -298,7 +299,7 @@ diff -ruN a/tests/unit/lze_top_tb.sv b/tests/unit/lze_top_tb.sv
      beat_index = 0;
      desc_valid <= 1'b0;
      din_tvalid <= 1'b0;
-@@ -523,6 +645,186 @@
+@@ -523,6 +646,186 @@
        end
      end
  
@@ -485,7 +486,7 @@ diff -ruN a/tests/unit/lze_top_tb.sv b/tests/unit/lze_top_tb.sv
      // Counters
      csr_expect(12'h010, completions);
      csr_expect(12'h014, failures);
-@@ -607,6 +909,33 @@
+@@ -607,6 +910,33 @@
        for (int i = 0; i < 20; i++) add_job($urandom_range(1), $urandom_range(400));
        run_until_done(20000);
      end
