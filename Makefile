@@ -28,13 +28,14 @@ help:
 	@echo "make cell-report   cells of every netlist of both levels, into runs/cell_report.rst"
 
 # Checks of every landing; each step's log is in build/ci/. The derivative's and ECO 1's steps build in trees of
-# their own, so they run beside the released ones, each group in order.
+# their own, so they run beside the released ones, each group in order. Two sign-off runs that start together lost
+# their own folders' files, so ECO 1's step follows the derivative's.
 CI_STEPS := model-test check-tools-selftest \
             ci-signoff-lze_slice ci-signoff-lze_top \
             place-lze_slice equiv-lze_slice-flow check-floorplan-lze_slice check-floorplan-selftest \
             ci-early-lze_slice ci-early-lze_top
-CI_STEPS_LANES4 := ci-signoff-lze_slice_lanes4 ci-signoff-lze_top_lanes4 ci-early-lze_slice_lanes4 ci-early-lze_top_lanes4
-CI_STEPS_ECO1 := ci-signoff-lze_top_lanes4_eco1
+CI_STEPS_LANES4 := ci-signoff-lze_slice_lanes4 ci-signoff-lze_top_lanes4 ci-early-lze_slice_lanes4 ci-early-lze_top_lanes4 \
+                   ci-signoff-lze_top_lanes4_eco1
 
 # Coverage joined at the RTL freeze (specification, section RTL freeze)
 SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
@@ -49,12 +50,12 @@ ci:
 	    printf 'ci: %-28s %s  %4d s\n' $$step $$verdict $$(( $$(date +%s) - start )) >> build/ci/$$group.summary; \
 	  done; }; \
 	$(MAKE) --no-print-directory eco1-tree > build/ci/eco1-tree.log 2>&1 || echo "ci: the ECO 1 tree was not made"; \
-	run_steps released $(CI_STEPS) & run_steps lanes4 $(CI_STEPS_LANES4) & run_steps eco1 $(CI_STEPS_ECO1) & wait; \
-	cat build/ci/released.summary build/ci/lanes4.summary build/ci/eco1.summary; \
+	run_steps released $(CI_STEPS) & run_steps lanes4 $(CI_STEPS_LANES4) & wait; \
+	cat build/ci/released.summary build/ci/lanes4.summary; \
 	for step in $$(grep -h ' FAIL ' build/ci/*.summary | awk '{print $$2}'); do \
 	  echo "--- $$step"; tail -n 25 build/ci/$$step.log; done; \
 	passed=$$(cat build/ci/*.summary | grep -c ' pass '); failed=$$(cat build/ci/*.summary | grep -c ' FAIL '); \
-	total=$$(echo $(CI_STEPS) $(CI_STEPS_LANES4) $(CI_STEPS_ECO1) | wc -w); \
+	total=$$(echo $(CI_STEPS) $(CI_STEPS_LANES4) | wc -w); \
 	if [ $$((passed + failed)) -ne $$total ]; then echo "ci: $$((total - passed - failed)) steps gave no verdict"; failed=$$((failed + total - passed - failed)); fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
