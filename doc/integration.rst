@@ -58,6 +58,25 @@ Sign-off's whole runs in release 1.1's clean run gave SIGNOFF PASS: the slice wi
 ``--release`` (29), and the top with ``--record`` (29) and ``--release`` (30). The top's worst setup slack is
 +47.3 ps at SS, on the path from g_slice[5].u_slice/done_bytes[7], and its worst hold +7.8 ps at FF.
 
+ECO 1 of the four-lane block
+----------------------------
+
+ECO 1 (``lze_top_lanes4_eco1``) adds an output limit to compression jobs of the four-lane block (interface
+document, section ECO 1 of the four-lane block). It is not signed off yet and not released, so the chip still takes
+release 1.1. What it changes at the ports:
+
+* Descriptor bits 23:16 become ``limit``, read only while ``CTRL`` bit 1 (``limit_enable``, reset 0) is 1 at a
+  job's dispatch. A driver written for release 1.1 that leaves the enable at 0 sees no change.
+* A cut job sends ``limit`` full beats and completes with status 6 and ``bytes`` = 64 x ``limit``, after every job
+  whose last beat came before its cut beat. ``JOBS_FAILED`` counts it.
+* ``ID`` reads 0x4C5A0204 (version 2).
+
+What stays: the slices (release 1.1's ``lze_slice_lanes4``, its views and GDS), the pins, the pin order, the outline
+and the placement of every released cell, which sign-off's ``frozen`` check compares with release 1.1's final
+layout. The change is a stage on that layout: new cells in free sites beside their connections, new registers on
+leaves of the top's clock tree and in its ``eng_clk`` chains 32 to 34, and the touched nets routed again. The
+cells, timing, chain lengths and power of the ECO's layout are given here once its sign-off run has been made.
+
 Outline
 -------
 
