@@ -114,7 +114,7 @@ ECO1_BUILT := ECO 1 of the four-lane top, its sources patched by eco/lanes4 and 
 
 .PHONY: eco1-view eco1-own-checks eco1-handoff eco1-handoff-check eco1-handoff-compare eco1-cell-report eco1-picture
 eco1-view: $(ECO1_FLOW)/eco1_final.gds
-	@mkdir -p $(ECO1_VIEW)/lze_top $(ECO1_TREE)/build/handoff
+	@mkdir -p $(ECO1_VIEW)/lze_top/logs $(ECO1_VIEW)/lze_top/reports $(ECO1_TREE)/build/handoff
 	@ln -sfn $(abspath $(ECO1_SLICE)) $(ECO1_VIEW)/lze_slice
 	@for ext in odb def v spef gds; do ln -sf $(abspath $(ECO1_FLOW))/eco1_final.$$ext $(ECO1_VIEW)/lze_top/6_final.$$ext; done
 	@ln -sf $(abspath $(ECO1_FLOW))/eco1.def $(ECO1_VIEW)/lze_top/5_3_eco.def
