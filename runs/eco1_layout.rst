@@ -22,6 +22,7 @@ RTL                                             Cone ends  New           Gates  
 Cut at the merge (first RTL)                    472        189           1,014       190           94
 Cut in the assemblers, entry bits shifted       5,343      305           7,164       3,983         4,733
 Cut in the assemblers, cut bit above the rest   762        305           1,411       380           152
+One count a slice, cut ends in the end register 588        248           1,141       330           92
 ==============================================  =========  ============  ==========  ============  =============
 
 The third row put the new cut bit among the conveyor's fields, so every data bit of every conveyor stage and output
@@ -61,3 +62,34 @@ The setup misses sat on new logic: the assembler's compare of its limit and beat
 (-308.8 ps), the released reset tree into a new assembler gate of drive 1 that drove 27 fF (-307.2 ps), and the
 dispatch's head operation, whose queue bit had moved to another index (-293.3 ps). The hold misses were the flow's
 own paths from the freed ``scan_en`` port, which sign-off holds constant in both modes.
+
+The leaner RTL
+--------------
+
+Three changes then shortened the change and its paths (specification, section What the top does). Each assembler
+keeps one count of the beats left instead of a limit and a beat number; the cut ends join the collection's released
+end register, so the completion queue's order queue keeps its released logic; and the descriptor registers' new
+bits stand above the released ones, which had moved the operation bit and renamed it. The cut beat's acceptance is
+registered before its slice is decoded, and the completion patch moved to the port register, off the paths from
+``dout_tready`` and the order read. The stage's repair rounds on the extracted wires then ran:
+
+=====================================  ================  ================  =====================
+After                                  Setup (SS)        Hold (FF)         Pins over slew limit
+=====================================  ================  ================  =====================
+Repair before the route (estimates)    -290.1 ps         +7.3 ps
+Route                                  -310.3 ps         -2.0 ps           261
+First repair round on extraction       -138.5 ps         +4.2 ps           1
+Second repair round                    -136.4 ps         +4.9 ps           0
+=====================================  ================  ================  =====================
+
+The figures are the flow's two-corner session on its own extraction. The stage added 1,841 cells and removed 249,
+with 58 hold buffers, routed 3,142 nets again, and left no router violation (16 min, 8 threads). The top has 81,882
+cells against release 1.1's 80,290.
+
+The setup misses are on new logic whose cells the legalizer spread over the free sites: from ``dout_tready`` (444 ps
+of input budget) through the cut ends into the collection's end register, from the order read into the completion
+patch, and inside the assemblers into the count of beats left. The new cells sit 2.7 um from their targets at the
+median and 28 um at the 90th percentile, and the worst paths cross the channel on wires that repair had to buffer
+(``load_slew`` buffers on 25 fF). None of these paths was near the clock in synthesis (worst +8 ps, on a released
+path). Still open: placing the new cells of a path near each other rather than at the mean of their connections,
+and further registers on the ``dout_tready`` and order paths. The layout is not signed off.

@@ -29,6 +29,16 @@ The bytes of its layouts and netlists (commit 32b9565) are listed in `runs/relea
 clone, of a8c8628, rebuilt all eight to those bytes (`make lanes4-gds-lze_slice lanes4-gds-lze_top`, 22 min, then
 `make check-release-1.1`).
 
+ECO 1 of the four-lane top (`lze_top_lanes4_eco1`) adds an output limit to compression jobs (interface document,
+section ECO 1 of the four-lane block) and is not signed off. Its RTL and bench are patches in `eco/eco1` on a copy
+of the derivative's sources, and its layout is a stage on release 1.1's final top (`make eco1-layout`,
+specification section ECO 1 stage), so releases 1.0 and 1.1 keep their bytes. Sign-off's function checks pass on
+it: lock, design, the bench's twelve runs (with the cut workload at 30.18 bytes a cycle for compression and 61.324
+for decompression against 28.8 and 60.8), coverage and mutants. Its first complete layout routes with no violation
+and keeps every released cell in place, but misses setup at SS on the new logic by 136.4 ps in the flow's
+extracted timing (run record *ECO 1: the layout stage*), and sign-off's whole run on it has not been made. Release
+1.2 is not made.
+
 | Target | Limit | `lze_slice` | `lze_top` | `lze_slice_lanes4` | `lze_top_lanes4` |
 |---|---|---|---|---|---|
 | Clock `eng_clk` | 1,111 ps at SS, 5% OCV, 33/8 ps uncertainty | setup +37.3 ps, hold +8.8 ps (all modes and corners) | setup +38.1 ps, hold +8.4 ps (all modes and corners, slices timed by their views) | setup +35.3 ps, hold +12.2 ps | setup +47.3 ps, hold +7.8 ps |
@@ -57,9 +67,12 @@ which rest on the register files' stated power. The hand-off views and their man
 
 Known weaknesses, found but not fixed:
 
-- The layout flow's ECO repairs hold in a session with both corners loaded, which read the derivative top's input
-  ports about 10 ps looser at FF than sign-off. Patch 0102 repairs those ports again with a 12 ps allowance taken
-  from that one layout, so another layout can need another figure (run record *Release 1.1*).
+- The released layout flow's ECO session reads its constraints before the routed parasitics, so its port budgets
+  count from a register picked on a clock tree without wires, which sat 25.6 ps late at FF on the derivative's top
+  and read every input port's hold that much looser than sign-off. Patch 0102 repairs those ports again with a
+  12 ps allowance taken from that one layout. The released flow and patch stay as they are for the releases'
+  bytes; ECO 1's stage reads in sign-off's order and needs no allowance (run record *ECO 1: input-port hold in the
+  ECO session*).
 - OpenSTA reads the output delays of the project's constraints about 50 ps more leniently than the layout flow's
   timer at SS, so sign-off's output slack is optimistic against the flow's (run record *Hand-off views and their check*).
 - Two mutants of the release runs that only slow compression, and stay above the specification's rate, survive every
@@ -75,7 +88,7 @@ Verilator, KLayout and Python 3, with the ASAP7 platform of OpenROAD-flow-script
 
 | Command | What it does |
 |---|---|
-| `.ci/run` (runs `make ci`) | The test command of every landing: model tests, tool self-tests, sign-off's function checks of both levels (lock, design, bench, coverage, mutants), the slice through global placement with its equivalence, floorplan and scan checks, and sign-off's early checks of both levels; beside them the derivative's lock, design and bench checks and its early checks on its synthesized netlists |
+| `.ci/run` (runs `make ci`) | The test command of every landing: model tests, tool self-tests, sign-off's function checks of both levels (lock, design, bench, coverage, mutants), the slice through global placement with its equivalence, floorplan and scan checks, and sign-off's early checks of both levels; beside them the derivative's lock, design and bench checks and its early checks on its synthesized netlists, then ECO 1's lock, design and bench checks |
 | `make bench-lze_slice`, `make bench-lze_top` | The testbenches in Verilator |
 | `make synth-lze_slice`, `make synth-lze_top` | Synthesis of each level |
 | `make place-lze_slice`, `make gds-lze_slice`, `make views-lze_slice` | The layout stages of the slice (the same targets exist for the top) |
@@ -87,6 +100,10 @@ Verilator, KLayout and Python 3, with the ASAP7 platform of OpenROAD-flow-script
 | `make handoff-lanes4`, `make handoff-check-lanes4`, `make handoff-compare-lanes4` | The same for the derivative, in its tree's `build/handoff/`, and the comparison of its abstracts with the released ones |
 | `make cell-report-lanes4`, `make pictures-lanes4` | The derivative's cell report (`runs/cell_report_lanes4.rst`) and routed pictures in `runs/` |
 | `make cell-report` | Cells of every synthesized, ECO and final netlist by family, into `runs/cell_report.rst` |
+| `make eco1-TARGET` | Any target above on ECO 1's sources, in its patched copy under `build/eco1/tree` (`make eco1-bench-lze_top`) |
+| `make eco1-netlist`, `make eco1-layout`, `make eco1-final`, `make eco1-gds` | ECO 1's synthesis, its stage on release 1.1's final top, and its final files in `build/eco1/flow/lze_top` |
+| `make eco1-frozen`, `make check-eco1-frozen` | The `[frozen]` table of ECO 1's sign-off configuration from the stage's removed cells, and its check |
+| `make eco1-own-checks`, `make eco1-handoff`, `make eco1-handoff-check`, `make eco1-handoff-compare`, `make eco1-cell-report` | The own checks, hand-off views, their check, the abstract against release 1.1's, and the cell report of ECO 1's top beside release 1.1's slices |
 
 `build/` holds every result and is never committed. The sign-off command checks everything it can, and the
 project's own scripts under `scripts/signoff/` cover only what it does not measure: flat timing across the levels,
@@ -99,6 +116,7 @@ cell list and the SLVT share.
 |---|---|
 | `rtl/`, `macros/` | The RTL, one module per file, and the register files' simulation models |
 | `eco/lanes4/` | The four-lane derivative's patches to a copy of the released sources (RTL and flow) |
+| `eco/eco1/` | ECO 1's patches to a copy of the derivative's sources (RTL, top testbench, top unit bench) |
 | `model/` | The Python reference model and the generator of `tests/cases/` |
 | `tb/`, `tests/` | The testbenches of both levels as released and locked, the pending list of open sign-off items (`tb/pending`), unit benches and their cases |
 | `constraints/` | SDC of each level by mode (`func`, `shift`) |
