@@ -971,7 +971,7 @@ routed layout still has under its synthesis name and driver, which are reused. E
 functions, so sign-off's equivalence check then proves the final netlist equal to the new synthesis. With only the
 ``ID`` version changed, 2 of 56,872 cone ends differ and 10 gates are copied.
 
-The stage then works as follows, and writes its figures to ``reports/eco1.figures``:
+The stage then works as follows, and writes its figures to ``reports/eco1.change``:
 
 * The old driver of each rewired pin, and every gate that then drives nothing, is removed. The removed cells are
   listed in the ``[frozen]`` table of the ECO's sign-off configuration (``make eco1-frozen``).

@@ -93,3 +93,29 @@ median and 28 um at the 90th percentile, and the worst paths cross the channel o
 (``load_slew`` buffers on 25 fF). None of these paths was near the clock in synthesis (worst +8 ps, on a released
 path). Still open: placing the new cells of a path near each other rather than at the mean of their connections,
 and further registers on the ``dout_tready`` and order paths. The layout is not signed off.
+
+Sign-off's first look and the own checks
+----------------------------------------
+
+Sign-off's ``frozen`` and ``equiv`` checks (``signoff run signoff/lze_top_lanes4_eco1.toml --only
+frozen,slack,equiv``) on that layout failed::
+
+    FAIL  equiv        5 of 6 items passed, 278 s
+            fail registers: 25 of 24515 registers' next states differ from the synthesised netlist:
+            u_cmpl_queue.out_cut, u_csr.limit_enable_q, u_csr_cdc.hold_rdata[1], ... and 20 more
+    FAIL  frozen       4 of 5 items passed, 397 s
+            fail placement: 5 changes: _063051_ (was 278.154 87.75 MX, is 278.1 87.75 MX), ...
+
+The 25 registers sat mostly in slice 7's assembler. Simulating the routed layout's netlist beside the two
+syntheses showed the cause: the netlist change reused released nets that still had their synthesis name and
+driver, but release 1.1's layout repair had rebuilt some of those cones, and net ``_028649_`` no longer carried the
+values of the synthesis's ``_028649_``. The comparison now also simulates the routed layout and reuses a net only
+where the layout gives it the synthesis's values. The five moved cells shifted by one or two sites after the first
+legalization: repair moved them while they were only held ``dont_touch``. The released cells now stay locked from
+the start of each repair until its legalization.
+
+The own checks of the ECO's top beside release 1.1's slices (``make eco1-own-checks``) on that layout passed the
+clock report, the shift simulation through all 36 chains (the top's ``eng_clk`` chains 32 to 34 of 8,103, 8,106
+and 8,273 flops, against 8,076 or 8,077 in release 1.1), the reset check, the cell list and the SLVT share (0.06% of
+the top's final netlist). Flat timing failed as the flow's own figures did: setup at SS -136.4 ps inside the top
+and -137.0 ps from the ports, 66 endpoints.

@@ -216,8 +216,8 @@ puts [format "eco1: legalization moved the new cells by %.1f um at the median, %
 save_stage eco1_placed
 report_stage_timing eco1_placed
 
-# Repair on what changed: the released cells keep their sizes and places, so repair buffers and sizes only the new
-# cells. The layout tool's own options for an ECO, if it has any, come from its settings.
+# Repair on what changed: the released cells keep their sizes and places, locked from repair to legalization, so
+# repair buffers and sizes only the new cells. The layout tool's own options for an ECO, if it has any, come from its settings.
 set eco_setup_options {}
 set eco_hold_options {}
 if {[flow_env ECO_REPAIR_SETTINGS ""] ne ""} {
@@ -228,11 +228,11 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 1
   }
 }
+hold_start_cells $start_insts 1
 repair_design -slew_margin 15
 repair_timing -setup -setup_margin 5 -repair_tns 100 {*}$eco_setup_options
 repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin 40 {*}$eco_hold_options
 report_stage_timing eco1_repaired
-hold_start_cells $start_insts 1
 detailed_placement
 hold_start_cells $start_insts 0
 foreach inst [$block getInsts] {
@@ -294,10 +294,10 @@ for {set round 1} {$round <= 3} {incr round} {
       $inst setDoNotTouch 1
     }
   }
+  hold_start_cells $start_insts 1
   repair_design -slew_margin 10
   repair_timing -setup -setup_margin 5 {*}$eco_setup_options
   repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin 20 {*}$eco_hold_options
-  hold_start_cells $start_insts 1
   detailed_placement
   hold_start_cells $start_insts 0
   foreach inst [$block getInsts] {
@@ -329,7 +329,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set out [open [report_file eco1.figures] w]
+set out [open [report_file eco1.change] w]
 puts $out "cells_added $added"
 puts $out "cells_removed [llength $removed]"
 puts $out "hold_buffers_added $hold_buffers"

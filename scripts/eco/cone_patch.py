@@ -8,8 +8,8 @@ maps even unchanged logic differently after a small change, so cones are compare
 both netlists is simulated over the same 8,192 input patterns, the registers, blocks and ports counting as
 inputs. Where a cone's values differ, or it belongs to a new register, its gates are copied from the new
 netlist, except for sub-cones whose values equal those of a net that the routed layout still has under the
-same name and driver: those nets are reused. Equal values do not prove equal functions, so the ECO's netlist is
-proved equal to the new synthesis afterwards.
+same name and driver, and that gives the same values in the routed layout too: those nets are reused. Equal
+values do not prove equal functions, so the ECO's netlist is proved equal to the new synthesis afterwards.
 """
 
 import argparse
@@ -301,6 +301,7 @@ def main():
     functions = liberty_functions(args.liberty)
     old_hash = Simulator(old, functions)
     new_hash = Simulator(new, functions)
+    layout_values = Simulator(layout, functions)
 
     old_points = old.endpoints()
     new_points = new.endpoints()
@@ -328,6 +329,7 @@ def main():
 
     # Old nets by cone, where the layout still has the net under its name and from the same driver
     reusable = {}
+    rebuilt = 0
     for net, (name, pin) in old.driver.items():
         if old.is_boundary(name) or net not in layout.driver:
             continue
@@ -335,6 +337,11 @@ def main():
             continue
         value = old_hash.net(net)
         if value in (0, MASK) and not function_of(old.cells[name][0]).startswith('TIE'):
+            continue
+        # Layout repair can rebuild a cone and keep its net names, so a net is reused only where the
+        # routed layout still gives it the values of the synthesis
+        if layout_values.net(net) != value:
+            rebuilt += 1
             continue
         reusable.setdefault(value, net)
 
@@ -458,6 +465,7 @@ def main():
         report.write(f'registers added {len(new_registers)}\n')
         report.write(f'gates copied {len(copied)}\n')
         report.write(f'layout nets reused {len(reused)}\n')
+        report.write(f'layout nets whose values changed in the layout {rebuilt}\n')
         report.write(f'pins rewired {len(rewires)}\n')
         for point in changed:
             report.write(f'changed {point[0]}/{point[1]}\n')
