@@ -114,8 +114,36 @@ where the layout gives it the synthesis's values. The five moved cells shifted b
 legalization: repair moved them while they were only held ``dont_touch``. The released cells now stay locked from
 the start of each repair until its legalization.
 
+Its ``slack`` check on the same layout (2,278 s) passed 41 of 42 items, hold in both modes at every corner among
+them, so the new input registers behind ``desc_data[23:16]`` meet hold as sign-off reads it (design review E3).
+It failed setup at SS as the flow did::
+
+    FAIL  slack        41 of 42 items passed, 2278 s
+            fail setup/func/SS: -0.13344 ns (at least 0), dout_tready to u_data_collect.tlast_slice_q[0]$_DFF_P_/D;
+            56 of 54416 endpoints miss, by 3.543 ns in all
+    figures: period_ns=1.111 setup_slack_ns=-0.13344 hold_slack_ns=0.004697
+
 The own checks of the ECO's top beside release 1.1's slices (``make eco1-own-checks``) on that layout passed the
 clock report, the shift simulation through all 36 chains (the top's ``eng_clk`` chains 32 to 34 of 8,103, 8,106
 and 8,273 flops, against 8,076 or 8,077 in release 1.1), the reset check, the cell list and the SLVT share (0.06% of
 the top's final netlist). Flat timing failed as the flow's own figures did: setup at SS -136.4 ps inside the top
 and -137.0 ps from the ports, 66 endpoints.
+
+The layout after those fixes
+----------------------------
+
+With the reuse checked against the routed layout (21 released nets were refused, whose values had changed there)
+and the released cells locked through each repair, the netlist change is 598 cone ends, 253 new registers, 1,154
+copied gates, 316 reused nets and 92 rewired pins. The stage then gave:
+
+=====================================  ================  ================  =====================
+After                                  Setup (SS)        Hold (FF)         Pins over slew limit
+=====================================  ================  ================  =====================
+Repair before the route (estimates)    -290.7 ps         +7.3 ps
+Route                                  -312.1 ps         -0.8 ps           257
+First repair round on extraction       -146.5 ps         -10.1 ps          6
+Second repair round                    -147.7 ps         +4.4 ps           3
+=====================================  ================  ================  =====================
+
+It added 1,908 cells and removed 249, with 103 hold buffers, routed 3,233 nets again with no router violation, and
+leaves the top at 81,949 cells.

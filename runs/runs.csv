@@ -138,3 +138,4 @@ lanes4_0385f6a,2026-12-26,lze_top_lanes4,5_2_route,-31.6,-33.4,-3.0,0,0,15517.3,
 lanes4_0385f6a,2026-12-26,lze_top_lanes4,6_final,49.8,0.0,7.5,,0,,,10153 hold buffers; one-corner FF report hold -2.1 ps; sign-off hold/func/FF -2.6 ps on 68 din_ endpoints (SIGNOFF FAIL)
 lanes4_32b9565,2026-12-26,lze_top_lanes4,6_final,40.1,0.0,7.5,13,0,15030.0,80290,patch 0102: second hold repair of the eng_clk inputs (929 more buffers); ECO global route overflow 13 and router violations 0; one-corner reports SS setup +12.8 ps and FF hold +7.6 ps; sign-off: SIGNOFF PASS with --record and --release (setup +47.3 ps; hold +7.8 ps)
 eco1_e2319fd,2026-12-27,lze_top_lanes4_eco1,eco1,-136.4,-4908.9,4.9,110,0,15239.5,81882,ECO stage on release 1.1's final top with the leaner RTL: 1841 cells added and 249 removed; 58 hold buffers; 3142 nets routed again; flow figures after two repair rounds on extraction
+eco1_8312c7f,2026-12-27,lze_top_lanes4_eco1,eco1,-147.7,-4360.5,4.4,114,0,,81949,ECO stage with the reuse checked against the routed layout and released cells locked through repair: 1908 cells added and 249 removed; 103 hold buffers; 3233 nets routed again; 3 pins over slew; flow figures after two repair rounds on extraction

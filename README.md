@@ -34,28 +34,27 @@ section ECO 1 of the four-lane block) and is not signed off. Its RTL and bench a
 of the derivative's sources, and its layout is a stage on release 1.1's final top (`make eco1-layout`,
 specification section ECO 1 stage), so releases 1.0 and 1.1 keep their bytes. Sign-off's function checks pass on
 it: lock, design, the bench's twelve runs (with the cut workload at 30.18 bytes a cycle for compression and 61.324
-for decompression against 28.8 and 60.8), coverage and mutants. Its first complete layout routes with no violation
-and keeps every released cell in place, but misses setup at SS on the new logic by 136.4 ps in the flow's
-extracted timing (run record *ECO 1: the layout stage*), and sign-off's whole run on it has not been made. Release
-1.2 is not made.
+for decompression against 28.8 and 60.8), coverage and mutants. Its layout routes with no violation, but misses
+setup at SS on the new logic by 147.7 ps in the flow's extracted timing (run record *ECO 1: the layout stage*), and
+sign-off's whole run on it has not been made. Release 1.2 is not made, and the chip still takes release 1.1.
 
-| Target | Limit | `lze_slice` | `lze_top` | `lze_slice_lanes4` | `lze_top_lanes4` |
-|---|---|---|---|---|---|
-| Clock `eng_clk` | 1,111 ps at SS, 5% OCV, 33/8 ps uncertainty | setup +37.3 ps, hold +8.8 ps (all modes and corners) | setup +38.1 ps, hold +8.4 ps (all modes and corners, slices timed by their views) | setup +35.3 ps, hold +12.2 ps | setup +47.3 ps, hold +7.8 ps |
-| Hash lanes (`HASH_LANES`) | 3 to 4 (4 for the derivative) | 3 | 3 | 4 | 4 |
-| Compression, lowest of 11 page classes | 0.95 x lanes per slice, 0.9 x 8 x lanes for the block | 2.897 bytes/cycle (0.966 a lane; mean 2.942) | 22.645 bytes/cycle (0.944 a lane; mean 22.900) | 3.892 (0.973 a lane; mean 3.901) | 30.173 (0.943 a lane; mean 30.313) |
-| Decompression | 7.6 per slice, 60.8 for the block | 7.877 bytes/cycle | 61.644 bytes/cycle | 7.877 | 61.692 |
-| Peak decompression | 8 per slice, 64 for the block | 8.0 | 64.0 | 8.0 | 64.0 |
-| Decode latency | at most 9 cycles | 6 cycles | | 6 cycles | |
-| Die area | the outline at RTL freeze (the released outline for the derivative) | 20,700 um2 (goal 20,701) | 276,601 um2 bounding box (goal 276,602) | 20,700 um2 | 276,601 um2 |
-| Cells | about 26,000 a slice, 16,000 top (estimates) | 55,853 synthesized, 63,765 placed | 47,484 synthesized, 76,674 placed | 61,519 synthesized, 70,312 placed | 47,486 synthesized, 80,290 placed |
-| SLVT share | at most 25% | 0.70% of the routed slice | 0.01% of the routed top | 0.63% | 0.02% |
-| Approved cell list | no off-list cell | pass, routed and ECO netlists | pass, routed and ECO netlists | pass | pass |
-| Static IR drop | 1.0% slice, 2.0% top | 0.39% | 1.27% VDD, 1.35% VSS | 0.35% VDD, 0.40% VSS | 1.31% VDD, 1.40% VSS |
-| Power (TT, workload) | | 77.9 mW | 649.0 mW with the slices | 80.3 mW | 672.0 mW with the slices |
-| DRC, LVS | no error beyond a stock block's | pass | pass | pass | pass |
-| Coverage | 90% lines and branches | 99.6% / 99.1% | 99.6% / 98.6% | 99.7% / 99.1% | 99.4% / 98.4% |
-| Mutants | 85% all, 70% control | 29 of 30 / 16 of 20 | 26 of 30 / 17 of 20 | 28 of 30 / 17 of 20 | 26 of 30 / 18 of 20 |
+| Target | Limit | `lze_slice` | `lze_top` | `lze_slice_lanes4` | `lze_top_lanes4` | `lze_top_lanes4_eco1` (not signed off) |
+|---|---|---|---|---|---|---|
+| Clock `eng_clk` | 1,111 ps at SS, 5% OCV, 33/8 ps uncertainty | setup +37.3 ps, hold +8.8 ps (all modes and corners) | setup +38.1 ps, hold +8.4 ps (all modes and corners, slices timed by their views) | setup +35.3 ps, hold +12.2 ps | setup +47.3 ps, hold +7.8 ps | setup -147.7 ps at SS, hold +4.4 ps in the flow's timing (layout eco1_8312c7f); sign-off not run |
+| Hash lanes (`HASH_LANES`) | 3 to 4 (4 for the derivative) | 3 | 3 | 4 | 4 | 4 |
+| Compression, lowest of 11 page classes | 0.95 x lanes per slice, 0.9 x 8 x lanes for the block | 2.897 bytes/cycle (0.966 a lane; mean 2.942) | 22.645 bytes/cycle (0.944 a lane; mean 22.900) | 3.892 (0.973 a lane; mean 3.901) | 30.173 (0.943 a lane; mean 30.313) | 30.173 with the enable at 0; 30.18 with one page in eight cut |
+| Decompression | 7.6 per slice, 60.8 for the block | 7.877 bytes/cycle | 61.644 bytes/cycle | 7.877 | 61.692 | 61.692; 61.324 with cuts |
+| Peak decompression | 8 per slice, 64 for the block | 8.0 | 64.0 | 8.0 | 64.0 | 64.0 |
+| Decode latency | at most 9 cycles | 6 cycles | | 6 cycles | | |
+| Die area | the outline at RTL freeze (the released outline for the derivative) | 20,700 um2 (goal 20,701) | 276,601 um2 bounding box (goal 276,602) | 20,700 um2 | 276,601 um2 | 276,601 um2 (the released outline) |
+| Cells | about 26,000 a slice, 16,000 top (estimates) | 55,853 synthesized, 63,765 placed | 47,484 synthesized, 76,674 placed | 61,519 synthesized, 70,312 placed | 47,486 synthesized, 80,290 placed | 48,694 synthesized, 81,949 placed (1,908 added, 249 removed) |
+| SLVT share | at most 25% | 0.70% of the routed slice | 0.01% of the routed top | 0.63% | 0.02% | 0.06% of the top (layout eco1_e2319fd) |
+| Approved cell list | no off-list cell | pass, routed and ECO netlists | pass, routed and ECO netlists | pass | pass | pass, ECO and final netlists (layout eco1_e2319fd) |
+| Static IR drop | 1.0% slice, 2.0% top | 0.39% | 1.27% VDD, 1.35% VSS | 0.35% VDD, 0.40% VSS | 1.31% VDD, 1.40% VSS | not run |
+| Power (TT, workload) | | 77.9 mW | 649.0 mW with the slices | 80.3 mW | 672.0 mW with the slices | not run |
+| DRC, LVS | no error beyond a stock block's | pass | pass | pass | pass | not run |
+| Coverage | 90% lines and branches | 99.6% / 99.1% | 99.6% / 98.6% | 99.7% / 99.1% | 99.4% / 98.4% | 99.4% / 98.5% |
+| Mutants | 85% all, 70% control | 29 of 30 / 16 of 20 | 26 of 30 / 17 of 20 | 28 of 30 / 17 of 20 | 26 of 30 / 18 of 20 | 26 of 30 / 18 of 20 |
 
 The figures of release 1.0 are from its whole sign-off runs (run record *Release 1.0*, figures in `runs/signoff.csv`)
 and the own checks of the same `make signoff`. Those of the derivative are from release 1.1's clean run: the
