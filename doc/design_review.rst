@@ -213,7 +213,7 @@ the specification and the interface document.
      - ``desc_data[23:16]`` get new input registers. In release 1.1 the flow's two-corner ECO session read input ports' hold about 10 ps looser at FF than sign-off, and 68 port paths first failed sign-off by up to 2.6 ps.
      - moderate
      - The ECO stage repairs the ports' hold as sign-off reads it, and the new port registers' hold is read in sign-off's timing before the route is accepted.
-     - Sign-off's hold check at FF on ``lze_top_lanes4_eco1``, and the run record of ECO 1 with the correlation before and after.
+     - Sign-off's hold check at FF on ``lze_top_lanes4_eco1``: on the layout of run ``eco1_e2319fd`` every hold item of its slack check passed (worst +4.7 ps). The correlation before and after is in run record *ECO 1: input-port hold in the ECO session*.
    * - E4
      - The released interface called the descriptor bits above the tag reserved and ignored. A driver that carries a sequence number 0x0105 in bits 31:16 would have set limit 5 and had incompressible pages cut.
      - moderate

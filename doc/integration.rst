@@ -74,8 +74,9 @@ release 1.1. What it changes at the ports:
 What stays: the slices (release 1.1's ``lze_slice_lanes4``, its views and GDS), the pins, the pin order, the outline
 and the placement of every released cell, which sign-off's ``frozen`` check compares with release 1.1's final
 layout. The change is a stage on that layout: new cells in free sites beside their connections, new registers on
-leaves of the top's clock tree and in its ``eng_clk`` chains 32 to 34, and the touched nets routed again. The
-cells, timing, chain lengths and power of the ECO's layout are given here once its sign-off run has been made.
+leaves of the top's clock tree and in its ``eng_clk`` chains 32 to 34, and the touched nets routed again. Its layout so far (run record *ECO 1: the layout stage*, not signed off) adds 1,908 cells to
+the top and removes 249, and lengthens the top's ``eng_clk`` chains 32 to 34 to 8,103, 8,106 and 8,273 flops (layout
+of run ``eco1_e2319fd``). Its timing, power and IR drop are given here once its sign-off run has been made.
 
 Outline
 -------
