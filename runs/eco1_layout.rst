@@ -147,3 +147,17 @@ Second repair round                    -147.7 ps         +4.4 ps           3
 
 It added 1,908 cells and removed 249, with 103 hold buffers, routed 3,233 nets again with no router violation, and
 leaves the top at 81,949 cells.
+
+Sign-off's ``equiv`` on that layout (``--only frozen,equiv``) still finds 9 registers whose next states differ from
+the new synthesis::
+
+    FAIL  equiv        5 of 6 items passed, 286 s
+            fail registers: 9 of 24515 registers' next states differ from the synthesised netlist:
+            u_csr.limit_enable_q, u_csr_cdc.hold_rdata[1], u_data_collect.g_slice[0].u_assembler.closed[0], ...
+
+The rebuilt-cone fix brought it from 25 to 9. The remaining 9 agree with the new synthesis on all 8,192 simulated
+patterns, so they differ only where a rare combination holds, such as a ``CTRL`` write, which needs the access, the
+write and one address together. The reuse of a net by equal values is therefore not safe enough: a reused net or an
+unchanged cone end can differ from the synthesis outside the patterns. The next step is to prove each reuse and each
+end judged unchanged (a SAT check of the two cones over the same inputs) before the stage uses it. This session did
+not make it, and the layout is not used for sign-off.
