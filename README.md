@@ -35,8 +35,10 @@ of the derivative's sources, and its layout is a stage on release 1.1's final to
 specification section ECO 1 stage), so releases 1.0 and 1.1 keep their bytes. Sign-off's function checks pass on
 it: lock, design, the bench's twelve runs (with the cut workload at 30.18 bytes a cycle for compression and 61.324
 for decompression against 28.8 and 60.8), coverage and mutants. Its layout routes with no violation, but misses
-setup at SS on the new logic by 147.7 ps in the flow's extracted timing (run record *ECO 1: the layout stage*), and
-sign-off's whole run on it has not been made. Release 1.2 is not made, and the chip still takes release 1.1.
+setup at SS on the new logic by 147.7 ps in the flow's extracted timing, and sign-off's equivalence check still finds
+9 registers whose next states differ from the resynthesis, because the stage reuses released nets by equal
+simulated values, which rare conditions can escape (run record *ECO 1: the layout stage*). Sign-off's whole run on
+it has not been made. Release 1.2 is not made, and the chip still takes release 1.1.
 
 | Target | Limit | `lze_slice` | `lze_top` | `lze_slice_lanes4` | `lze_top_lanes4` | `lze_top_lanes4_eco1` (not signed off) |
 |---|---|---|---|---|---|---|
