@@ -47,8 +47,8 @@ Port               Dir    Width  Clock      Meaning
 =================  =====  =====  =========  ===================================================================
 
 Scan chains 0 to 31 are the slices' own, four per slice (chain 4s + k is chain k of slice s). Chains 32 to 34 are the
-top's ``eng_clk`` chains and chain 35 is its ``reg_clk`` chain. Every chain inverts, because the scan flops have only
-an inverted output.
+top's ``eng_clk`` chains and chain 35 is its ``reg_clk`` chain. The scan flops have only an inverted output, so a
+chain with an odd number of flops inverts the data it shifts and one with an even number does not.
 
 The stream, descriptor and completion ports follow the valid and ready rules of AXI4-Stream. A beat or completion,
 once offered, stays unchanged until it is taken, and no ready output depends on the valid input beside it. Only an
@@ -126,7 +126,8 @@ saturates, the slices take turns in a fixed rotation, so no slice is starved.
 
 A failed job still ends with exactly one ``dout_tlast`` beat. Its output is the bytes of every token before the one
 that failed, for a decompression job. For a compression job its bytes are not defined, but the completion still
-gives their count.
+gives their count. A failed compression job's ``dout_tlast`` beat can come before the rest of its frame has been
+taken, while its completion comes only after the frame's last beat.
 
 Completion
 ~~~~~~~~~~
@@ -172,8 +173,10 @@ The register port is a four-phase handshake. The host sets ``csr_we``, ``csr_add
 ``csr_req``. The block does the access and raises ``csr_ack``, with ``csr_rdata`` valid for a read. The host then
 drops ``csr_req``, and the block drops ``csr_ack``. The host keeps the request's fields stable while ``csr_req`` is
 high and raises it again only after ``csr_ack`` has fallen. With ``eng_clk`` at 900 MHz, ``csr_ack`` rises on the third
-``reg_clk`` edge after the one that first sees ``csr_req`` high, and falls on the first edge that sees it low. The
-access itself is done at one ``eng_clk`` edge between the rise of ``csr_req`` and the rise of ``csr_ack``.
+``reg_clk`` edge after the one that first sees ``csr_req`` high, and falls on the first edge that sees it low. After
+``reg_rst_n`` rises, the ``reg_clk`` half leaves reset at the second ``reg_clk`` edge, and the count starts at the
+first later edge that sees ``csr_req`` high. The access itself is done at one ``eng_clk`` edge between the rise of
+``csr_req`` and the rise of ``csr_ack``.
 
 =======  ===============  ======  ==========  =========================================================
 Offset   Name             Access  Reset       Fields
@@ -229,11 +232,11 @@ changing                           ``JOBS_DONE`` and ``JOBS_FAILED`` count every
 ``cmpl_ready`` held low            Completions wait in the order of their last beats. A slice keeps its job until the
                                    completion is taken, so dispatch stops once every enabled slice holds all the jobs
                                    it may, while the output of the jobs already running goes on.
-ECO 1: a cut job and jobs that     The cut job's completion comes after the completion of every job whose
+ECO 1: a cut job and jobs that     The cut job's completion comes after the completion of every uncut job whose
 end during its discard             ``dout_tlast`` beat was accepted before its cut beat, and after its own cut beat.
-                                   Against jobs whose ``dout_tlast`` beat is accepted after its cut beat, other cut
-                                   jobs among them, the order is free, and their completions are never held until
-                                   the cut job's slice has finished its page.
+                                   Against uncut jobs whose ``dout_tlast`` beat is accepted after its cut beat, and
+                                   against any other cut job, the order is free, and their completions are never held
+                                   until the cut job's slice has finished its page.
 ECO 1: a ``CTRL`` write of         The same rule as for the other ``CTRL`` fields, since a job reads the enable at its
 ``limit_enable`` while jobs run    dispatch. A job whose descriptor is accepted after ``csr_ack`` rose obeys the new
                                    value, and a job whose frame's first beat was accepted before ``csr_req`` rose
@@ -370,11 +373,12 @@ output rate of eight bytes a cycle, so the other slices' beats are never held up
 
 A cut job takes its place in the completion order when its cut beat has been accepted and its slice has finished
 the page, not at the cut beat alone, because the slice only reports its own status at the end of the page. Its
-completion therefore comes after the completions of every job whose ``dout_tlast`` beat was accepted before its cut
-beat, and never before its cut beat. Against jobs whose ``dout_tlast`` beat is accepted after its cut beat the order
-is free. This is the one exception to the rule of section Completion that completions leave in the order of the
-``dout_tlast`` beats. A completion still never leaves before its job's ``dout_tlast`` beat, and it never waits for
-``dout_`` once that beat has been accepted, so a host may hold ``dout_tready`` low while it waits for a completion.
+completion therefore comes after the completions of every uncut job whose ``dout_tlast`` beat was accepted before
+its cut beat, and never before its cut beat. Against uncut jobs whose ``dout_tlast`` beat is accepted after its cut
+beat, and against any other cut job, the order is free. This is the one exception to the rule of section Completion
+that completions leave in the order of the ``dout_tlast`` beats. A completion still never leaves before its job's
+``dout_tlast`` beat, and it never waits for ``dout_`` once that beat has been accepted, so a host may hold
+``dout_tready`` low while it waits for a completion.
 
 At the cut beat the host sees ``limit`` full beats ending with ``dout_tlast``. The job was either cut or fits in
 exactly ``limit`` full beats, and only the completion tells which. For a cut job the completion comes when the slice

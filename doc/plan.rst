@@ -44,7 +44,8 @@ written and trails the write pointer, so loading and compressing overlap. The ha
 positions every cycle (a *group*), whatever the data. Each lane looks up one candidate in the dictionary and inserts its
 own position. Match select checks the candidate against the six bytes stored with it, parses greedily, and extends
 six-byte matches from the page buffer. The token packer turns tokens into bytes in the staging memory, back-patches the
-flag words and shared nibbles there, and releases finished words to the output.
+flag words and shared nibbles there, and releases finished words to the output. A page ends once the parse has
+coded its last byte, which can come before the last group when a match reaches the page end.
 
 The compressed output is a function of the page alone. Stalls, backpressure and other slices change only when bytes
 appear, never which bytes. The rules below are exact, and the reference model (``model/``) follows them to the byte.
@@ -303,8 +304,9 @@ Code    Name         Cause
 5       frame        A compression frame of other than 4096 bytes
 ======  ===========  =========================================================================
 
-After an error the slice still accepts the rest of the frame up to its last beat, returns the credits and discards
-the bytes. It then ends the output with a last word and sends ``done_``. The bytes already sent stay sent, and the
+After an error the slice still accepts the rest of the frame up to its last beat, returns the credits, discards the
+bytes and then sends ``done_``. The output ends with a last word after the frame's last beat for a decompression
+error, and as soon as the fault is seen for a compression frame. The bytes already sent stay sent, and the
 completion gives their count. The slice never writes outside its page buffer and never waits for input that the
 frame will not bring.
 
@@ -396,10 +398,10 @@ Edge   Stage
 
 This leaves three cycles of margin against the limit of 9. The slice bench measures 6 (run ``test=workload``).
 
-Per-page overhead in compression. A page takes 4096 / ``HASH_LANES`` cycles of hashing, 1,366 at three lanes, and
-the stream fills it in 128 cycles. Every cycle between pages costs throughput. For the slice figure of 0.95 the
-overhead must stay under 1366 x (1/0.95 - 1), about 72 cycles at three lanes (53 at four), and for the block figure
-of 0.9 under about 150 (110 at four). We budget it as:
+Per-page overhead in compression. A page takes at most 4096 / ``HASH_LANES`` cycles of hashing, 1,366 at three lanes,
+and the stream fills it in 128 cycles. Every cycle between pages costs throughput. For the slice figure of 0.95 the
+overhead must stay under 1366 x (1/0.95 - 1), about 72 cycles at three lanes (53 at four), and for the block figure of
+0.9 under about 150 (110 at four). We budget it as:
 
 ================================================  =======
 Item                                              Cycles
@@ -757,8 +759,9 @@ Scan
 
 Every flop except the synchronizer stages is a rising-edge ``SDFH`` scan flop, swapped in after the floorplan. Each
 slice has four chains, stitched by location, and the top has three ``eng_clk`` chains and one ``reg_clk`` chain, so no
-chain mixes clocks and none ends on a synchronizer's first stage. ``SDFH`` has only an inverted output, so every chain
-inverts. The slices' chains go straight to the top's scan ports. The clock gates' test enable is ``scan_en``.
+chain mixes clocks and none ends on a synchronizer's first stage. ``SDFH`` has only an inverted output, so a chain
+with an odd number of flops inverts the data it shifts and one with an even number does not. The slices' chains go
+straight to the top's scan ports. The clock gates' test enable is ``scan_en``.
 
 At the top the chains are stitched a second time once the clock tree stands. Each chain keeps its strip of flops,
 but takes them leaf by leaf of the tree (the buffer or clock gate that drives the clock pins), so that most shift
@@ -984,7 +987,7 @@ The stage then works as follows, and writes its figures to ``reports/eco1.change
   than 24 pins do not pull.
 * Repair touches only the new cells: the released cells keep their sizes and places (``dont_touch`` and the layout
   tool's ECO options in ``tools/``). Slew and setup are repaired first, then hold, with the input ports read as
-  sign-off reads them (section ECO 1 port hold below).
+  sign-off reads them (run record *ECO 1: input-port hold in the ECO session*).
 * The nets whose pins changed lose their wires and are routed again, globally and in detail, within M2 to M7. The
   stage stops on any router violation, and extracts the result.
 
