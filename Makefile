@@ -40,7 +40,7 @@ CI_STEPS_LANES4 := ci-signoff-lze_slice_lanes4 ci-signoff-lze_top_lanes4 ci-earl
 # Coverage joined at the RTL freeze (specification, section RTL freeze)
 SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-signoff-% ci-early-lze_slice ci-early-lze_top check-floorplan-lze_slice
+.PHONY: ci ci-signoff-% ci-early-lze_slice ci-early-lze_top check-floorplan-lze_slice check-floorplan-lze_top
 ci:
 	@mkdir -p build/ci; rm -f build/ci/*.summary; \
 	run_steps() { group=$$1; shift; \
@@ -85,5 +85,5 @@ ci-early-lze_slice: place-lze_slice
 ci-early-lze_top: synth-lze_top
 	signoff run signoff/lze_top.toml --early build/synth/lze_top/lze_top.v --out build/signoff/ci-early-lze_top
 
-check-floorplan-lze_slice:
-	$(MAKE) --no-print-directory check-floorplan LEVEL=lze_slice
+check-floorplan-lze_slice check-floorplan-lze_top: check-floorplan-%:
+	$(MAKE) --no-print-directory check-floorplan LEVEL=$*

@@ -112,7 +112,7 @@ ECO1_HELD := -o build/flow/lze_top/6_final.odb -o build/flow/lze_top/6_final.gds
 ECO1_VIEW_MAKE = $(ECO1_MAKE) $(ECO1_HELD)
 ECO1_BUILT := ECO 1 of the four-lane top, its sources patched by eco/lanes4 and eco/eco1 in build/eco1/tree and its layout made by make eco1-final
 
-.PHONY: eco1-view eco1-own-checks eco1-handoff eco1-handoff-check eco1-handoff-compare eco1-cell-report eco1-picture
+.PHONY: eco1-view eco1-check-floorplan eco1-own-checks eco1-handoff eco1-handoff-check eco1-handoff-compare eco1-cell-report eco1-picture
 eco1-view: $(ECO1_FLOW)/eco1_final.gds
 	@mkdir -p $(ECO1_VIEW)/lze_top/logs $(ECO1_VIEW)/lze_top/reports $(ECO1_TREE)/build/handoff
 	@ln -sfn $(abspath $(ECO1_SLICE)) $(ECO1_VIEW)/lze_slice
@@ -120,6 +120,10 @@ eco1-view: $(ECO1_FLOW)/eco1_final.gds
 	@ln -sf $(abspath $(ECO1_FLOW))/eco1.def $(ECO1_VIEW)/lze_top/5_3_eco.def
 	@ln -sfn $(abspath $(LANES4_TREE))/build/handoff/lze_slice $(ECO1_TREE)/build/handoff/lze_slice
 	@echo "eco1: the ECO's final top and release 1.1's slice stand in $(ECO1_VIEW)"
+
+# The floorplan check of the ECO's final top: outline, notch, channels, pins, taps and layers
+eco1-check-floorplan: eco1-view
+	@$(ECO1_VIEW_MAKE) -o build/flow/lze_top/3_place.odb check-floorplan LEVEL=lze_top CHECK_FLOORPLAN_STAGES=6_final:floorplan
 
 # The own checks of the ECO's top with the released slices: flat timing in both modes, the clock report, the
 # shift simulation through all 36 chains, the reset check on the ECO's RTL, the cell list and the SLVT share

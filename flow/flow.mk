@@ -111,10 +111,13 @@ floorplan_check = $(call flow_environment,$(1)) CHECK_SETTINGS="$(abspath $(2))"
   CHECK_DEF="$(abspath $(FLOW_BUILD)/$(1)/$(3).def)" CHECK_STAGE=$(4) \
   openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
 
+# A layout stage in place of the floorplan and placement, such as an ECO's final top, is checked as a floorplan
+CHECK_FLOORPLAN_STAGES ?= 2_floorplan:floorplan 3_place:placed
+
 .PHONY: check-floorplan check-floorplan-selftest
 check-floorplan: $(FLOW_BUILD)/$(LEVEL)/3_place.odb
 	@status=0; \
-	for stage in 2_floorplan:floorplan 3_place:placed; do \
+	for stage in $(CHECK_FLOORPLAN_STAGES); do \
 	  log=$(FLOW_BUILD)/$(LEVEL)/logs/check_$${stage%%:*}.log; \
 	  $(call floorplan_check,$(LEVEL),flow/$(LEVEL)/setup.tcl,$${stage%%:*},$${stage##*:}) > $$log 2>&1 || status=1; \
 	  grep -E "^(PASS|FAIL|check:)" $$log || { tail -n 20 $$log; status=1; }; \

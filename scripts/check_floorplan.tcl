@@ -253,12 +253,39 @@ if {[info exists notch_fraction]} {
     set channel_bottom [lindex $lower_edges 0]
     set channel_top [lindex $upper_edges 0]
     set width [to_um [expr {$channel_top - $channel_bottom}]]
-    if {$width <= 0 || $width > $channel_um} {
-      lappend faults "a channel of $width um"
-    }
   }
   verdict [expr {[llength $faults] == 0}] slices_face_channel \
     "[llength $macros] slices, [llength $lower_edges] lower and [llength $upper_edges] upper pin-edge heights [lrange $faults 0 3]"
+
+  # Every channel, the one between the rows and those between the slices of
+  # each row, is wider than nothing and at most channel_um
+  set widths {}
+  if {[info exists channel_top]} {
+    lappend widths [list horizontal $width]
+  }
+  foreach side {north south} {
+    set spans {}
+    foreach inst $macros {
+      if {[pin_side $inst] eq $side} {
+        lappend spans [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+      }
+    }
+    set spans [lsort -integer -index 0 $spans]
+    for {set i 1} {$i < [llength $spans]} {incr i} {
+      lappend widths [list "vertical $side-facing $i" \
+        [to_um [expr {[lindex $spans $i 0] - [lindex $spans [expr {$i - 1}] 1]}]]]
+    }
+  }
+  set wide {}
+  foreach item $widths {
+    lassign $item name channel_width
+    if {$channel_width <= 0 || $channel_width > $channel_um + 1e-6} {
+      lappend wide [format "%s %.3f um" $name $channel_width]
+    }
+  }
+  set measured [lsort -real -unique [lmap item $widths {format %.3f [lindex $item 1]}]]
+  verdict [expr {[llength $widths] > 0 && [llength $wide] == 0}] channel_width \
+    "[llength $widths] channels of $measured um against at most $channel_um um, [llength $wide] over [lrange $wide 0 3]"
 
   set upper_end 0
   foreach inst $macros {

@@ -63,12 +63,13 @@ signoff:
 	step "layout lze_slice$(signoff_suffix_$(build))" build_make route-lze_slice gds-lze_slice views-lze_slice \
 	  && slice_built=1 || slice_built=0; \
 	step "layout lze_top$(signoff_suffix_$(build))" build_make route-lze_top gds-lze_top views-lze_top check-bumps-lze_top \
+	  check-floorplan-lze_top \
 	  && top_built=1 || top_built=0; \
 	if [ $$slice_built = 1 ]; then step "signoff lze_slice$(signoff_suffix_$(build))" signoff_level lze_slice$(signoff_suffix_$(build)); fi; \
 	if [ $$top_built = 1 ]; then step "signoff lze_top$(signoff_suffix_$(build))" signoff_level lze_top$(signoff_suffix_$(build)); fi; \
 	for check in $(OWN_CHECKS); do step $${check}$(signoff_suffix_$(build)) build_make $$check; done; ) \
 	$(if $(filter eco1,$(SIGNOFF_BUILDS)),\
-	step "layout lze_top_lanes4_eco1" $(MAKE) --no-print-directory eco1-view check-eco1-frozen \
+	step "layout lze_top_lanes4_eco1" $(MAKE) --no-print-directory eco1-view check-eco1-frozen eco1-check-floorplan \
 	  && step "signoff lze_top_lanes4_eco1" signoff_level lze_top_lanes4_eco1; \
 	step "own checks lze_top_lanes4_eco1" $(MAKE) --no-print-directory eco1-own-checks;) \
 	echo; cat $(OWN_DIR)/signoff.summary; \

@@ -9,20 +9,25 @@ set slice_width [to_um [$slice getWidth]]
 set slice_height [to_um [$slice getHeight]]
 # The slices' pins sit on the M3 tracks of the slice (0.036 um pitch), so each
 # slice's x must be a multiple of that pitch as well as of the site: 0.108 um.
-# The spine and the step from slice to slice are rounded to it; the channel is
-# the step less the slice.
+# The step from slice to slice is the largest multiple of it that keeps the
+# channel, the step less the slice, at most channel_um wide.
 set slice_pitch 0.108
-set spine [expr {round($spine_um / $slice_pitch) * $slice_pitch}]
-set slice_step [expr {ceil(($slice_width + $channel_um) / $slice_pitch - 1e-6) * $slice_pitch}]
+set slice_step [expr {floor(($slice_width + $channel_um) / $slice_pitch + 1e-6) * $slice_pitch}]
 set channel [expr {$slice_step - $slice_width}]
 set margin $core_margin_um
+if {$channel > $channel_um + 1e-6} {
+  error "floorplan: the channel of [format %.3f $channel] um is wider than $channel_um um"
+}
 
-# The outline is fixed; the slices, spine and channels must fill its width
+# The outline is fixed; the west spine takes what the slices and channels
+# leave of its width, and must be on the slice pitch and at least spine_um
 set die_width $die_width_um
 set die_height $die_height_um
-if {abs($spine + 5 * $slice_width + 4 * $channel + $margin - $die_width) > 1e-3} {
-  error "floorplan: the spine, five slices and four channels take\
-    [expr {$spine + 5 * $slice_width + 4 * $channel + $margin}] um of the fixed width $die_width um"
+set spine [expr {round(($die_width - $margin - 5 * $slice_width - 4 * $channel) * 1000) / 1000.0}]
+set spine_pitches [expr {$spine / $slice_pitch}]
+if {abs($spine_pitches - round($spine_pitches)) > 1e-6 || $spine < $spine_um} {
+  error "floorplan: the spine of $spine um left by five slices and four channels in the fixed width\
+    $die_width um is not a multiple of $slice_pitch um of at least $spine_um um"
 }
 if {abs($die_width / $die_height - $die_ratio) > 0.01} {
   error "floorplan: the outline's ratio [expr {$die_width / $die_height}] is not $die_ratio"
@@ -79,10 +84,18 @@ placement_blockage $upper_end $upper_bottom [expr {$x1 - $margin}] [expr {$notch
 
 # Pins: streams, descriptors and completions on the west edge around the
 # channel, the register port, clocks, resets and scan on the south edge,
-# with eng_clk under the vertical channel nearest the middle
+# with eng_clk under the vertical channel nearest the middle. They stay at
+# the fixed places of the block's interface: the west run from
+# west_pin_start_um, whose middle must lie in the channel, and eng_clk at
+# clock_pin_x_um, which must lie under that vertical channel.
 set west [ports_in_order {din_* desc_* cmpl_ready dout_tready cmpl_* dout_* din_tready desc_ready}]
-set channel_y [expr {($lower_top + $upper_bottom) / 2}]
-place_pins_on_edge $west west [lindex $west [expr {[llength $west] / 2}]] $channel_y $west_pin_layer $pin_pitch_tracks
+lassign [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $west_pin_layer]] west_grid
+lassign [$west_grid getGridPatternY 0] west_origin west_count west_step
+set west_middle [expr {$west_pin_start_um + ([llength $west] - 1) / 2.0 * $pin_pitch_tracks * [to_um $west_step]}]
+if {$west_middle < $lower_top || $west_middle > $upper_bottom} {
+  error "floorplan: the west pins' middle at $west_middle um is outside the channel from $lower_top to $upper_bottom um"
+}
+place_pins_on_edge $west west [lindex $west 0] $west_pin_start_um $west_pin_layer $pin_pitch_tracks
 source [file join $flow_dir $design_name port_cones.tcl]
 port_cone_region [ports_in_order $port_cone_ports] $port_cone_depth $margin [expr {$spine - $margin}] $port_cone_density
 
@@ -92,11 +105,15 @@ for {set gap 1} {$gap <= 4} {incr gap} {
   set gap_x [expr {$spine + $gap * $slice_width + ($gap - 0.5) * $channel}]
   if {abs($gap_x - $die_width / 2) < $best_gap} {
     set best_gap [expr {abs($gap_x - $die_width / 2)}]
-    set clock_x $gap_x
+    set clock_gap $gap
   }
 }
+set gap_west [expr {$spine + $clock_gap * $slice_width + ($clock_gap - 1) * $channel}]
+if {$clock_pin_x_um < $gap_west || $clock_pin_x_um > $gap_west + $channel} {
+  error "floorplan: eng_clk at $clock_pin_x_um um is not under the channel from $gap_west um"
+}
 check_all_ports_listed [concat $west $south_pins]
-place_pins_on_edge $south_pins south eng_clk $clock_x $south_pin_layer $pin_pitch_tracks
+place_pins_on_edge $south_pins south eng_clk $clock_pin_x_um $south_pin_layer $pin_pitch_tracks
 
 # Taps in every row segment, channels included
 insert_taps $tap_master_pattern $tap_distance_um $tap_reach_um $macro_halo_um

@@ -18,6 +18,10 @@ set macro_halo_um 1.0
 set west_pin_layer M4
 set south_pin_layer M5
 set pin_pitch_tracks 2
+# The pins are the block's interface and stay where the chip routes to them:
+# the west run starts at y = 168.780 um and eng_clk is at x = 279.612 um
+set west_pin_start_um 168.780
+set clock_pin_x_um 279.612
 
 # Layers: signals M2-M7, supply up to M9
 set signal_layers M2-M7
