@@ -9,6 +9,7 @@ export FLOW_HOME PDK_ROOT
 
 include tools/tools.mk
 include flow/synth.mk
+include scripts/eco/eco.mk
 include flow/flow.mk
 include flow/handoff.mk
 include flow/derivative.mk
@@ -33,7 +34,7 @@ help:
 CI_STEPS := model-test check-tools-selftest \
             ci-signoff-lze_slice ci-signoff-lze_top \
             place-lze_slice equiv-lze_slice-flow check-floorplan-lze_slice check-floorplan-selftest \
-            ci-early-lze_slice ci-early-lze_top
+            ci-early-lze_slice ci-early-lze_top check-cone-patch check-cone-patch-selftest
 CI_STEPS_LANES4 := ci-signoff-lze_slice_lanes4 ci-signoff-lze_top_lanes4 ci-early-lze_slice_lanes4 ci-early-lze_top_lanes4 \
                    ci-signoff-lze_top_lanes4_eco1
 

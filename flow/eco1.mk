@@ -56,8 +56,8 @@ $(ECO1_FLOW)/patch.inputs: flow-content eco1-netlist
 	$(call flow_stamp,scripts/eco/cone_patch.py $(ECO1_OLD_NETLIST) $(ECO1_NETLIST) $(ECO1_START)/6_final.v \
 	  $(ECO1_SLICE)/views/lze_slice.lef $(KIT_LIB_SS),patch)
 
-$(ECO1_PATCH): $(ECO1_FLOW)/patch.inputs
-	$(PYTHON) scripts/eco/cone_patch.py --old $(ECO1_OLD_NETLIST) --new $(ECO1_NETLIST) \
+$(ECO1_PATCH): $(ECO1_FLOW)/patch.inputs $(ECO_VENV)/.installed
+	$(ECO_PYTHON) scripts/eco/cone_patch.py --old $(ECO1_OLD_NETLIST) --new $(ECO1_NETLIST) \
 	  --layout $(ECO1_START)/6_final.v --block-lef $(ECO1_SLICE)/views/lze_slice.lef \
 	  $(addprefix --liberty ,$(KIT_LIB_SS)) --out $@ --report $(ECO1_FLOW)/eco_patch.rpt
 eco1-patch: $(ECO1_PATCH)
