@@ -2,3 +2,8 @@
 # already meet the hold margin get no padding, and placed cells are neither moved nor placed again
 set eco_setup_options {-skip_cell_moves -skip_placing_again}
 set eco_hold_options {-hold_missed_only -skip_cell_moves -skip_placing_again}
+
+# The ECO's new cells are a few hundred square microns on a block of 15,000, so setup repair may spend area for
+# slack. At the tool's default trade it stopped on the first ECO 1 layout of the 11.934 um channels with 171
+# endpoints short by up to 343 ps and 44,410 um2 free (RSZ-9933, which names this setting).
+set_opt_config -area_per_period 30 -effort high
