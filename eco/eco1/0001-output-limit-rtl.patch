@@ -17,10 +17,12 @@ including the job's last word. Taking a word and the byte enables are as release
 The cut bit rides above the released bits of the conveyor and the output queue. The acceptance of a
 cut beat does not end its job. The data collection keeps a wait flag for the cut job's slice until
 the slice's done_ record is at the completion queue, and then puts the job's end into the released
-end register, in a cycle without an uncut job's accepted last beat and lowest slice first. A record
+end register, lowest slice first. An uncut job's last beat accepted in the same cycle has its end
+held for one cycle, and no cut end goes while one is held, so dout_tready reaches only the end
+register's valid bit and the hold flag. A record
 counts from the cycle in which it arrives, since the end reaches the order a cycle later, when the
 record is present. The completion queue's order queue keeps its released logic. The acceptance of
-a cut beat is registered before its slice is decoded, to keep dout_tready's path short. The
+a cut beat is registered before its slice is decoded, also to keep dout_tready's path short. The
 completion queue marks the slice as cut from the flag until the record leaves for the staging
 register, which keeps the mark, and the record then takes status 6, unless the slice reported an
 error, and 64 x limit bytes on its way from the staging register to the port register.
@@ -194,8 +196,8 @@ diff -ruN a/rtl/lze_data_collect.v b/rtl/lze_data_collect.v
 -// already on their way.
 +// already on their way. The last beat of a job cut to its output limit carries a cut bit.
 +// Such a job ends only once its cut beat has been accepted and its slice's done_ record has
-+// reached the completion queue, and its end then takes the place of an uncut job's end in a
-+// free cycle.
++// reached the completion queue. Its end then goes into the end register, and an uncut job's
++// end accepted in the same cycle waits one cycle.
  
  module lze_data_collect #(
    parameter WORDS = 8,
@@ -274,7 +276,7 @@ diff -ruN a/rtl/lze_data_collect.v b/rtl/lze_data_collect.v
          end
        end
  
-@@ -314,22 +327,60 @@
+@@ -314,22 +327,67 @@
      end
    endgenerate
  
@@ -292,10 +294,14 @@ diff -ruN a/rtl/lze_data_collect.v b/rtl/lze_data_collect.v
 +  wire [7:0] cut_accepted = cut_taken_q ? (8'd1 << cut_taken_slice_q) : 8'd0;
 +
 +  // A record counts from the cycle in which it arrives. The end chosen here enters the order
-+  // a cycle later, when that record is present.
++  // a cycle later, when that record is present. A waiting cut end goes before an uncut last
++  // beat accepted in the same cycle, whose end is held for one cycle, so that dout_tready
++  // does not reach the choice.
++  reg        end_held_q;
++
 +  wire [7:0] cut_ready = cut_wait_q & (record_present | done_valid);
 +  wire [7:0] cut_first = cut_ready & (~cut_ready + 8'd1);
-+  wire       cut_end = !last_accepted && (cut_ready != 8'd0);
++  wire       cut_end = !end_held_q && (cut_ready != 8'd0);
 +
 +  reg [2:0] cut_slice;
 +
@@ -309,18 +315,21 @@ diff -ruN a/rtl/lze_data_collect.v b/rtl/lze_data_collect.v
 +    end
 +  end
 +
-+  // An uncut job's last beat goes first, and a waiting cut end takes the next free cycle
++  // A held end goes first, then a waiting cut end. cut_taken_slice_q holds the head's slice of
++  // the cycle before, which is also the held end's slice.
    reg       tlast_valid_q;
    reg [2:0] tlast_slice_q;
  
    always @(posedge clk) begin
      if (!rst_n) begin
        tlast_valid_q <= 1'b0;
++      end_held_q    <= 1'b0;
 +      cut_taken_q   <= 1'b0;
 +      cut_wait_q    <= 8'd0;
      end else begin
 -      tlast_valid_q <= out_pop && dout_tlast;
-+      tlast_valid_q <= last_accepted || cut_end;
++      tlast_valid_q <= last_accepted || cut_end || end_held_q;
++      end_held_q    <= last_accepted && (cut_end || end_held_q);
 +      cut_taken_q   <= out_pop && dout_tlast && head_cut;
 +      cut_wait_q    <= (cut_wait_q | cut_accepted) & ~(cut_end ? cut_first : 8'd0);
      end
@@ -328,7 +337,7 @@ diff -ruN a/rtl/lze_data_collect.v b/rtl/lze_data_collect.v
  
    always @(posedge clk) begin
 -    tlast_slice_q <= head[2:0];
-+    tlast_slice_q     <= cut_end ? cut_slice : head[2:0];
++    tlast_slice_q     <= cut_end ? cut_slice : end_held_q ? cut_taken_slice_q : head[2:0];
 +    cut_taken_slice_q <= head[2:0];
    end
  
