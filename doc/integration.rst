@@ -93,14 +93,14 @@ Nothing of the block lies in the notch. The abstract blocks every layer from M1 
 so the chip routes nothing across the block, and the notch is free for the PHY macro.
 
 Inside, five slices stand in a lower row and three in an upper row, mirrored so that every slice's pins face the one
-horizontal channel between the rows. The channels are 12.042 um wide, the west spine 24.948 um and the south strip
+horizontal channel between the rows. The channels are 11.934 um wide, the west spine 25.380 um and the south strip
 53.190 um.
 
 =========  =====  ====================================  ==============  ===========
 Slices     Row    Origin x (um)                         Origin y (um)   Orientation
 =========  =====  ====================================  ==============  ===========
-0 to 4     lower  24.948 + 130.356 s                    53.190          N
-5 to 7     upper  24.948 + 130.356 (s - 5)              240.192         FS
+0 to 4     lower  25.380 + 130.248 s                    53.190          N
+5 to 7     upper  25.380 + 130.248 (s - 5)              240.084         FS
 =========  =====  ====================================  ==============  ===========
 
 The slice is a 118.314 by 174.960 um rectangle (aspect 1.479). It is only ever placed inside the top, and its views

@@ -642,9 +642,12 @@ top), notched from x = 432.378 um and y = 249.210 um.
 
 Five slices form the lower row across the full width (slices 0 to 4 from west to east) and three form the upper row
 in the west part (slices 5 to 7). The upper row is mirrored so that every pin edge faces the one horizontal channel,
-where the trunk, the beat assembly and the merge run. The channel is 11.988 um, the widest whole number of placement
-sites under 12 um. Cells of the top sit only in the channels, the west spine and the south strip. The channel rows
-are closed by slices at both ends, so the floorplan script puts taps into every channel row segment itself.
+where the trunk, the beat assembly and the merge run. The slices' pins stand on their M3 tracks, so the step from
+slice to slice is a multiple of 0.108 um, the common multiple of the site and the M3 pitch. The step is 130.248 um,
+the largest such multiple that keeps the channel at most 12 um, and every channel, between the rows and between the
+slices, is 11.934 um wide. The west spine takes what the slices and channels leave of the fixed width, 25.380 um.
+Cells of the top sit only in the channels, the west spine and the south strip. The channel rows are closed by slices
+at both ends, so the floorplan script puts taps into every channel row segment itself.
 
 The streams, descriptors and completions are on the west edge, and the register port, clocks, resets and scan pins on
 the south edge. Slices route on M1 to M5, so the top's signals cross them on M6 and M7. M8 and M9 carry only power.
