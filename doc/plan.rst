@@ -902,11 +902,13 @@ them, up to and including the job's own last word.
   a cut job it is the later of the cut beat's acceptance and the arrival of its slice's ``done_`` record at the
   completion queue, which shows that the slice has finished the page. A compression job is alone on its slice, so
   the record then present is its own. A cut job's end waits in a flag of its slice beside the output queue, and
-  then goes into the collection's released end register, which the order queue reads one entry a cycle. Where
-  several cut ends wait, the lowest slice goes first. An uncut job's last beat accepted in the cycle of a cut end has
-  its end held for one cycle, and no cut end goes while one is held, so ``dout_tready`` reaches only the end
-  register's valid bit and the hold flag. With the enable at 0 no cut end exists, and the ends are as released. The
-  order queue itself keeps its released logic.
+  then goes into the collection's released end register, which the order queue reads one entry a cycle. The
+  flags and the records that arrive come from every column, so they are registered once as ready flags before the
+  choice, and a cut job's completion leaves a cycle later for it. Where several cut ends wait, the lowest slice
+  goes first. An uncut job's last beat accepted in the cycle of a cut end has its end held for one cycle, and no
+  cut end goes while one is held, so ``dout_tready`` reaches only the end register's valid bit and the hold flag.
+  With the enable at 0 no cut end exists, and the ends are as released. The order queue itself keeps its released
+  logic.
 * Completion record. The completion queue keeps each slice's limit from its dispatch, and a cut bit for each slice,
   set while the cut job's end waits and cleared when the job's record leaves for the staging register. As the record
   leaves, the set cut bit makes the status 6 unless the slice reported an error, and ``bytes`` 64 x the limit. The

@@ -17,11 +17,12 @@ including the job's last word. Taking a word and the byte enables are as release
 The cut bit rides above the released bits of the conveyor and the output queue. The acceptance of a
 cut beat does not end its job. The data collection keeps a wait flag for the cut job's slice until
 the slice's done_ record is at the completion queue, and then puts the job's end into the released
-end register, lowest slice first. An uncut job's last beat accepted in the same cycle has its end
-held for one cycle, and no cut end goes while one is held, so dout_tready reaches only the end
-register's valid bit and the hold flag. A record
-counts from the cycle in which it arrives, since the end reaches the order a cycle later, when the
-record is present. The completion queue's order queue keeps its released logic. The acceptance of
+end register, lowest slice first. A record counts from the cycle in which it arrives: the wait
+flags and that cycle's records, which come from every column, are registered as ready flags, and
+the end is chosen from those a cycle later, when the record is present. An uncut job's last beat
+accepted in the cycle of a cut end has its end held for one cycle, and no cut end goes while one
+is held, so dout_tready reaches only the end register's valid bit and the hold flag. The
+completion queue's order queue keeps its released logic. The acceptance of
 a cut beat is registered before its slice is decoded, also to keep dout_tready's path short. The
 completion queue marks the slice as cut from the flag until the record leaves for the staging
 register, which keeps the mark, and the record then takes status 6, unless the slice reported an
@@ -276,7 +277,7 @@ diff -ruN a/rtl/lze_data_collect.v b/rtl/lze_data_collect.v
          end
        end
  
-@@ -314,22 +327,67 @@
+@@ -314,22 +327,70 @@
      end
    endgenerate
  
@@ -293,15 +294,16 @@ diff -ruN a/rtl/lze_data_collect.v b/rtl/lze_data_collect.v
 +
 +  wire [7:0] cut_accepted = cut_taken_q ? (8'd1 << cut_taken_slice_q) : 8'd0;
 +
-+  // A record counts from the cycle in which it arrives. The end chosen here enters the order
-+  // a cycle later, when that record is present. A waiting cut end goes before an uncut last
-+  // beat accepted in the same cycle, whose end is held for one cycle, so that dout_tready
-+  // does not reach the choice.
++  // A record counts from the cycle in which it arrives, and the ready flags register that
++  // cycle's flags and records, which come from every column. A waiting cut end goes before an
++  // uncut last beat accepted in the same cycle, whose end is held for one cycle, so that
++  // dout_tready does not reach the choice.
 +  reg        end_held_q;
++  reg  [7:0] cut_ready_q;
 +
-+  wire [7:0] cut_ready = cut_wait_q & (record_present | done_valid);
-+  wire [7:0] cut_first = cut_ready & (~cut_ready + 8'd1);
-+  wire       cut_end = !end_held_q && (cut_ready != 8'd0);
++  wire [7:0] cut_first = cut_ready_q & (~cut_ready_q + 8'd1);
++  wire       cut_end = !end_held_q && (cut_ready_q != 8'd0);
++  wire [7:0] cut_wait_next = (cut_wait_q | cut_accepted) & ~(cut_end ? cut_first : 8'd0);
 +
 +  reg [2:0] cut_slice;
 +
@@ -326,12 +328,14 @@ diff -ruN a/rtl/lze_data_collect.v b/rtl/lze_data_collect.v
 +      end_held_q    <= 1'b0;
 +      cut_taken_q   <= 1'b0;
 +      cut_wait_q    <= 8'd0;
++      cut_ready_q   <= 8'd0;
      end else begin
 -      tlast_valid_q <= out_pop && dout_tlast;
 +      tlast_valid_q <= last_accepted || cut_end || end_held_q;
 +      end_held_q    <= last_accepted && (cut_end || end_held_q);
 +      cut_taken_q   <= out_pop && dout_tlast && head_cut;
-+      cut_wait_q    <= (cut_wait_q | cut_accepted) & ~(cut_end ? cut_first : 8'd0);
++      cut_wait_q    <= cut_wait_next;
++      cut_ready_q   <= cut_wait_next & (record_present | done_valid);
      end
    end
  
