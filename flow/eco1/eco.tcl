@@ -71,12 +71,15 @@ foreach flop $eco_flops {
   lappend new_flops [list $inst $clock_source]
 }
 set old_drivers {}
+set endpoint_pull 8.0
+set endpoint_weights [dict create]
 foreach rewire $eco_rewires {
   lassign $rewire inst_name pin net_name
   set inst [eco_inst $inst_name]
   if {$inst eq "NULL"} {
     error "eco: the database has no instance $inst_name"
   }
+  dict set endpoint_weights [[eco_net $net_name] getName] $endpoint_pull
   set iterm [$inst findITerm $pin]
   set old_net [$iterm getNet]
   if {$old_net ne "NULL" && [$old_net getFirstOutput] ne "NULL"} {
@@ -90,20 +93,38 @@ puts "eco1: [llength $eco_gates] gates and [llength $eco_flops] registers added,
   rewired, [llength $removed] cells left without loads removed"
 
 # Places of the new cells from their data connections. Clock, scan and reset-like nets of many pins do not pull.
+# The net into a rewired released pin pulls as hard as endpoint_pull connections, so the last gate of a changed
+# cone stands by its register: at the mean of its inputs, the completion record's patch gates stood some 250 um
+# from the port register and missed setup from cmpl_ready by 50 ps on the second layout on these channels.
 set skip_nets [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK" || [string match scan_en* [$net getName]]} {
     dict set skip_nets [$net getName] 1
   }
 }
-set targets [connection_targets $new_insts $skip_nets 24]
+set targets [connection_targets $new_insts $skip_nets 24 $endpoint_weights]
+
+# A gate whose every net is new or wide, such as an inverter from a released net of many loads to 26 new gates,
+# takes its place from all its nets
+set unplaced [lmap inst $new_insts {expr {[dict exists $targets [$inst getName]] ? [continue] : $inst}}]
 foreach inst $new_insts {
-  if {![dict exists $targets [$inst getName]]} {
-    error "eco: [$inst getName] has no placed connection"
+  if {[dict exists $targets [$inst getName]]} {
+    lassign [dict get $targets [$inst getName]] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
   }
-  lassign [dict get $targets [$inst getName]] x y
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
+}
+if {[llength $unplaced] > 0} {
+  set targets [connection_targets $unplaced $skip_nets 1000000]
+  foreach inst $unplaced {
+    if {![dict exists $targets [$inst getName]]} {
+      error "eco: [$inst getName] has no placed connection"
+    }
+    lassign [dict get $targets [$inst getName]] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  puts "eco1: [llength $unplaced] new cells placed by nets of any fanout"
 }
 
 # Each new register takes the clock leaf and the scan-enable leaf of the released flop on the same clock source
@@ -172,7 +193,7 @@ foreach item $new_flops {
 puts "eco1: $inserted new registers on clock leaves and in the chains"
 
 set new_gates [lmap inst $new_insts {expr {[lsearch -exact $new_flop_insts $inst] < 0 ? $inst : [continue]}}]
-set targets [connection_targets $new_gates $skip_nets 24]
+set targets [connection_targets $new_gates $skip_nets 24 $endpoint_weights]
 foreach inst $new_gates {
   if {[dict exists $targets [$inst getName]]} {
     lassign [dict get $targets [$inst getName]] x y

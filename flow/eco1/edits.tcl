@@ -136,8 +136,8 @@ proc pin_point {iterm} {
 
 # Places of the new cells: each at the mean of the pins that it connects to, taking placed cells' pins as they
 # stand and new cells at their last estimate, over a few rounds. Clock, scan and supply nets and nets of more than
-# the given fanout do not pull.
-proc connection_targets {new_insts skip_nets fanout} {
+# the given fanout do not pull, and each connection of a net named in weights counts as its weight.
+proc connection_targets {new_insts skip_nets fanout {weights {}}} {
   set targets [dict create]
   set is_new [dict create]
   foreach inst $new_insts {
@@ -158,6 +158,10 @@ proc connection_targets {new_insts skip_nets fanout} {
         if {[llength $others] > $fanout} {
           continue
         }
+        set weight 1.0
+        if {[dict exists $weights [$net getName]]} {
+          set weight [dict get $weights [$net getName]]
+        }
         foreach other $others {
           set other_inst [$other getInst]
           if {$other_inst eq $inst} {
@@ -172,15 +176,15 @@ proc connection_targets {new_insts skip_nets fanout} {
           } else {
             lassign [pin_point $other] x y
           }
-          set sum_x [expr {$sum_x + $x}]
-          set sum_y [expr {$sum_y + $y}]
-          incr count
+          set sum_x [expr {$sum_x + $weight * $x}]
+          set sum_y [expr {$sum_y + $weight * $y}]
+          set count [expr {$count + $weight}]
         }
         foreach bterm [$net getBTerms] {
           set box [$bterm getBBox]
-          set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
-          set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
-          incr count
+          set sum_x [expr {$sum_x + $weight * ([$box xMin] + [$box xMax]) / 2}]
+          set sum_y [expr {$sum_y + $weight * ([$box yMin] + [$box yMax]) / 2}]
+          set count [expr {$count + $weight}]
         }
       }
       if {$count > 0} {
