@@ -112,7 +112,7 @@ ECO1_HELD := -o build/flow/lze_top/6_final.odb -o build/flow/lze_top/6_final.gds
 ECO1_VIEW_MAKE = $(ECO1_MAKE) $(ECO1_HELD)
 ECO1_BUILT := ECO 1 of the four-lane top, its sources patched by eco/lanes4 and eco/eco1 in build/eco1/tree and its layout made by make eco1-final
 
-.PHONY: eco1-view eco1-check-floorplan eco1-own-checks eco1-handoff eco1-handoff-check eco1-handoff-compare eco1-cell-report eco1-picture
+.PHONY: eco1-view eco1-check-floorplan eco1-check-floorplan-selftest eco1-own-checks eco1-handoff eco1-handoff-check eco1-handoff-compare eco1-cell-report eco1-picture
 eco1-view: $(ECO1_FLOW)/eco1_final.gds
 	@mkdir -p $(ECO1_VIEW)/lze_top/logs $(ECO1_VIEW)/lze_top/reports $(ECO1_TREE)/build/handoff
 	@ln -sfn $(abspath $(ECO1_SLICE)) $(ECO1_VIEW)/lze_slice
@@ -124,6 +124,18 @@ eco1-view: $(ECO1_FLOW)/eco1_final.gds
 # The floorplan check of the ECO's final top: outline, notch, channels, pins, taps and layers
 eco1-check-floorplan: eco1-view
 	@$(ECO1_VIEW_MAKE) -o build/flow/lze_top/3_place.odb check-floorplan LEVEL=lze_top CHECK_FLOORPLAN_STAGES=6_final:floorplan
+
+# The same check with settings that the routed top must miss (channels of at most 11.9 um, no signal above M6)
+ECO1_FLOORPLAN_LOG := $(ECO1_VIEW)/lze_top/logs/check_selftest.log
+eco1-check-floorplan-selftest: eco1-view
+	@if $(ECO1_MAKE) --no-print-directory -s floorplan-check-run LEVEL=lze_top \
+	    CHECK_RUN_SETTINGS=$(abspath tests/cases/floorplan_wrong_settings_top.tcl) CHECK_RUN_STAGE=6_final:floorplan \
+	    > $(ECO1_FLOORPLAN_LOG) 2>&1; then \
+	  grep -E "^(PASS|FAIL)" $(ECO1_FLOORPLAN_LOG); echo "selftest: the wrong settings passed"; exit 1; fi
+	@grep -E "^FAIL (channel_width|layers)" $(ECO1_FLOORPLAN_LOG)
+	@test $$(grep -cE "^FAIL (channel_width|layers)" $(ECO1_FLOORPLAN_LOG)) -eq 2 || { \
+	  echo "selftest: expected channel_width and layers to fail"; tail -n 5 $(ECO1_FLOORPLAN_LOG); exit 1; }
+	@echo "selftest: failed as it must"
 
 # The own checks of the ECO's top with the released slices: flat timing in both modes, the clock report, the
 # shift simulation through all 36 chains, the reset check on the ECO's RTL, the cell list and the SLVT share

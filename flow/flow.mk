@@ -124,6 +124,11 @@ check-floorplan: $(FLOW_BUILD)/$(LEVEL)/3_place.odb
 	done; \
 	exit $$status
 
+# One run of the check on a stage of a level with the given settings, for self-tests
+.PHONY: floorplan-check-run
+floorplan-check-run:
+	@stage=$(CHECK_RUN_STAGE); $(call floorplan_check,$(LEVEL),$(CHECK_RUN_SETTINGS),$${stage%%:*},$${stage##*:})
+
 check-floorplan-selftest: $(FLOW_BUILD)/lze_slice/3_place.odb
 	@if $(call floorplan_check,lze_slice,tests/cases/floorplan_wrong_settings.tcl,3_place,placed) \
 	    > $(FLOW_BUILD)/lze_slice/logs/check_selftest.log 2>&1; then \

@@ -422,19 +422,31 @@ foreach net [$block getNets] {
       }
     }
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL" && ![$net isSpecial]} {
-    foreach shape [odb::getWireShapes $wire] {
-      if {[$shape isVia]} {
-        continue
-      }
-      set layer [$shape getTechLayer]
-      if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_signal_level} {
-        lappend high "[$net getName] on [$layer getName]"
-      }
+}
+
+# Signal wires, from the DEF's routed nets, since the database's Tcl interface has no shape iterator
+set def_file [open [flow_files CHECK_DEF]]
+set in_nets 0
+set net_name ""
+while {[gets $def_file line] >= 0} {
+  if {!$in_nets} {
+    set in_nets [regexp {^NETS\s} $line]
+    continue
+  }
+  if {[regexp {^END NETS} $line]} {
+    break
+  }
+  regexp {^\s*-\s+(\S+)} $line -> net_name
+  foreach {match layer_name} [regexp -all -inline {(?:ROUTED|NEW)\s+(\S+)} $line] {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    if {$layer eq "NULL"} {
+      lappend high "$net_name on unknown layer $layer_name"
+    } elseif {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_signal_level} {
+      lappend high "$net_name on $layer_name"
     }
   }
 }
+close $def_file
 verdict [expr {[llength $high] == 0}] layers "supply up to $top_supply_layer, signals up to level $top_signal_level, [llength $high] shapes above [lrange [lsort -unique $high] 0 4]"
 
 # Scan chains, traced from each scan_in through buffers to its scan_out.
