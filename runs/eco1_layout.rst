@@ -161,3 +161,68 @@ write and one address together. The reuse of a net by equal values is therefore 
 unchanged cone end can differ from the synthesis outside the patterns. The next step is to prove each reuse and each
 end judged unchanged (a SAT check of the two cones over the same inputs) before the stage uses it. This session did
 not make it, and the layout is not used for sign-off.
+
+On the top with 11.934 um channels
+----------------------------------
+
+The four-lane top was laid out again on channels of 11.934 um (run record *Top: channels under 12 um*), so the
+stage now starts from that final database: setup +19.5 ps at SS and hold +3.6 ps in the stage's own session.
+
+The netlist change now proves what it used to take from equal values. Each cone end that the values call unchanged
+is proved equal, in the routed layout and in the new synthesis, over the registers, ports and block pins that both
+share, and so is each released net before it is reused. Then the finished change is proved once more end by end. An
+undecided proof counts as a difference, and a failed final proof stops the stage. On ECO 1 the proofs refuted 2 ends
+that the values had called unchanged (``u_csr_cdc.hold_rdata[1]`` and slice 7's assembler ``last1``) and refused 11
+reuses, and all 347 final proofs passed (105 s on one core, 5,959 solver calls). Its self-test cases in
+``tests/cases/cone_patch`` hold a cone that differs only where 24 registers take one value each: the value-only
+script took it as unchanged, and the proving one changes it.
+
+Sign-off's ``frozen`` and ``equiv`` checks on the first stage layout on the new top, with the RTL of the last
+section, pass::
+
+    PASS  equiv        6 of 6 items passed, 129 s
+    PASS  frozen       5 of 5 items passed, 441 s
+            note: placement: frozen.except allows 273 changes
+
+Setup still missed (``eco1_9c09423`` below). The worst paths ran from ``dout_tready`` through the choice between an
+uncut and a cut end, whose gates stood in four different channels, and the tool's setup repair stopped after 21
+resizes at its default area trade with 171 ends short (RSZ-9933). Three changes followed. The ECO's repair may now
+spend area for slack (``tools/eco_repair.tcl``). In the RTL, a cut end goes first and an uncut end accepted in its
+cycle is held for one cycle, so ``dout_tready`` no longer reaches the choice (``eco1_7be783f``), and then the wait
+flags and records from every column are registered as ready flags before the choice (``eco1_1788489``). A gate with
+only new or wide nets is placed by nets of any fanout, which the second RTL needed.
+
+A trial that placed the new gates again with nets weighted by their slack on placement estimates was worse (-2,036
+ps after repair, on a path from the reset tree into the new completion flags) and was dropped: before repair every
+long new net looks critical, and the reset tree's nets pulled the gates across the die.
+
+==========================  ==================  ==================  ==================  ==================
+Stage figure                ``eco1_9c09423``    ``eco1_7be783f``    ``eco1_1788489``         ``eco1_156148e``
+==========================  ==================  ==================  ==================  ==================
+Repair before the route     -343.1 ps           -147.4 ps           -22.7 ps            -15.4 ps
+Route (extracted)           -439.9 ps           -74.6 ps            -216.0 ps           -141.3 ps
+Final, setup and hold       -192.8, +7.1 ps     -21.0, +5.0 ps      -50.0, +7.1 ps      -23.9, +7.1 ps
+Cells added and removed     1,776 and 273       2,516 and 270       2,312 and 276       2,434 and 276
+Hold buffers                41                  40                  38                  38
+==========================  ==================  ==================  ==================  ==================
+
+On ``eco1_1788489`` the last misses were in the completion queue: from ``cmpl_ready`` into the port register's patched
+bits (-50.0 ps), whose new gate stood some 250 um from the register at the mean of its inputs, and from the order
+read into ``out_valid_q`` (-40.1 ps), a released path that the new loads on the record flags slowed. The net into a
+rewired released pin now pulls its gate eight times as hard as any other connection (``eco1_156148e``).
+
+On ``eco1_156148e`` the stage added 2,434 cells and removed 276, routed 3,922 nets again with no router violation,
+and left the top at 80,158 cells. Sign-off's ``frozen`` and ``equiv`` pass on it too (86 s and 315 s, 276 removed
+cells in the frozen table), and so does the floorplan check of its final top (channels of 11.934 um, no signal
+above M7). Setup still misses at SS on five ends::
+
+    u_cmpl_queue.order_rd[2] to u_cmpl_queue.out_valid_q                -23.9 ps   released path, new loads
+    cmpl_ready to u_cmpl_queue.port_record[4] and [3]                   -10.7 ps, -5.5 ps
+    u_csr.slice_enable_q[3] to u_data_dist.route[11][2] and [12][2]     -6.9 ps, -5.2 ps   released paths
+
+The order path is released logic that the stage may not touch: the new gates on the record flags load its nets.
+Sign-off's ``slack`` and whole run have not been made on it, and the layout is not signed off.
+
+The sign-off bench's runs never hold an uncut end (the held branch of ``tlast_slice_q`` is among the uncovered
+branches, at 98.386% in all), while the top unit bench holds one one to three times in each of its three seeds and
+passes. Coverage is 99.381% of lines, and mutants 26 of 30 and 18 of 20 on the RTL of ``eco1_1788489``.

@@ -139,3 +139,17 @@ lanes4_0385f6a,2026-12-26,lze_top_lanes4,6_final,49.8,0.0,7.5,,0,,,10153 hold bu
 lanes4_32b9565,2026-12-26,lze_top_lanes4,6_final,40.1,0.0,7.5,13,0,15030.0,80290,patch 0102: second hold repair of the eng_clk inputs (929 more buffers); ECO global route overflow 13 and router violations 0; one-corner reports SS setup +12.8 ps and FF hold +7.6 ps; sign-off: SIGNOFF PASS with --record and --release (setup +47.3 ps; hold +7.8 ps)
 eco1_e2319fd,2026-12-27,lze_top_lanes4_eco1,eco1,-136.4,-4908.9,4.9,110,0,15239.5,81882,ECO stage on release 1.1's final top with the leaner RTL: 1841 cells added and 249 removed; 58 hold buffers; 3142 nets routed again; flow figures after two repair rounds on extraction
 eco1_8312c7f,2026-12-27,lze_top_lanes4_eco1,eco1,-147.7,-4360.5,4.4,114,0,,81949,ECO stage with the reuse checked against the routed layout and released cells locked through repair: 1908 cells added and 249 removed; 103 hold buffers; 3233 nets routed again; 3 pins over slew; flow figures after two repair rounds on extraction
+lanes4_0b989bd,2026-12-27,lze_top_lanes4,3_place,100.7,0.0,15.9,,,13746.1,67498,channels of 11.934 um (slice step 130.248 um) and the west spine 25.380 um; pins where they were
+lanes4_0b989bd,2026-12-27,lze_top_lanes4,4_cts,24.6,0.0,6.8,,,14280.0,72991,
+lanes4_0b989bd,2026-12-27,lze_top_lanes4,5_1_grt,-2.6,-2.7,6.8,0,,14914.7,79998,
+lanes4_0b989bd,2026-12-27,lze_top_lanes4,5_2_route,-35.0,-55.9,-2.3,0,0,14914.7,79998,
+lanes4_0b989bd,2026-12-27,lze_top_lanes4,6_final,19.5,0.0,4.8,0,0,14767.9,78000,8595 hold buffers; one-corner reports SS setup +19.5 ps and FF hold +4.2 ps
+top_0b989bd,2026-12-27,lze_top,3_place,67.7,0.0,19.8,,,13733.1,67713,released block on channels of 11.934 um
+top_0b989bd,2026-12-27,lze_top,4_cts,6.8,0.0,5.2,,,14434.1,75333,
+top_0b989bd,2026-12-27,lze_top,5_1_grt,-42.8,-112.7,6.8,0,,15260.7,82742,
+top_0b989bd,2026-12-27,lze_top,5_2_route,-64.2,-71.0,3.4,0,0,15260.7,82742,
+top_0b989bd,2026-12-27,lze_top,6_final,-36.1,-36.1,-3.9,0,0,15092.6,80576,9476 hold buffers; one-corner reports SS setup -36.0 ps on one endpoint (slice 5's scan_out[2] to the port scan_out[22]) and FF hold +0.3 ps; the ECO's setup repair stopped on its area trade (RSZ-9933); not signed off
+eco1_9c09423,2026-12-27,lze_top_lanes4_eco1,eco1,-192.8,-9782.6,7.1,152,0,,79503,ECO stage on the top of 0b989bd with the netlist change proved by SAT: 1776 cells added and 273 removed; 41 hold buffers; 3053 nets routed again; sign-off frozen and equiv pass
+eco1_7be783f,2026-12-27,lze_top_lanes4_eco1,eco1,-21.0,-31.0,5.0,122,0,,80246,ECO stage with the held uncut end (dout_tready off the end choice) and the ECO repair's area trade: 2516 cells added and 270 removed; 40 hold buffers; 4088 nets routed again
+eco1_1788489,2026-12-27,lze_top_lanes4_eco1,eco1,-50.0,-502.8,7.1,135,0,,80036,ECO stage with the ready flags registered: 2312 cells added and 276 removed; 38 hold buffers; 3510 nets routed again; worst from cmpl_ready into the patched port record
+eco1_156148e,2026-12-27,lze_top_lanes4_eco1,eco1,-23.9,-95.4,7.1,116,0,,80158,ECO stage with the last gate of each changed cone pulled to its register: 2434 cells added and 276 removed; 38 hold buffers; 3922 nets routed again; sign-off frozen and equiv pass; worst on the released order path into out_valid_q

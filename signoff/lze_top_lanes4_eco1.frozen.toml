@@ -3,7 +3,6 @@
 start = "build/lanes4/tree/build/flow/lze_top/6_final.def"
 keep = ["pins", "pin_order", "outline", "placement"]
 except = [
-  "_047797_",
   "_047864_",
   "_047866_",
   "_059967_",
@@ -11,6 +10,8 @@ except = [
   "_059971_",
   "_059972_",
   "_060447_",
+  "_060448_",
+  "_060449_",
   "_060450_",
   "_060451_",
   "_060452_",
@@ -21,6 +22,8 @@ except = [
   "_060932_",
   "_060933_",
   "_061331_",
+  "_061332_",
+  "_061333_",
   "_061334_",
   "_061335_",
   "_061336_",
@@ -32,29 +35,34 @@ except = [
   "_063620_",
   "_063621_",
   "_063622_",
-  "_065039_",
   "_065041_",
   "_065042_",
   "_065044_",
-  "_065050_",
   "_065665_",
   "_065666_",
   "_065668_",
   "_065669_",
   "_065670_",
+  "_066048_",
+  "_066049_",
+  "_066050_",
   "_066084_",
   "_066086_",
   "_066087_",
   "_066088_",
+  "_066090_",
   "_066093_",
   "_066094_",
   "_066095_",
   "_066433_",
+  "_066434_",
   "_066435_",
   "_066437_",
   "_066439_",
+  "_066440_",
   "_066441_",
   "_066443_",
+  "_066445_",
   "_066447_",
   "_066449_",
   "_066451_",
@@ -132,6 +140,8 @@ except = [
   "_069416_",
   "_069417_",
   "_069418_",
+  "_069419_",
+  "_069420_",
   "_069421_",
   "_069422_",
   "_069427_",
@@ -165,92 +175,109 @@ except = [
   "_069463_",
   "_069464_",
   "_069674_",
-  "load_slew19641",
-  "load_slew20254",
-  "load_slew20258",
-  "load_slew22169",
-  "load_slew22170",
-  "load_slew22171",
-  "load_slew22172",
-  "load_slew22173",
-  "load_slew22174",
-  "load_slew22175",
-  "load_slew22176",
-  "load_slew22177",
-  "load_slew22178",
-  "load_slew22179",
-  "load_slew22182",
-  "load_slew22183",
-  "load_slew22184",
-  "load_slew22185",
-  "load_slew22187",
-  "load_slew22188",
-  "load_slew22191",
-  "load_slew22192",
-  "load_slew22193",
-  "load_slew22194",
-  "load_slew22673",
-  "rebuffer14498",
-  "rebuffer14500",
-  "rebuffer14506",
-  "rebuffer14509",
-  "rebuffer14510",
-  "rebuffer14513",
-  "rebuffer14515",
-  "rebuffer14519",
-  "rebuffer14521",
-  "rebuffer14530",
-  "rebuffer14531",
-  "rebuffer14533",
-  "rebuffer14534",
-  "rebuffer14537",
-  "rebuffer14540",
-  "rebuffer14542",
+  "hold41859",
+  "load_slew21992",
+  "load_slew21993",
+  "load_slew22008",
+  "load_slew22009",
+  "load_slew22017",
+  "load_slew22018",
+  "load_slew22019",
+  "rebuffer10630",
+  "rebuffer12273",
+  "rebuffer12276",
+  "rebuffer12282",
+  "rebuffer12286",
+  "rebuffer14526",
   "rebuffer14543",
-  "rebuffer14545",
-  "rebuffer14546",
-  "rebuffer14555",
-  "rebuffer16528",
-  "rebuffer23825",
-  "rebuffer25213",
-  "rebuffer25214",
-  "rebuffer25215",
-  "rebuffer25216",
-  "rebuffer25217",
-  "rebuffer25218",
-  "rebuffer26454",
-  "rebuffer26455",
-  "rebuffer26531",
-  "rebuffer26532",
-  "rebuffer26533",
-  "rebuffer26534",
-  "rebuffer26535",
-  "rebuffer26536",
-  "rebuffer26537",
-  "rebuffer26538",
-  "rebuffer26539",
-  "rebuffer26540",
-  "rebuffer26541",
-  "rebuffer26542",
-  "rebuffer26543",
-  "rebuffer26545",
-  "rebuffer27596",
-  "rebuffer27597",
-  "rebuffer8267",
-  "rebuffer8269",
-  "rebuffer8270",
-  "rebuffer8274",
-  "rebuffer8281",
-  "rebuffer8283",
+  "rebuffer1466",
+  "rebuffer25447",
+  "rebuffer25448",
+  "rebuffer25449",
+  "rebuffer25539",
+  "rebuffer25540",
+  "rebuffer25541",
+  "rebuffer25542",
+  "rebuffer25543",
+  "rebuffer25544",
+  "rebuffer32341",
+  "rebuffer32342",
+  "rebuffer32343",
+  "rebuffer32344",
+  "rebuffer32345",
+  "rebuffer32346",
+  "rebuffer32347",
+  "rebuffer32348",
+  "rebuffer32349",
+  "rebuffer32350",
+  "rebuffer32351",
+  "rebuffer32352",
+  "rebuffer32353",
+  "rebuffer32354",
+  "rebuffer32355",
+  "rebuffer32356",
+  "rebuffer32357",
+  "rebuffer32358",
+  "rebuffer32359",
+  "rebuffer32360",
+  "rebuffer32361",
+  "rebuffer32363",
+  "rebuffer32364",
+  "rebuffer32365",
+  "rebuffer32366",
+  "rebuffer32367",
+  "rebuffer32368",
+  "rebuffer32369",
+  "rebuffer32370",
+  "rebuffer32371",
+  "rebuffer32372",
+  "rebuffer32373",
+  "rebuffer32374",
+  "rebuffer32375",
+  "rebuffer32376",
+  "rebuffer32377",
+  "rebuffer32379",
+  "rebuffer32448",
+  "rebuffer32449",
+  "rebuffer32569",
+  "rebuffer32570",
+  "rebuffer32571",
+  "rebuffer32572",
+  "rebuffer32573",
+  "rebuffer32574",
+  "rebuffer32575",
+  "rebuffer32576",
+  "rebuffer32577",
+  "rebuffer32578",
+  "rebuffer32579",
+  "rebuffer32580",
+  "rebuffer32581",
+  "rebuffer32582",
+  "rebuffer32583",
+  "rebuffer32584",
+  "rebuffer32585",
+  "rebuffer32586",
+  "rebuffer32587",
+  "rebuffer32588",
+  "rebuffer32665",
+  "rebuffer32666",
+  "rebuffer32683",
+  "rebuffer32684",
+  "rebuffer32685",
+  "rebuffer32686",
+  "rebuffer32687",
+  "rebuffer32688",
+  "rebuffer32689",
+  "rebuffer32690",
   "rebuffer8289",
   "rebuffer8290",
-  "rebuffer8297",
-  "rebuffer8299",
-  "rebuffer8301",
-  "rebuffer8309",
-  "rebuffer8311",
-  "rebuffer8313",
-  "remap24769",
-  "remap24786",
+  "rebuffer8316",
+  "rebuffer8317",
+  "rebuffer8318",
+  "rebuffer8331",
+  "rebuffer8332",
+  "rebuffer8334",
+  "rebuffer8335",
+  "remap24110",
 ]
 reason = "gates of the released netlist whose every load moved to the changed logic, or whose cone the change replaced, removed by the ECO stage once nothing read them"
