@@ -70,7 +70,7 @@ returns them after its reset (R3), and the top bench's ``test=resets`` passes on
      - Registers in the 12 um channels get no well taps, because the stock tap step skips short rows closed by slices.
      - moderate
      - The floorplan script places taps in every channel row segment.
-     - Sign-off's early tap check in CI, and the floorplan check's tap count per channel segment.
+     - Sign-off's early tap check in CI, and the floorplan check's tap rows item on each top that ``make signoff`` builds.
    * - R8
      - ``SDFL`` clocks on the falling edge. In a chain it shifts two stages a cycle and halves a path's budget.
      - moderate

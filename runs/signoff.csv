@@ -61,17 +61,17 @@ lze_top_lanes4,bench_compress_mean_bytes_per_cycle,30.313
 lze_top_lanes4,bench_decompress_bytes_per_cycle,61.692
 lze_top_lanes4,bench_decompress_peak_bytes_per_cycle,64
 lze_top_lanes4,bench_hash_lanes,4
-lze_top_lanes4,cell_area_um2,14622.9
+lze_top_lanes4,cell_area_um2,14360.8
 lze_top_lanes4,compress_bytes_per_lane_cycle,0.942906
 lze_top_lanes4,core_area_um2,275435
 lze_top_lanes4,die_area_um2,276601
 lze_top_lanes4,excepted_endpoints,380
 lze_top_lanes4,exceptions,18
-lze_top_lanes4,hold_slack_ns,0.007777
+lze_top_lanes4,hold_slack_ns,0.001547
 lze_top_lanes4,max_delays_ns,17.222
 lze_top_lanes4,period_ns,1.111
-lze_top_lanes4,power_mw,672.011
-lze_top_lanes4,setup_slack_ns,0.047347
+lze_top_lanes4,power_mw,671.293
+lze_top_lanes4,setup_slack_ns,0.029715
 lze_top_lanes4,synth_cells,47486
 lze_top_lanes4,timed_endpoints,109200
-lze_top_lanes4,wire_length_um,1.70627e+06
+lze_top_lanes4,wire_length_um,1.69562e+06

@@ -16,8 +16,7 @@ the chip team's notes are in the [Naxos-LZE integration notes](doc/integration.r
 
 Release 1.0 is commit 5ef1aef. A clean clone of it, with an empty `build/`, ran `make signoff`: both levels from RTL
 to GDS, sign-off's whole run on each (`--record`) and every own check. Both levels give SIGNOFF PASS, and `signoff run --release`
-then gave SIGNOFF PASS on each level (run record *Release 1.0*). Make still rebuilds it to the released bytes
-(`make check-release-1.0`, seen on a clean clone of 56079f7).
+then gave SIGNOFF PASS on each level (run record *Release 1.0*).
 
 The four-lane derivative (`lze_slice_lanes4`, `lze_top_lanes4`) takes the released block's place with the same
 ports, pins and outline and compresses at four lanes. It is built from the released sources and the patches of
@@ -25,43 +24,57 @@ ports, pins and outline and compresses at four lanes. It is built from the relea
 empty `build/`, built both levels to GDS and rebuilt release 1.0 to its released bytes (run record *Release 1.1*).
 Both levels give SIGNOFF PASS in their whole runs with `--record` and in `signoff run --release` (the slice 28 and
 29 checks, the top 29 and 30), and every own check passed, so release 1.1 is signed off. `tb/pending` holds no row.
-The bytes of its layouts and netlists (commit 32b9565) are listed in `runs/release_1.1.sha256`, and a second clean
-clone, of a8c8628, rebuilt all eight to those bytes (`make lanes4-gds-lze_slice lanes4-gds-lze_top`, 22 min, then
-`make check-release-1.1`).
+The bytes of its layouts and netlists (commit 32b9565) are listed in `runs/release_1.1.sha256`.
+
+Both releases had channels of 12.042 um between their slices, over the 12 um limit of the requirements. From commit
+0b989bd on, every top is laid out on channels of 11.934 um, with the outline, notch and pins unchanged, and the
+floorplan check that measures them runs on every top that `make signoff` builds (run record *Top: channels under
+12 um*). The slices keep their released bytes. The tops therefore differ from the released ones:
+`make check-release-1.0` and `make check-release-1.1` pass only at the release commits (5ef1aef and 32b9565), and
+at later commits the slices' files match while the tops' fail.
+
+- The four-lane top on the new channels (`lze_top_lanes4`, commit 0b989bd) gives SIGNOFF PASS in its whole run
+  with `--record` (29 checks, setup +29.7 ps and hold +1.5 ps), after the slice's whole run, which also passed. Its release run, own checks and hand-off views
+  have not been made on it yet, so release 1.1 (commit 32b9565, with the wider channels) stays the released
+  derivative.
+- The released block's top on the new channels (`lze_top`) is laid out but not signed off: the flow's reports
+  read -36.0 ps of setup at SS on one path, from slice 5's `scan_out[2]` to the port `scan_out[22]`.
 
 ECO 1 of the four-lane top (`lze_top_lanes4_eco1`) adds an output limit to compression jobs (interface document,
 section ECO 1 of the four-lane block) and is not signed off. Its RTL and bench are patches in `eco/eco1` on a copy
-of the derivative's sources, and its layout is a stage on release 1.1's final top (`make eco1-layout`,
-specification section ECO 1 stage), so releases 1.0 and 1.1 keep their bytes. Sign-off's function checks pass on
-it: lock, design, the bench's twelve runs (with the cut workload at 30.18 bytes a cycle for compression and 61.324
-for decompression against 28.8 and 60.8), coverage and mutants. Its layout routes with no violation, but misses
-setup at SS on the new logic by 147.7 ps in the flow's extracted timing, and sign-off's equivalence check still finds
-9 registers whose next states differ from the resynthesis, because the stage reuses released nets by equal
-simulated values, which rare conditions can escape (run record *ECO 1: the layout stage*). Sign-off's whole run on
-it has not been made. Release 1.2 is not made, and the chip still takes release 1.1.
+of the derivative's sources, and its layout is a stage on the four-lane top's final database (`make eco1-layout`,
+specification section ECO 1 stage). Sign-off's function checks pass on it: lock, design, the bench's 16 items
+(with the cut workload at 30.18 bytes a cycle for compression and 61.324 for decompression against 28.8 and 60.8),
+coverage and mutants. The netlist change now proves every cone that it keeps or reuses by SAT, and sign-off's
+`equiv` and `frozen` checks pass on a stage layout on the new channels. Its latest layout routes with no violation
+but misses setup at SS by 23.9 ps in the flow's extracted timing, on five ends in the completion queue and the data
+distribution, three of them released paths that the new loads slow (run record *ECO 1: the layout stage*). Sign-off's whole run on it has not been made, and release 1.2 is not made.
 
 | Target | Limit | `lze_slice` | `lze_top` | `lze_slice_lanes4` | `lze_top_lanes4` | `lze_top_lanes4_eco1` (not signed off) |
 |---|---|---|---|---|---|---|
-| Clock `eng_clk` | 1,111 ps at SS, 5% OCV, 33/8 ps uncertainty | setup +37.3 ps, hold +8.8 ps (all modes and corners) | setup +38.1 ps, hold +8.4 ps (all modes and corners, slices timed by their views) | setup +35.3 ps, hold +12.2 ps | setup +47.3 ps, hold +7.8 ps | setup -147.7 ps at SS, hold +4.4 ps in the flow's timing (layout eco1_8312c7f); sign-off not run |
+| Clock `eng_clk` | 1,111 ps at SS, 5% OCV, 33/8 ps uncertainty | setup +37.3 ps, hold +8.8 ps (all modes and corners) | setup +38.1 ps, hold +8.4 ps (all modes and corners, slices timed by their views) | setup +35.3 ps, hold +12.2 ps | setup +29.7 ps, hold +1.5 ps (0b989bd); release 1.1 +47.3 and +7.8 ps | setup -23.9 ps at SS, hold +7.1 ps in the flow's timing (layout eco1_156148e); sign-off's slack not run |
+| Channels between slices | at most 12 um | | 11.934 um from 0b989bd (not signed off); 12.042 um in release 1.0 | | 12.042 um in release 1.1; 11.934 um from 0b989bd | 11.934 um |
 | Hash lanes (`HASH_LANES`) | 3 to 4 (4 for the derivative) | 3 | 3 | 4 | 4 | 4 |
 | Compression, lowest of 11 page classes | 0.95 x lanes per slice, 0.9 x 8 x lanes for the block | 2.897 bytes/cycle (0.966 a lane; mean 2.942) | 22.645 bytes/cycle (0.944 a lane; mean 22.900) | 3.892 (0.973 a lane; mean 3.901) | 30.173 (0.943 a lane; mean 30.313) | 30.173 with the enable at 0; 30.18 with one page in eight cut |
 | Decompression | 7.6 per slice, 60.8 for the block | 7.877 bytes/cycle | 61.644 bytes/cycle | 7.877 | 61.692 | 61.692; 61.324 with cuts |
 | Peak decompression | 8 per slice, 64 for the block | 8.0 | 64.0 | 8.0 | 64.0 | 64.0 |
 | Decode latency | at most 9 cycles | 6 cycles | | 6 cycles | | |
 | Die area | the outline at RTL freeze (the released outline for the derivative) | 20,700 um2 (goal 20,701) | 276,601 um2 bounding box (goal 276,602) | 20,700 um2 | 276,601 um2 | 276,601 um2 (the released outline) |
-| Cells | about 26,000 a slice, 16,000 top (estimates) | 55,853 synthesized, 63,765 placed | 47,484 synthesized, 76,674 placed | 61,519 synthesized, 70,312 placed | 47,486 synthesized, 80,290 placed | 48,694 synthesized, 81,949 placed (1,908 added, 249 removed) |
-| SLVT share | at most 25% | 0.70% of the routed slice | 0.01% of the routed top | 0.63% | 0.02% | 0.06% of the top (layout eco1_e2319fd) |
-| Approved cell list | no off-list cell | pass, routed and ECO netlists | pass, routed and ECO netlists | pass | pass | pass, ECO and final netlists (layout eco1_e2319fd) |
-| Static IR drop | 1.0% slice, 2.0% top | 0.39% | 1.27% VDD, 1.35% VSS | 0.35% VDD, 0.40% VSS | 1.31% VDD, 1.40% VSS | not run |
-| Power (TT, workload) | | 77.9 mW | 649.0 mW with the slices | 80.3 mW | 672.0 mW with the slices | not run |
-| DRC, LVS | no error beyond a stock block's | pass | pass | pass | pass | not run |
-| Coverage | 90% lines and branches | 99.6% / 99.1% | 99.6% / 98.6% | 99.7% / 99.1% | 99.4% / 98.4% | 99.4% / 98.5% |
+| Cells | about 26,000 a slice, 16,000 top (estimates) | 55,853 synthesized, 63,765 placed | 47,484 synthesized, 76,674 placed | 61,519 synthesized, 70,312 placed | 47,486 synthesized, 78,000 placed (0b989bd); 80,290 placed in release 1.1 | 48,702 synthesized, 80,158 placed (2,434 added, 276 removed) |
+| SLVT share | at most 25% | 0.70% of the routed slice | 0.01% of the routed top | 0.63% | 0.02% (release 1.1; own checks not run on 0b989bd) | not measured on eco1_156148e |
+| Approved cell list | no off-list cell | pass, routed and ECO netlists | pass, routed and ECO netlists | pass | pass (release 1.1; own checks not run on 0b989bd) | not checked on eco1_156148e |
+| Static IR drop | 1.0% slice, 2.0% top | 0.39% | 1.27% VDD, 1.35% VSS | 0.35% VDD, 0.40% VSS | 1.32% VDD, 1.32% VSS (0b989bd) | not run |
+| Power (TT, workload) | | 77.9 mW | 649.0 mW with the slices | 80.3 mW | 671.3 mW with the slices (0b989bd) | not run |
+| DRC, LVS | no error beyond a stock block's | pass | pass | pass | pass (0b989bd) | not run |
+| Coverage | 90% lines and branches | 99.6% / 99.1% | 99.6% / 98.6% | 99.7% / 99.1% | 99.4% / 98.4% | 99.4% / 98.4% |
 | Mutants | 85% all, 70% control | 29 of 30 / 16 of 20 | 26 of 30 / 17 of 20 | 28 of 30 / 17 of 20 | 26 of 30 / 18 of 20 | 26 of 30 / 18 of 20 |
 
-The figures of release 1.0 are from its whole sign-off runs (run record *Release 1.0*, figures in `runs/signoff.csv`)
-and the own checks of the same `make signoff`. Those of the derivative are from release 1.1's clean run: the
-whole runs of both levels with `--record` and `--release`, and the own checks of the
-same clone (run record *Release 1.1*, figures in `runs/signoff.csv`). The register files' timing views are typical only, and the
+The figures of release 1.0 are from its whole sign-off runs (run record *Release 1.0*) and the own checks of the
+same `make signoff`. Those of the derivative's slice are from release 1.1's clean run: the whole runs with
+`--record` and `--release`, and the own checks of the same clone (run record *Release 1.1*). The four-lane top's
+figures marked 0b989bd are from the whole run with `--record` on its layout on the new channels (run record *Top:
+channels under 12 um*), whose figures are now those of `runs/signoff.csv`. ECO 1's are the flow's and sign-off's
+partial runs on its stage layouts (run record *ECO 1: the layout stage*). The register files' timing views are typical only, and the
 top times the slices by their views, so slack on paths through them is an estimate, and so are power and IR drop,
 which rest on the register files' stated power. The hand-off views and their manifest come from `make handoff` and
 `make handoff-lanes4` on the release clones.
@@ -71,9 +84,12 @@ Known weaknesses, found but not fixed:
 - The released layout flow's ECO session reads its constraints before the routed parasitics, so its port budgets
   count from a register picked on a clock tree without wires, which sat 25.6 ps late at FF on the derivative's top
   and read every input port's hold that much looser than sign-off. Patch 0102 repairs those ports again with a
-  12 ps allowance taken from that one layout. The released flow and patch stay as they are for the releases'
-  bytes; ECO 1's stage reads in sign-off's order and needs no allowance (run record *ECO 1: input-port hold in the
-  ECO session*).
+  12 ps allowance taken from release 1.1's layout, and the four-lane top on the new channels still takes it (its
+  sign-off hold passed). The released flow and patch stay as they are; ECO 1's stage reads in sign-off's order and
+  needs no allowance (run record *ECO 1: input-port hold in the ECO session*).
+- The top's setup repair in the layout flow stops at the layout tool's default area trade (RSZ-9933) with free
+  area to spare. On the released block's top of 0b989bd that left one path 36 ps short. A setting for it would lay
+  out both tops again, since they share the flow.
 - OpenSTA reads the output delays of the project's constraints about 50 ps more leniently than the layout flow's
   timer at SS, so sign-off's output slack is optimistic against the flow's (run record *Hand-off views and their check*).
 - Two mutants of the release runs that only slow compression, and stay above the specification's rate, survive every
@@ -89,11 +105,12 @@ Verilator, KLayout and Python 3, with the ASAP7 platform of OpenROAD-flow-script
 
 | Command | What it does |
 |---|---|
-| `.ci/run` (runs `make ci`) | The test command of every landing: model tests, tool self-tests, sign-off's function checks of both levels (lock, design, bench, coverage, mutants), the slice through global placement with its equivalence, floorplan and scan checks, and sign-off's early checks of both levels; beside them the derivative's lock, design and bench checks and its early checks on its synthesized netlists, then ECO 1's lock, design and bench checks |
+| `.ci/run` (runs `make ci`) | The test command of every landing: model tests, tool self-tests, sign-off's function checks of both levels (lock, design, bench, coverage, mutants), the slice through global placement with its equivalence, floorplan and scan checks, sign-off's early checks of both levels and the two cases of the ECO netlist change's proofs (`check-cone-patch`, `check-cone-patch-selftest`); beside them the derivative's lock, design and bench checks and its early checks on its synthesized netlists, then ECO 1's lock, design and bench checks |
 | `make bench-lze_slice`, `make bench-lze_top` | The testbenches in Verilator |
 | `make synth-lze_slice`, `make synth-lze_top` | Synthesis of each level |
 | `make place-lze_slice`, `make gds-lze_slice`, `make views-lze_slice` | The layout stages of the slice (the same targets exist for the top) |
-| `make signoff` | Every level of both blocks from a clean checkout to GDS, the sign-off command on each (`--record`), and the project's own checks (`SIGNOFF_BUILDS=released` or `lanes4` for one block) |
+| `make signoff` | Every level of both blocks from a clean checkout to GDS with the floorplan check of each top, the sign-off command on each (`--record`), and the project's own checks (`SIGNOFF_BUILDS=released` or `lanes4` for one block) |
+| `make check-floorplan-lze_slice`, `make check-floorplan-lze_top` | The floorplan check of a level's floorplan and placement: outline, channels, pins, taps, layers and scan |
 | `make lanes4-TARGET` | Any target above on the four-lane derivative, in its patched copy of the sources under `build/lanes4/tree` (`make lanes4-gds-lze_top`, say) |
 | `make check-release-1.0`, `make check-release-1.1` | The release 1.0 layouts and netlists in `build/`, and the derivative's of release 1.1 in `build/lanes4/tree/build/`, against their released sha256 (`runs/release_1.0.sha256`, `runs/release_1.1.sha256`) |
 | `signoff run signoff/LEVEL.toml --release` | The release bars on each level, after `make signoff` has recorded its figures |
@@ -102,9 +119,10 @@ Verilator, KLayout and Python 3, with the ASAP7 platform of OpenROAD-flow-script
 | `make cell-report-lanes4`, `make pictures-lanes4` | The derivative's cell report (`runs/cell_report_lanes4.rst`) and routed pictures in `runs/` |
 | `make cell-report` | Cells of every synthesized, ECO and final netlist by family, into `runs/cell_report.rst` |
 | `make eco1-TARGET` | Any target above on ECO 1's sources, in its patched copy under `build/eco1/tree` (`make eco1-bench-lze_top`) |
-| `make eco1-netlist`, `make eco1-layout`, `make eco1-final`, `make eco1-gds` | ECO 1's synthesis, its stage on release 1.1's final top, and its final files in `build/eco1/flow/lze_top` |
+| `make eco1-netlist`, `make eco1-layout`, `make eco1-final`, `make eco1-gds` | ECO 1's synthesis, its stage on the four-lane top's final database, and its final files in `build/eco1/flow/lze_top` |
+| `make eco1-check-floorplan` | The floorplan check of ECO 1's final top |
 | `make eco1-frozen`, `make check-eco1-frozen` | The `[frozen]` table of ECO 1's sign-off configuration from the stage's removed cells, and its check |
-| `make eco1-own-checks`, `make eco1-handoff`, `make eco1-handoff-check`, `make eco1-handoff-compare`, `make eco1-cell-report` | The own checks, hand-off views, their check, the abstract against release 1.1's, and the cell report of ECO 1's top beside release 1.1's slices |
+| `make eco1-own-checks`, `make eco1-handoff`, `make eco1-handoff-check`, `make eco1-handoff-compare`, `make eco1-cell-report` | The own checks, hand-off views, their check, the abstract against the four-lane top's, and the cell report of ECO 1's top beside the four-lane slices |
 
 `build/` holds every result and is never committed. The sign-off command checks everything it can, and the
 project's own scripts under `scripts/signoff/` cover only what it does not measure: flat timing across the levels,
