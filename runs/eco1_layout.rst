@@ -220,7 +220,11 @@ above M7). Setup still misses at SS on five ends::
     cmpl_ready to u_cmpl_queue.port_record[4] and [3]                   -10.7 ps, -5.5 ps
     u_csr.slice_enable_q[3] to u_data_dist.route[11][2] and [12][2]     -6.9 ps, -5.2 ps   released paths
 
-The order path is released logic that the stage may not touch: the new gates on the record flags load its nets.
+The order path is released logic that the stage may not touch: the new read of the cut flags by the order's head
+loads its nets. A trial RTL that kept each slice's cut flag until its record left the staging register, and read
+it there by the staging register's slice instead of by the order's head, was worse before the route (-190.5 ps, now
+from ``cmpl_ready`` into the port register and the flags, and from ``dout_tready``) and was dropped; its bench was
+not finished.
 Sign-off's ``slack`` and whole run have not been made on it, and the layout is not signed off.
 
 The sign-off bench's runs never hold an uncut end (the held branch of ``tlast_slice_q`` is among the uncovered

@@ -34,9 +34,9 @@ floorplan check that measures them runs on every top that `make signoff` builds 
 at later commits the slices' files match while the tops' fail.
 
 - The four-lane top on the new channels (`lze_top_lanes4`, commit 0b989bd) gives SIGNOFF PASS in its whole run
-  with `--record` (29 checks, setup +29.7 ps and hold +1.5 ps), after the slice's whole run, which also passed. Its release run, own checks and hand-off views
-  have not been made on it yet, so release 1.1 (commit 32b9565, with the wider channels) stays the released
-  derivative.
+  with `--record` (29 checks, setup +29.7 ps and hold +1.5 ps), after the slice's whole run, which also passed,
+  and every own check passed on it. Its release run has not been made, so release 1.1 (commit 32b9565, with the
+  wider channels) stays the released derivative.
 - The released block's top on the new channels (`lze_top`) is laid out but not signed off: the flow's reports
   read -36.0 ps of setup at SS on one path, from slice 5's `scan_out[2]` to the port `scan_out[22]`.
 
@@ -61,8 +61,8 @@ distribution, three of them released paths that the new loads slow (run record *
 | Decode latency | at most 9 cycles | 6 cycles | | 6 cycles | | |
 | Die area | the outline at RTL freeze (the released outline for the derivative) | 20,700 um2 (goal 20,701) | 276,601 um2 bounding box (goal 276,602) | 20,700 um2 | 276,601 um2 | 276,601 um2 (the released outline) |
 | Cells | about 26,000 a slice, 16,000 top (estimates) | 55,853 synthesized, 63,765 placed | 47,484 synthesized, 76,674 placed | 61,519 synthesized, 70,312 placed | 47,486 synthesized, 78,000 placed (0b989bd); 80,290 placed in release 1.1 | 48,702 synthesized, 80,158 placed (2,434 added, 276 removed) |
-| SLVT share | at most 25% | 0.70% of the routed slice | 0.01% of the routed top | 0.63% | 0.02% (release 1.1; own checks not run on 0b989bd) | not measured on eco1_156148e |
-| Approved cell list | no off-list cell | pass, routed and ECO netlists | pass, routed and ECO netlists | pass | pass (release 1.1; own checks not run on 0b989bd) | not checked on eco1_156148e |
+| SLVT share | at most 25% | 0.70% of the routed slice | 0.01% of the routed top | 0.63% | 0.02% (0b989bd) | not measured on eco1_156148e |
+| Approved cell list | no off-list cell | pass, routed and ECO netlists | pass, routed and ECO netlists | pass | pass (0b989bd) | not checked on eco1_156148e |
 | Static IR drop | 1.0% slice, 2.0% top | 0.39% | 1.27% VDD, 1.35% VSS | 0.35% VDD, 0.40% VSS | 1.32% VDD, 1.32% VSS (0b989bd) | not run |
 | Power (TT, workload) | | 77.9 mW | 649.0 mW with the slices | 80.3 mW | 671.3 mW with the slices (0b989bd) | not run |
 | DRC, LVS | no error beyond a stock block's | pass | pass | pass | pass (0b989bd) | not run |
