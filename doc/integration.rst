@@ -67,16 +67,17 @@ release 1.1. What it changes at the ports:
 
 * Descriptor bits 23:16 become ``limit``, read only while ``CTRL`` bit 1 (``limit_enable``, reset 0) is 1 at a
   job's dispatch. A driver written for release 1.1 that leaves the enable at 0 sees no change.
-* A cut job sends ``limit`` full beats and completes with status 6 and ``bytes`` = 64 x ``limit``, after every job
-  whose last beat came before its cut beat. ``JOBS_FAILED`` counts it.
+* A cut job sends ``limit`` full beats and completes with status 6 and ``bytes`` = 64 x ``limit``, after every uncut
+  job whose last beat came before its cut beat. ``JOBS_FAILED`` counts it.
 * ``ID`` reads 0x4C5A0204 (version 2).
 
 What stays: the slices (release 1.1's ``lze_slice_lanes4``, its views and GDS), the pins, the pin order, the outline
-and the placement of every released cell, which sign-off's ``frozen`` check compares with release 1.1's final
-layout. The change is a stage on that layout: new cells in free sites beside their connections, new registers on
-leaves of the top's clock tree and in its ``eng_clk`` chains 32 to 34, and the touched nets routed again. Its layout so far (run record *ECO 1: the layout stage*, not signed off) adds 1,908 cells to
-the top and removes 249, and lengthens the top's ``eng_clk`` chains 32 to 34 to 8,103, 8,106 and 8,273 flops (layout
-of run ``eco1_e2319fd``). Its timing, power and IR drop are given here once its sign-off run has been made.
+and the placement of every cell of the four-lane top's final layout, which sign-off's ``frozen`` check compares
+with the ECO's. The change is a stage on that layout: new cells in free sites beside their connections, new
+registers on leaves of the top's clock tree and in its ``eng_clk`` chains 32 to 34, and the touched nets routed
+again. Its latest layout (run ``eco1_156148e``, run record *ECO 1: the layout stage*, not signed off) adds 2,434
+cells to the top and removes 276. Its timing, chain lengths, power and IR drop are given here once its sign-off run
+has been made.
 
 Outline
 -------
