@@ -81,6 +81,12 @@ Reset                           no control output unknown 400 cycles after the r
 Cell list, SLVT share           no off-list master; 0.63% of the slice, 0.02% of the top
 ==============================  =====================================================================
 
+``make handoff-lanes4`` wrote the 26 hand-off files of both levels with their manifest, and
+``make handoff-check-lanes4`` passed all 12 sessions with every register timed (top 24,270 and slice 10,800; the top
+at SS +19.4 ps setup, at FF +4.1 ps hold, within 0.1 ps of the flow's final reports). ``make
+handoff-compare-lanes4`` found the new four-lane abstracts equal to those of the released block built in the same
+tree (top 1,520 pins, outline, notch and blockages on 20 layers; slice 646 pins).
+
 Not run
 -------
 

@@ -35,7 +35,7 @@ at later commits the slices' files match while the tops' fail.
 
 - The four-lane top on the new channels (`lze_top_lanes4`, commit 0b989bd) gives SIGNOFF PASS in its whole run
   with `--record` (29 checks, setup +29.7 ps and hold +1.5 ps), after the slice's whole run, which also passed,
-  and every own check passed on it. Its release run has not been made, so release 1.1 (commit 32b9565, with the
+  and every own check and the hand-off check passed on it. Its release run has not been made, so release 1.1 (commit 32b9565, with the
   wider channels) stays the released derivative.
 - The released block's top on the new channels (`lze_top`) is laid out but not signed off: the flow's reports
   read -36.0 ps of setup at SS on one path, from slice 5's `scan_out[2]` to the port `scan_out[22]`.
