@@ -225,7 +225,14 @@ loads its nets. A trial RTL that kept each slice's cut flag until its record lef
 it there by the staging register's slice instead of by the order's head, was worse before the route (-190.5 ps, now
 from ``cmpl_ready`` into the port register and the flags, and from ``dout_tready``) and was dropped; its bench was
 not finished.
-Sign-off's ``slack`` and whole run have not been made on it, and the layout is not signed off.
+Sign-off's ``slack`` check on it (``--only slack``, 2,260 s) passes 41 of its 42 items, hold in both modes at every
+corner among them (worst +6.6 ps), and fails setup at SS on 3 ends::
+
+    FAIL  slack        41 of 42 items passed, 2260 s
+            fail setup/func/SS: -0.019009 ns (at least 0), u_cmpl_queue.order_rd[2]$_DFFE_PP_/QN to
+            u_cmpl_queue.out_valid_q$_DFFE_PP_/D; 3 of 54434 endpoints miss, by 0.02581 ns in all
+
+Its whole run has not been made, and the layout is not signed off.
 
 The sign-off bench's runs never hold an uncut end (the held branch of ``tlast_slice_q`` is among the uncovered
 branches, at 98.386% in all), while the top unit bench holds one one to three times in each of its three seeds and

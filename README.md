@@ -48,11 +48,12 @@ specification section ECO 1 stage). Sign-off's function checks pass on it: lock,
 coverage and mutants. The netlist change now proves every cone that it keeps or reuses by SAT, and sign-off's
 `equiv` and `frozen` checks pass on a stage layout on the new channels. Its latest layout routes with no violation
 but misses setup at SS by 23.9 ps in the flow's extracted timing, on five ends in the completion queue and the data
-distribution, three of them released paths that the new loads slow (run record *ECO 1: the layout stage*). Sign-off's whole run on it has not been made, and release 1.2 is not made.
+distribution, three of them released paths that the new loads slow, and sign-off's slack check reads -19.0 ps on
+3 ends with every hold item passing (run record *ECO 1: the layout stage*). Sign-off's whole run on it has not been made, and release 1.2 is not made.
 
 | Target | Limit | `lze_slice` | `lze_top` | `lze_slice_lanes4` | `lze_top_lanes4` | `lze_top_lanes4_eco1` (not signed off) |
 |---|---|---|---|---|---|---|
-| Clock `eng_clk` | 1,111 ps at SS, 5% OCV, 33/8 ps uncertainty | setup +37.3 ps, hold +8.8 ps (all modes and corners) | setup +38.1 ps, hold +8.4 ps (all modes and corners, slices timed by their views) | setup +35.3 ps, hold +12.2 ps | setup +29.7 ps, hold +1.5 ps (0b989bd); release 1.1 +47.3 and +7.8 ps | setup -23.9 ps at SS, hold +7.1 ps in the flow's timing (layout eco1_156148e); sign-off's slack not run |
+| Clock `eng_clk` | 1,111 ps at SS, 5% OCV, 33/8 ps uncertainty | setup +37.3 ps, hold +8.8 ps (all modes and corners) | setup +38.1 ps, hold +8.4 ps (all modes and corners, slices timed by their views) | setup +35.3 ps, hold +12.2 ps | setup +29.7 ps, hold +1.5 ps (0b989bd); release 1.1 +47.3 and +7.8 ps | setup -23.9 ps at SS, hold +7.1 ps in the flow's timing; sign-off's slack -19.0 ps setup on 3 ends, hold +6.6 ps (layout eco1_156148e) |
 | Channels between slices | at most 12 um | | 11.934 um from 0b989bd (not signed off); 12.042 um in release 1.0 | | 12.042 um in release 1.1; 11.934 um from 0b989bd | 11.934 um |
 | Hash lanes (`HASH_LANES`) | 3 to 4 (4 for the derivative) | 3 | 3 | 4 | 4 | 4 |
 | Compression, lowest of 11 page classes | 0.95 x lanes per slice, 0.9 x 8 x lanes for the block | 2.897 bytes/cycle (0.966 a lane; mean 2.942) | 22.645 bytes/cycle (0.944 a lane; mean 22.900) | 3.892 (0.973 a lane; mean 3.901) | 30.173 (0.943 a lane; mean 30.313) | 30.173 with the enable at 0; 30.18 with one page in eight cut |
