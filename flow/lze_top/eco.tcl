@@ -273,6 +273,81 @@ if {[llength $over] > 0} {
   error "eco: scan_en tree nets over their slew budget, driven by [join $over {, }]"
 }
 
+# A port path that misses setup here crosses the channels on a chain of
+# one-load buffers that the placement's repair laid at every 5 to 40 um,
+# where a buffer's own delay outweighs the wire it drives. On the kit's
+# layer RC (M4 and M5, about 20 ohm and 0.19 fF a micron) a large buffer
+# takes the least delay a micron when it drives 80 to 120 um, so a chain
+# buffer is taken out wherever the cell before it can drive on to the cell
+# after it within 80 um. The cells that stay keep their places and sizes.
+# A layout whose port paths all meet setup at this point is left as it is.
+set chain_reach_um 80.0
+proc pin_point {pin_name} {
+  set block [ord::get_db_block]
+  set slash [string last / $pin_name]
+  if {$slash < 0} {
+    set box [[[$block findBTerm $pin_name] getBPins] getBBox]
+  } else {
+    set inst [$block findInst [string range $pin_name 0 $slash-1]]
+    set box [[$inst findITerm [string range $pin_name $slash+1 end]] getBBox]
+  }
+  return [list [to_um [$box xCenter]] [to_um [$box yCenter]]]
+}
+proc one_load_buffer {pin_name} {
+  set slash [string last / $pin_name]
+  if {$slash < 0 || [string range $pin_name $slash+1 end] ne "Y"} {
+    return ""
+  }
+  set inst [[ord::get_db_block] findInst [string range $pin_name 0 $slash-1]]
+  if {$inst eq "NULL" || ![regexp {^BUF} [[$inst getMaster] getName]] || [$inst isDoNotTouch]
+      || [regexp {^(input|output)} [$inst getName]]} {
+    return ""
+  }
+  set loads 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    incr loads [$iterm isInputSignal]
+  }
+  return [expr {$loads == 1 && [llength [[[$inst findITerm Y] getNet] getBTerms]] == 0 ? $inst : ""}]
+}
+set thinned {}
+set thinned_ends 0
+foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+  set end_name [get_full_name [get_property $path_end endpoint]]
+  if {[string first / $end_name] >= 0} {
+    continue
+  }
+  # The data pins of the path after its launch: driver outputs and their loads in turn
+  set drivers {}
+  foreach point [get_property $path_end points] {
+    set pin_name [get_full_name [get_property $point pin]]
+    if {[get_property [get_property $point pin] direction] eq "output" || $pin_name eq $end_name} {
+      lappend drivers $pin_name
+    }
+  }
+  set last [pin_point [lindex $drivers 0]]
+  for {set index 1} {$index < [llength $drivers] - 1} {incr index} {
+    set inst [one_load_buffer [lindex $drivers $index]]
+    set here [pin_point [lindex $drivers $index]]
+    if {$inst eq ""} {
+      set last $here
+      continue
+    }
+    set next [pin_point [lindex $drivers $index+1]]
+    set reach [expr {abs([lindex $next 0] - [lindex $last 0]) + abs([lindex $next 1] - [lindex $last 1])}]
+    if {$reach <= $chain_reach_um} {
+      lappend thinned [$inst getName]
+    } else {
+      set last $here
+    }
+  }
+  incr thinned_ends
+}
+set thinned [lsort -unique $thinned]
+if {[llength $thinned] > 0} {
+  remove_buffers [get_cells $thinned]
+}
+puts "eco: $thinned_ends port paths short of setup; [llength $thinned] of their chain buffers taken out"
+
 # Slew, then setup and hold on extracted wires. At the top the route ends a
 # few endpoints short of setup (the din_ port's paths into the credit
 # counters), which sizing mends without many new cells. The slew margin
