@@ -355,6 +355,54 @@ puts "eco: $thinned_ends port paths short of setup; [llength $thinned] of their 
 repair_design -slew_margin 15
 repair_timing -setup -setup_margin 5 -repair_tns 100
 
+# Hold on the routed wires, after the route (flow/scripts/eco.tcl calls this
+# once it has extracted them). The hold repair above reads estimated wires,
+# which lead round the spots where every layer is closed, and the
+# constraints as read before any parasitics, so that the ports' budgets
+# count from a register picked on a clock tree without wires. On the
+# released top of 11.934 um channels the route then left din_tdata[494]
+# 5.0 ps short of hold at FF in this session, and 1.6 ps short with the
+# constraints read again on the extracted wires, as sign-off reads them.
+# Where an end misses hold here, the constraints are read again so, the
+# repair runs on the extracted wires, and its nets are routed again. A
+# layout whose ends all meet hold in this session is left as it is.
+proc routed_repair {} {
+  global build_dir signal_layers fill_cells eco_hold_margin_ps router_violations
+  set hold [sta::worst_slack -min]
+  puts [format "eco: routed hold %.1f ps" $hold]
+  if {$hold >= 0} {
+    return
+  }
+  read_constraints [flow_files SDC]
+  free_scan_enable
+  set_propagated_clock [all_clocks]
+  puts [format "eco: routed hold %.1f ps with the constraints read again on the extracted wires" \
+    [sta::worst_slack -min]]
+  remove_fillers
+  set before [net_pin_places]
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin 20
+  detailed_placement
+  destroy_changed_wires $before
+  route_globally [report_file 5_3_eco_hold.congestion.rpt] -end_incremental
+  lassign [split $signal_layers -] bottom_layer top_layer
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc [report_file 5_3_eco.drc.rpt] -verbose 1
+  reroute_violations [report_file 5_3_eco.drc.rpt] 3 $bottom_layer $top_layer
+  check_antennas -report_file [report_file 5_3_eco.antenna.rpt]
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+  check_supplies
+  report_router_violations 5_3_eco [report_file 5_3_eco.drc.rpt]
+  if {$router_violations > 0} {
+    save_stage 5_3_eco
+    error "eco: the router leaves $router_violations violations after the routed hold repair"
+  }
+  extract_for_timing [file join $build_dir 5_3_eco.spef]
+  puts [format "eco: routed hold %.1f ps after its repair" [sta::worst_slack -min]]
+}
+
 # Hold buffers leave 40 ps of setup in hand. This two-corner session reads
 # the port budgets some 18 ps looser than sign-off's SS session, and the
 # route took about 13 ps more from dout_tready's path to its clock gate,

@@ -44,6 +44,11 @@ if {$router_violations > 0} {
 }
 extract_for_timing [file join $build_dir 5_3_eco.spef]
 
+# A level's own repair on the extracted wires, where its edits define one
+if {[llength [info procs routed_repair]] > 0} {
+  routed_repair
+}
+
 # Slew on the extracted wires. A net that the router leads round a crowded
 # spot can come out three times its estimate, so drivers still over the
 # limit are repaired on the extraction and their nets routed again.
