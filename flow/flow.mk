@@ -232,6 +232,12 @@ $(foreach level,$(FLOW_CTS_LEVELS),$(eval $(call flow_routed_picture,$(level))))
 .PHONY: routed-pictures
 routed-pictures: $(foreach level,$(FLOW_CTS_LEVELS),$(FLOW_BUILD)/$(level)/$(level)_routed.png)
 
+# The routed pictures for runs/, cut to the width of the committed ones
+.PHONY: pictures-runs
+pictures-runs: routed-pictures
+	convert $(FLOW_BUILD)/lze_top/lze_top_routed.png -resize 1000x -colors 256 runs/lze_top_routed.png
+	convert $(FLOW_BUILD)/lze_slice/lze_slice_routed.png -resize 600x -colors 256 runs/lze_slice_routed.png
+
 # Feed points of the top's supply for the IR-drop analysis
 $(FLOW_BUILD)/lze_top/power_sources.toml: $(FLOW_BUILD)/lze_top/6_final.odb flow/scripts/bump_sources.tcl flow/lze_top/setup.tcl
 	@$(call flow_environment,lze_top) $(PNR) -exit -no_init -threads 4 flow/scripts/bump_sources.tcl \
