@@ -803,6 +803,12 @@ led round the crowded spine beside slice 0 came out 187 um long for 56 um betwee
 Pins still over their slew limit on the extraction are repaired there (``repair_design`` with a 10% margin), the
 changed nets are routed again and extracted, and the stage stops if any pin is still over.
 
+At the top, two more steps of the ECO act only on a layout that misses. A port path short of setup before the
+repair loses each one-load buffer of its chain that the cell before it can drive past within 80 um, the reach at
+which a large buffer takes the least delay a micron on M4 and M5. Once the route is extracted, and before the look
+at slew, an end short of hold has the constraints read again on the extracted wires, so that the port budgets
+count from the register that sign-off picks; hold is repaired there and the touched nets are routed again.
+
 RTL freeze
 ----------
 

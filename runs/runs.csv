@@ -153,3 +153,5 @@ eco1_9c09423,2026-12-27,lze_top_lanes4_eco1,eco1,-192.8,-9782.6,7.1,152,0,,79503
 eco1_7be783f,2026-12-27,lze_top_lanes4_eco1,eco1,-21.0,-31.0,5.0,122,0,,80246,ECO stage with the held uncut end (dout_tready off the end choice) and the ECO repair's area trade: 2516 cells added and 270 removed; 40 hold buffers; 4088 nets routed again
 eco1_1788489,2026-12-27,lze_top_lanes4_eco1,eco1,-50.0,-502.8,7.1,135,0,,80036,ECO stage with the ready flags registered: 2312 cells added and 276 removed; 38 hold buffers; 3510 nets routed again; worst from cmpl_ready into the patched port record
 eco1_156148e,2026-12-27,lze_top_lanes4_eco1,eco1,-23.9,-95.4,7.1,116,0,,80158,ECO stage with the last gate of each changed cone pulled to its register: 2434 cells added and 276 removed; 38 hold buffers; 3922 nets routed again; sign-off frozen and equiv pass; worst on the released order path into out_valid_q
+top_47befc8,2026-12-28,lze_top,5_3_eco,13.2,0.0,7.6,22,0,15093.9,80618,ECO stage with the port chain thinned (13 of 20 one-load buffers out of slice 5's scan_out[2] path to scan_out[22]) and hold repaired again on the routed wires (108 nets routed again)
+top_47befc8,2026-12-28,lze_top,6_final,14.0,0.0,7.6,0,0,15093.9,80618,9531 hold buffers; one-corner reports SS setup +12.6 ps and FF hold +7.6 ps

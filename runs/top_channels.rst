@@ -46,10 +46,48 @@ Cells                              80,290                  78,000               
 Global route overflow, violations  0, 0                    0, 0                    0, 0
 =================================  ======================  ======================  ======================
 
-The released block's top misses setup on one path, from slice 5's ``scan_out[2]`` to the port ``scan_out[22]``,
-which crosses 430 um of channel from the upper row to the south edge through 20 buffers, against the 300 ps that the
-func constraints leave that port. Its ECO's setup repair stopped at the layout tool's area trade (RSZ-9933, as ECO
-1's did), with free area to spare. It is not signed off yet, and the README lists it.
+On the first layout of the released block's top, one path missed setup: from slice 5's ``scan_out[2]`` to the
+port ``scan_out[22]``, against the 300 ps that the func constraints leave that port. Its hold at FF kept 0.3 ps. The
+next section reads both and mends them.
+
+The released top's port paths
+-----------------------------
+
+The path to ``scan_out[22]`` runs about 190 um east along the channel between the rows and 235 um south down the
+channel between slices 1 and 2. The placement's repair had laid 20 one-load ``BUFx12f`` along it, 5 to 40 um
+apart (two pairs under 5 um apart), so that the buffers' own delays made up most of its 556 ps from pin to port.
+The four-lane top's same path has 5 cells, 77 to 126 um apart. The ECO stage's setup repair found no move that
+paid (RSZ-9933), and a trial on the same routed database with ECO 1's area trade (``-area_per_period 30``) still
+found none (-41.1 ps before and after the repair).
+
+The kit's layer RC (M4 and M5, about 20 ohm and 0.19 fF a micron) gives a large buffer the least delay a micron
+when it drives 80 to 120 um. The top's ECO edits now take out, on each port path that misses setup before the
+repair, every one-load buffer that the cell before it can drive past within 80 um (commit 4369cd2): 13 of the 20,
+and the cells that stay keep their places and sizes. A trial that took all 19 chain buffers out left the repair to
+buffer the 425 um again with three ``BUFx3`` (slew 211 ps), and the route then left two pins over their slew limit,
+so it was dropped.
+
+With the path mended, the stage's session read ``din_tdata[494]`` 4.8 ps short of hold after the route, where the
+repair on estimated wires had left every end at least 7.5 ps of hold; with the constraints read again on the extracted
+wires, so that the port budgets count from the register that sign-off picks, it read 1.6 ps short. The shared ECO
+script now calls a level's ``routed_repair`` after the extraction, and the top's, where an end misses hold in the
+session, reads the constraints again, repairs hold to the stage's 5 ps margin and routes the touched nets again
+(commit 47befc8): 108 nets, and hold read 7.6 ps after it.
+
+Neither step acts on a layout that meets setup and hold at that point. The slice's ECO stage and the four-lane
+top's were run again with both steps, and gave the same ``5_3_eco.odb``, ``.def`` and ``.spef`` bytes as before
+(the four-lane top: no port path short of setup, routed hold 3.8 ps), so the four-lane top's layout and sign-off
+stand, and ``make check-release-1.0`` still finds the slice's four files equal.
+
+=================================  =========================  =========================
+Figure (flow, final layout)        ``lze_top``, 0b989bd       ``lze_top``, 47befc8
+=================================  =========================  =========================
+Setup at SS (one-corner report)    -36.0 ps (1 endpoint)      +12.6 ps
+Hold at FF (one-corner report)     +0.3 ps                    +7.6 ps
+Hold buffers                       9,476                      9,531
+Cells                              80,576                     80,618
+Router violations                  0                          0
+=================================  =========================  =========================
 
 Sign-off
 --------
@@ -87,9 +125,54 @@ at SS +19.4 ps setup, at FF +4.1 ps hold, within 0.1 ps of the flow's final repo
 handoff-compare-lanes4`` found the new four-lane abstracts equal to those of the released block built in the same
 tree (top 1,520 pins, outline, notch and blockages on 20 layers; slice 646 pins).
 
+Sign-off of the released top
+----------------------------
+
+On the layout of 47befc8, sign-off's ``--only slack,electrical`` (``build/signoff/top-slack``, 2,447 s) passed
+both checks: setup +27.6 ps at SS and hold +7.6 ps at FF. The own checks (``make own-checks``) then passed on the
+released build:
+
+==============================  =====================================================================
+Check                           Result
+==============================  =====================================================================
+Flat timing, both modes         inside a slice +28.6 ps setup at SS and +9.6 ps hold at FF; across
+                                the boundary +79.9 and +23.7 ps; top logic +24.5 and +10.1 ps; ports
+                                +17.8 and +7.6 ps
+Clock report                    boundary skew -9.8 to +14.1 ps at SS (limit 50) and -8.2 to +2.9 ps at
+                                FF (limit 20)
+Shift simulation                all 36 chains of the top and 4 of the slice
+Reset                           no control output unknown 400 cycles after the resets
+Cell list, SLVT share           no off-list master in the final and ECO netlists; 0.70% of the slice,
+                                0.03% of the top
+==============================  =====================================================================
+
+The top's whole run with ``--record`` (11,200 s) was started on its own, without the slice's whole run before
+it, and failed on that::
+
+    SIGNOFF FAIL lze_top (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+    fail lze_slice: no run of its own has judged this GDS; see 'signoff help levels'
+    figures: ... setup_slack_ns=0.027642 hold_slack_ns=0.00756 ... power_mw=26.753 ...
+
+Every other check passed, slack, DRC, LVS, grid and routing among them. Without the slice's run, the slices
+count for no power (``macro_power_mw`` 0), so that run's 26.8 mW and 0.557% IR drop are the top's logic alone and
+say nothing of the block. Its figures were therefore not kept in ``runs/signoff.csv``, which still holds release
+1.0's. The slice's whole run with ``--record`` then gave ``SIGNOFF PASS lze_slice: 28 passed`` (the same figures as
+release 1.0, since its files are the released bytes), and the top's ``levels``, ``power`` and ``ir`` were run again
+after it (``--only levels,power,ir``, ``build/signoff/top-levels``, which gave SIGNOFF PARTIAL, 3 passed)::
+
+    PASS  ir           2 of 2 items passed, 1901 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  power        4 of 4 items passed, 677 s
+    drop/VDD 1.2803 % (at most 2), drop/VSS 1.2831 % (at most 2)
+    total 649.7 mW on the run test=workload, mode func, corner TT
+    lze_slice: build/signoff/lze_slice/report.json says PASS
+
+Release 1.0 had 649.0 mW and 1.27% / 1.35%. With these three, every check of the top has passed on this layout,
+but in two runs, so the top is not signed off until one whole run passes.
+
 Not run
 -------
 
-The release run (``--release``) was not made on the new four-lane top, so release 1.1 stays the released
-derivative. The released block's top was not signed off, since its layout misses setup. Neither top was rebuilt
-from a clean clone.
+The release run (``--release``) was not made on either new top, so releases 1.0 and 1.1 stay the released
+blocks. The released block's top has no whole run that passed: a whole run with the slice's run beside it (about
+three hours) is still to be made. Neither top was rebuilt from a clean clone.

@@ -37,8 +37,15 @@ at later commits the slices' files match while the tops' fail.
   with `--record` (29 checks, setup +29.7 ps and hold +1.5 ps), after the slice's whole run, which also passed,
   and every own check and the hand-off check passed on it. Its release run has not been made, so release 1.1 (commit 32b9565, with the
   wider channels) stays the released derivative.
-- The released block's top on the new channels (`lze_top`) is laid out but not signed off: the flow's reports
-  read -36.0 ps of setup at SS on one path, from slice 5's `scan_out[2]` to the port `scan_out[22]`.
+- The released block's top on the new channels (`lze_top`, commit 47befc8) is not signed off. Its ECO stage now
+  thins the buffer chain of a port path that misses setup and repairs hold again on the routed wires where an end
+  misses it; the four-lane top's ECO stage gives the same bytes with both steps, so its layout and sign-off stand.
+  Sign-off's slack check passes on it (setup +27.6 ps, hold +7.6 ps), and so does every own check. Its whole run
+  with `--record` passed 28 of 29 checks and failed `levels`, since the slice's own run had not been made beside it
+  in that build, so the slices counted for no power there. The slice's whole run then gave SIGNOFF PASS, and the
+  top's `levels`, `power` and `ir` were run again (run record *Top: channels under 12 um*, section Sign-off of the
+  released top). Those three passed: IR drop 1.28% on each rail and 649.7 mW. A whole run of the top that passes is still to be
+  made.
 
 ECO 1 of the four-lane top (`lze_top_lanes4_eco1`) adds an output limit to compression jobs (interface document,
 section ECO 1 of the four-lane block) and is not signed off. Its RTL and bench are patches in `eco/eco1` on a copy
@@ -53,7 +60,7 @@ distribution, three of them released paths that the new loads slow, and sign-off
 
 | Target | Limit | `lze_slice` | `lze_top` | `lze_slice_lanes4` | `lze_top_lanes4` | `lze_top_lanes4_eco1` (not signed off) |
 |---|---|---|---|---|---|---|
-| Clock `eng_clk` | 1,111 ps at SS, 5% OCV, 33/8 ps uncertainty | setup +37.3 ps, hold +8.8 ps (all modes and corners) | setup +38.1 ps, hold +8.4 ps (all modes and corners, slices timed by their views) | setup +35.3 ps, hold +12.2 ps | setup +29.7 ps, hold +1.5 ps (0b989bd); release 1.1 +47.3 and +7.8 ps | setup -23.9 ps at SS, hold +7.1 ps in the flow's timing; sign-off's slack -19.0 ps setup on 3 ends, hold +6.6 ps (layout eco1_156148e) |
+| Clock `eng_clk` | 1,111 ps at SS, 5% OCV, 33/8 ps uncertainty | setup +37.3 ps, hold +8.8 ps (all modes and corners) | setup +27.6 ps, hold +7.6 ps (47befc8, all modes and corners, slices timed by their views); release 1.0 +38.1 and +8.4 ps | setup +35.3 ps, hold +12.2 ps | setup +29.7 ps, hold +1.5 ps (0b989bd); release 1.1 +47.3 and +7.8 ps | setup -23.9 ps at SS, hold +7.1 ps in the flow's timing; sign-off's slack -19.0 ps setup on 3 ends, hold +6.6 ps (layout eco1_156148e) |
 | Channels between slices | at most 12 um | | 11.934 um from 0b989bd (not signed off); 12.042 um in release 1.0 | | 12.042 um in release 1.1; 11.934 um from 0b989bd | 11.934 um |
 | Hash lanes (`HASH_LANES`) | 3 to 4 (4 for the derivative) | 3 | 3 | 4 | 4 | 4 |
 | Compression, lowest of 11 page classes | 0.95 x lanes per slice, 0.9 x 8 x lanes for the block | 2.897 bytes/cycle (0.966 a lane; mean 2.942) | 22.645 bytes/cycle (0.944 a lane; mean 22.900) | 3.892 (0.973 a lane; mean 3.901) | 30.173 (0.943 a lane; mean 30.313) | 30.173 with the enable at 0; 30.18 with one page in eight cut |
@@ -61,12 +68,12 @@ distribution, three of them released paths that the new loads slow, and sign-off
 | Peak decompression | 8 per slice, 64 for the block | 8.0 | 64.0 | 8.0 | 64.0 | 64.0 |
 | Decode latency | at most 9 cycles | 6 cycles | | 6 cycles | | |
 | Die area | the outline at RTL freeze (the released outline for the derivative) | 20,700 um2 (goal 20,701) | 276,601 um2 bounding box (goal 276,602) | 20,700 um2 | 276,601 um2 | 276,601 um2 (the released outline) |
-| Cells | about 26,000 a slice, 16,000 top (estimates) | 55,853 synthesized, 63,765 placed | 47,484 synthesized, 76,674 placed | 61,519 synthesized, 70,312 placed | 47,486 synthesized, 78,000 placed (0b989bd); 80,290 placed in release 1.1 | 48,702 synthesized, 80,158 placed (2,434 added, 276 removed) |
-| SLVT share | at most 25% | 0.70% of the routed slice | 0.01% of the routed top | 0.63% | 0.02% (0b989bd) | not measured on eco1_156148e |
-| Approved cell list | no off-list cell | pass, routed and ECO netlists | pass, routed and ECO netlists | pass | pass (0b989bd) | not checked on eco1_156148e |
-| Static IR drop | 1.0% slice, 2.0% top | 0.39% | 1.27% VDD, 1.35% VSS | 0.35% VDD, 0.40% VSS | 1.32% VDD, 1.32% VSS (0b989bd) | not run |
-| Power (TT, workload) | | 77.9 mW | 649.0 mW with the slices | 80.3 mW | 671.3 mW with the slices (0b989bd) | not run |
-| DRC, LVS | no error beyond a stock block's | pass | pass | pass | pass (0b989bd) | not run |
+| Cells | about 26,000 a slice, 16,000 top (estimates) | 55,853 synthesized, 63,765 placed | 47,484 synthesized, 80,618 placed (47befc8); 76,674 placed in release 1.0 | 61,519 synthesized, 70,312 placed | 47,486 synthesized, 78,000 placed (0b989bd); 80,290 placed in release 1.1 | 48,702 synthesized, 80,158 placed (2,434 added, 276 removed) |
+| SLVT share | at most 25% | 0.70% of the routed slice | 0.03% of the routed top (47befc8); 0.01% in release 1.0 | 0.63% | 0.02% (0b989bd) | not measured on eco1_156148e |
+| Approved cell list | no off-list cell | pass, routed and ECO netlists | pass, routed and ECO netlists (47befc8 too) | pass | pass (0b989bd) | not checked on eco1_156148e |
+| Static IR drop | 1.0% slice, 2.0% top | 0.39% | 1.27% VDD, 1.35% VSS; 1.28% and 1.28% at 47befc8 (`--only levels,power,ir`) | 0.35% VDD, 0.40% VSS | 1.32% VDD, 1.32% VSS (0b989bd) | not run |
+| Power (TT, workload) | | 77.9 mW | 649.0 mW with the slices; 649.7 mW at 47befc8 (`--only levels,power,ir`) | 80.3 mW | 671.3 mW with the slices (0b989bd) | not run |
+| DRC, LVS | no error beyond a stock block's | pass | pass (47befc8 too) | pass | pass (0b989bd) | not run |
 | Coverage | 90% lines and branches | 99.6% / 99.1% | 99.6% / 98.6% | 99.7% / 99.1% | 99.4% / 98.4% | 99.4% / 98.4% |
 | Mutants | 85% all, 70% control | 29 of 30 / 16 of 20 | 26 of 30 / 17 of 20 | 28 of 30 / 17 of 20 | 26 of 30 / 18 of 20 | 26 of 30 / 18 of 20 |
 
@@ -74,7 +81,9 @@ The figures of release 1.0 are from its whole sign-off runs (run record *Release
 same `make signoff`. Those of the derivative's slice are from release 1.1's clean run: the whole runs with
 `--record` and `--release`, and the own checks of the same clone (run record *Release 1.1*). The four-lane top's
 figures marked 0b989bd are from the whole run with `--record` on its layout on the new channels (run record *Top:
-channels under 12 um*), whose figures are now those of `runs/signoff.csv`. ECO 1's are the flow's and sign-off's
+channels under 12 um*), whose figures are now those of `runs/signoff.csv`. The released top's figures marked
+47befc8 are from its whole run with `--record` that failed only `levels`, and from the own checks on the same
+layout (same run record); `runs/signoff.csv` keeps release 1.0's for it. ECO 1's are the flow's and sign-off's
 partial runs on its stage layouts (run record *ECO 1: the layout stage*). The register files' timing views are typical only, and the
 top times the slices by their views, so slack on paths through them is an estimate, and so are power and IR drop,
 which rest on the register files' stated power. The hand-off views and their manifest come from `make handoff` and
@@ -82,15 +91,13 @@ which rest on the register files' stated power. The hand-off views and their man
 
 Known weaknesses, found but not fixed:
 
-- The released layout flow's ECO session reads its constraints before the routed parasitics, so its port budgets
-  count from a register picked on a clock tree without wires, which sat 25.6 ps late at FF on the derivative's top
-  and read every input port's hold that much looser than sign-off. Patch 0102 repairs those ports again with a
-  12 ps allowance taken from release 1.1's layout, and the four-lane top on the new channels still takes it (its
-  sign-off hold passed). The released flow and patch stay as they are; ECO 1's stage reads in sign-off's order and
-  needs no allowance (run record *ECO 1: input-port hold in the ECO session*).
-- The top's setup repair in the layout flow stops at the layout tool's default area trade (RSZ-9933) with free
-  area to spare. On the released block's top of 0b989bd that left one path 36 ps short. A setting for it would lay
-  out both tops again, since they share the flow.
+- The layout flow's ECO session reads its constraints before the routed parasitics, so its port budgets count
+  from a register picked on a clock tree without wires, and it repairs hold on estimated wires. The top's ECO
+  edits read the constraints again on the extracted wires and repair hold there, but only where an end misses
+  hold in that session, so a layout whose session meets hold while sign-off's reading misses is not caught by the
+  flow. The four-lane top still takes patch 0102, which repairs its input ports again with a 12 ps allowance
+  taken from release 1.1's layout (its sign-off hold passed). ECO 1's stage reads in sign-off's order and needs
+  no allowance (run record *ECO 1: input-port hold in the ECO session*).
 - OpenSTA reads the output delays of the project's constraints about 50 ps more leniently than the layout flow's
   timer at SS, so sign-off's output slack is optimistic against the flow's (run record *Hand-off views and their check*).
 - Two mutants of the release runs that only slow compression, and stay above the specification's rate, survive every
@@ -119,6 +126,7 @@ Verilator, KLayout and Python 3, with the ASAP7 platform of OpenROAD-flow-script
 | `make handoff-lanes4`, `make handoff-check-lanes4`, `make handoff-compare-lanes4` | The same for the derivative, in its tree's `build/handoff/`, and the comparison of its abstracts with the released ones |
 | `make cell-report-lanes4`, `make pictures-lanes4` | The derivative's cell report (`runs/cell_report_lanes4.rst`) and routed pictures in `runs/` |
 | `make cell-report` | Cells of every synthesized, ECO and final netlist by family, into `runs/cell_report.rst` |
+| `make pictures-runs` | The released levels' routed pictures in `runs/` |
 | `make eco1-TARGET` | Any target above on ECO 1's sources, in its patched copy under `build/eco1/tree` (`make eco1-bench-lze_top`) |
 | `make eco1-netlist`, `make eco1-layout`, `make eco1-final`, `make eco1-gds` | ECO 1's synthesis, its stage on the four-lane top's final database, and its final files in `build/eco1/flow/lze_top` |
 | `make eco1-check-floorplan` | The floorplan check of ECO 1's final top |
