@@ -167,12 +167,35 @@ after it (``--only levels,power,ir``, ``build/signoff/top-levels``, which gave S
     total 649.7 mW on the run test=workload, mode func, corner TT
     lze_slice: build/signoff/lze_slice/report.json says PASS
 
-Release 1.0 had 649.0 mW and 1.27% / 1.35%. With these three, every check of the top has passed on this layout,
-but in two runs, so the top is not signed off until one whole run passes.
+Release 1.0 had 649.0 mW and 1.27% / 1.35%. With these three, every check of the top had passed on this layout,
+but in two runs.
+
+The top's whole run with ``--record`` was then made again on the same files (every input's sha256 in the earlier
+reports matched), with the slice's passing run in ``build/signoff/lze_slice`` (11,640 s, beside the clean rebuild
+below)::
+
+    SIGNOFF PASS lze_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    slack setup/func/SS 0.027642 ns (at least 0), u_csr.slice_enable_q[5]$_DFFE_PP_/QN to u_cmpl_queue.ops[0][0]$_DFFE_PP_/D
+    slack hold/func/FF 0.00756 ns (at least 0), csr_addr[0] to u_csr_cdc.hold_addr[0]$_DFFE_PP_/D
+    ir drop/VDD 1.2803 % (at most 2), ir drop/VSS 1.2831 % (at most 2)
+    power total 649.7 mW on the run test=workload, mode func, corner TT
+
+Its figures replace release 1.0's for ``lze_top`` in ``runs/signoff.csv``.
+
+Rebuild from a clean clone
+--------------------------
+
+A clean clone of 54b17e4 with an empty ``build/`` rebuilt both blocks from RTL at 8 threads, beside the released
+top's whole sign-off run: ``make gds-lze_top views-lze_top check-floorplan-lze_top`` in 1,937 s, and then ``make
+lanes4-gds-lze_top lanes4-views-lze_top lanes4-check-floorplan-lze_top`` in 2,029 s. The floorplan check passed on
+both tops (``7 channels of 11.934 um against at most 12.0 um, 0 over``). For both blocks the synthesized netlists of
+both levels, the final DEF, GDS, SPEF and database of the top, the slice's DEF and GDS, and the slice's abstract and
+timing views at SS, TT and FF are byte for byte those of the builds that the sign-off runs of this record judged;
+the released slice's SPEF and the top's abstract matched too.
 
 Not run
 -------
 
 The release run (``--release``) was not made on either new top, so releases 1.0 and 1.1 stay the released
-blocks. The released block's top has no whole run that passed: a whole run with the slice's run beside it (about
-three hours) is still to be made. Neither top was rebuilt from a clean clone.
+blocks. ``make signoff`` was not run whole in the clean clone: its layouts were rebuilt there and compared by
+bytes, and the sign-off runs and own checks of this record were made in the working build.

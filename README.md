@@ -37,15 +37,15 @@ at later commits the slices' files match while the tops' fail.
   with `--record` (29 checks, setup +29.7 ps and hold +1.5 ps), after the slice's whole run, which also passed,
   and every own check and the hand-off check passed on it. Its release run has not been made, so release 1.1 (commit 32b9565, with the
   wider channels) stays the released derivative.
-- The released block's top on the new channels (`lze_top`, commit 47befc8) is not signed off. Its ECO stage now
-  thins the buffer chain of a port path that misses setup and repairs hold again on the routed wires where an end
-  misses it; the four-lane top's ECO stage gives the same bytes with both steps, so its layout and sign-off stand.
-  Sign-off's slack check passes on it (setup +27.6 ps, hold +7.6 ps), and so does every own check. Its whole run
-  with `--record` passed 28 of 29 checks and failed `levels`, since the slice's own run had not been made beside it
-  in that build, so the slices counted for no power there. The slice's whole run then gave SIGNOFF PASS, and the
-  top's `levels`, `power` and `ir` were run again (run record *Top: channels under 12 um*, section Sign-off of the
-  released top). Those three passed: IR drop 1.28% on each rail and 649.7 mW. A whole run of the top that passes is still to be
-  made.
+- The released block's top on the new channels (`lze_top`, commit 47befc8) gives SIGNOFF PASS in its whole run
+  with `--record` (29 checks, setup +27.6 ps and hold +7.6 ps, IR drop 1.28% on each rail, 649.7 mW), after the
+  slice's whole run, which also passed, and every own check passed on it. Its ECO stage thins the buffer chain of a
+  port path that misses setup and repairs hold again on the routed wires where an end misses it; the four-lane
+  top's ECO stage gives the same bytes with both steps, so its layout and sign-off stand. Its release run has not
+  been made, so release 1.0 (commit 5ef1aef, with the wider channels) stays the released block.
+- A clean clone of 54b17e4 with an empty `build/` rebuilt both blocks from RTL to the same bytes of netlists,
+  layouts, parasitics and views that these sign-off runs judged (run record *Top: channels under 12 um*, section
+  Rebuild from a clean clone).
 
 ECO 1 of the four-lane top (`lze_top_lanes4_eco1`) adds an output limit to compression jobs (interface document,
 section ECO 1 of the four-lane block) and is not signed off. Its RTL and bench are patches in `eco/eco1` on a copy
@@ -61,7 +61,7 @@ distribution, three of them released paths that the new loads slow, and sign-off
 | Target | Limit | `lze_slice` | `lze_top` | `lze_slice_lanes4` | `lze_top_lanes4` | `lze_top_lanes4_eco1` (not signed off) |
 |---|---|---|---|---|---|---|
 | Clock `eng_clk` | 1,111 ps at SS, 5% OCV, 33/8 ps uncertainty | setup +37.3 ps, hold +8.8 ps (all modes and corners) | setup +27.6 ps, hold +7.6 ps (47befc8, all modes and corners, slices timed by their views); release 1.0 +38.1 and +8.4 ps | setup +35.3 ps, hold +12.2 ps | setup +29.7 ps, hold +1.5 ps (0b989bd); release 1.1 +47.3 and +7.8 ps | setup -23.9 ps at SS, hold +7.1 ps in the flow's timing; sign-off's slack -19.0 ps setup on 3 ends, hold +6.6 ps (layout eco1_156148e) |
-| Channels between slices | at most 12 um | | 11.934 um from 0b989bd (not signed off); 12.042 um in release 1.0 | | 12.042 um in release 1.1; 11.934 um from 0b989bd | 11.934 um |
+| Channels between slices | at most 12 um | | 11.934 um from 0b989bd (signed off at 47befc8); 12.042 um in release 1.0 | | 12.042 um in release 1.1; 11.934 um from 0b989bd | 11.934 um |
 | Hash lanes (`HASH_LANES`) | 3 to 4 (4 for the derivative) | 3 | 3 | 4 | 4 | 4 |
 | Compression, lowest of 11 page classes | 0.95 x lanes per slice, 0.9 x 8 x lanes for the block | 2.897 bytes/cycle (0.966 a lane; mean 2.942) | 22.645 bytes/cycle (0.944 a lane; mean 22.900) | 3.892 (0.973 a lane; mean 3.901) | 30.173 (0.943 a lane; mean 30.313) | 30.173 with the enable at 0; 30.18 with one page in eight cut |
 | Decompression | 7.6 per slice, 60.8 for the block | 7.877 bytes/cycle | 61.644 bytes/cycle | 7.877 | 61.692 | 61.692; 61.324 with cuts |
@@ -71,8 +71,8 @@ distribution, three of them released paths that the new loads slow, and sign-off
 | Cells | about 26,000 a slice, 16,000 top (estimates) | 55,853 synthesized, 63,765 placed | 47,484 synthesized, 80,618 placed (47befc8); 76,674 placed in release 1.0 | 61,519 synthesized, 70,312 placed | 47,486 synthesized, 78,000 placed (0b989bd); 80,290 placed in release 1.1 | 48,702 synthesized, 80,158 placed (2,434 added, 276 removed) |
 | SLVT share | at most 25% | 0.70% of the routed slice | 0.03% of the routed top (47befc8); 0.01% in release 1.0 | 0.63% | 0.02% (0b989bd) | not measured on eco1_156148e |
 | Approved cell list | no off-list cell | pass, routed and ECO netlists | pass, routed and ECO netlists (47befc8 too) | pass | pass (0b989bd) | not checked on eco1_156148e |
-| Static IR drop | 1.0% slice, 2.0% top | 0.39% | 1.27% VDD, 1.35% VSS; 1.28% and 1.28% at 47befc8 (`--only levels,power,ir`) | 0.35% VDD, 0.40% VSS | 1.32% VDD, 1.32% VSS (0b989bd) | not run |
-| Power (TT, workload) | | 77.9 mW | 649.0 mW with the slices; 649.7 mW at 47befc8 (`--only levels,power,ir`) | 80.3 mW | 671.3 mW with the slices (0b989bd) | not run |
+| Static IR drop | 1.0% slice, 2.0% top | 0.39% | 1.28% VDD, 1.28% VSS (47befc8); release 1.0 1.27% and 1.35% | 0.35% VDD, 0.40% VSS | 1.32% VDD, 1.32% VSS (0b989bd) | not run |
+| Power (TT, workload) | | 77.9 mW | 649.7 mW with the slices (47befc8); release 1.0 649.0 mW | 80.3 mW | 671.3 mW with the slices (0b989bd) | not run |
 | DRC, LVS | no error beyond a stock block's | pass | pass (47befc8 too) | pass | pass (0b989bd) | not run |
 | Coverage | 90% lines and branches | 99.6% / 99.1% | 99.6% / 98.6% | 99.7% / 99.1% | 99.4% / 98.4% | 99.4% / 98.4% |
 | Mutants | 85% all, 70% control | 29 of 30 / 16 of 20 | 26 of 30 / 17 of 20 | 28 of 30 / 17 of 20 | 26 of 30 / 18 of 20 | 26 of 30 / 18 of 20 |
@@ -82,8 +82,8 @@ same `make signoff`. Those of the derivative's slice are from release 1.1's clea
 `--record` and `--release`, and the own checks of the same clone (run record *Release 1.1*). The four-lane top's
 figures marked 0b989bd are from the whole run with `--record` on its layout on the new channels (run record *Top:
 channels under 12 um*), whose figures are now those of `runs/signoff.csv`. The released top's figures marked
-47befc8 are from its whole run with `--record` that failed only `levels`, and from the own checks on the same
-layout (same run record); `runs/signoff.csv` keeps release 1.0's for it. ECO 1's are the flow's and sign-off's
+47befc8 are from its whole run with `--record` that passed, and from the own checks on the same layout (same run
+record); they too are now those of `runs/signoff.csv`. ECO 1's are the flow's and sign-off's
 partial runs on its stage layouts (run record *ECO 1: the layout stage*). The register files' timing views are typical only, and the
 top times the slices by their views, so slack on paths through them is an estimate, and so are power and IR drop,
 which rest on the register files' stated power. The hand-off views and their manifest come from `make handoff` and
