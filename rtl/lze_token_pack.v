@@ -656,7 +656,9 @@ module lze_token_pack #(
         word_valid   <= 1'b0;
         release_word <= 10'd0;
       end else begin
-        if (abort && job && !last_issued) begin
+        // An abort in the cycle that issues the last word comes too late to stop it. The word goes out with its
+        // own byte count, so the job ends as a whole one and its count is out_pos.
+        if (abort && job && !last_issued && !(read_word && is_last)) begin
           aborting <= 1'b1;
         end
         if (read_word) begin
