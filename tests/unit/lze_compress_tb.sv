@@ -132,6 +132,7 @@ module lze_compress_tb;
   int  out_page;
   int  out_pos;
   int  lasts;
+  int  last_word_count;
   bit  ready_gaps = 1'b0;
   bit  ready_long = 1'b0;
   bit  ready_sparse = 1'b0;
@@ -180,6 +181,7 @@ module lze_compress_tb;
       out_pos = out_pos + word_count;
       if (word_last) begin
         lasts++;
+        last_word_count = word_count;
       end
     end
     if (rst_n && done) begin
@@ -222,12 +224,24 @@ module lze_compress_tb;
   int first_cycle;
   int abort_at [4]    = '{2, 30, 400, 700};
   int abort_limit [4] = '{0, 100, 2000, 3900};
+  int sweep_page;
+  int sweep_last;
+  int sweep_runs = 0;
+  int sweep_hits = 0;
+  bit abort_caught = 1'b0;
   int timeout_cycles = 0;
   real rate;
   real min_rate = 0.0;
 
   always @(posedge clk) begin
     cycles <= cycles + 1;
+  end
+
+  // Abort taken before the last word
+  always @(posedge clk) begin
+    if (rst_n && abort && !idle && !(word_valid && word_last)) begin
+      abort_caught = 1'b1;
+    end
   end
 
   initial begin
@@ -325,6 +339,60 @@ module lze_compress_tb;
       run_page(4);
     end
     $display("abort runs: %0d", $size(abort_at));
+
+    // Aborts from four cycles before the last word shows to two after, on a page whose last word is partial.
+    // One lands in the cycle that issues that word, which still goes out whole. We time the sweep from a clean
+    // run, so the loader and the output run without gaps here, and drive the abort on the falling edge so that
+    // the cycle it lands in does not depend on how the simulator orders bench and engine at the rising edge.
+    sweep_page = 3;
+    while (sweep_page < page_count && lengths[sweep_page] % 8 == 0) begin
+      sweep_page++;
+    end
+    if (sweep_page == page_count) begin
+      $display("ERROR: no page from 3 on ends in a partial word, so the abort sweep has nothing to run");
+      errors++;
+    end else begin
+      sweep_last = 0;
+      fork
+        run_page(sweep_page);
+        begin
+          wait (start);
+          do begin
+            @(negedge clk);
+            sweep_last++;
+          end while (!(word_valid && word_last));
+        end
+      join
+
+      for (int offset = sweep_last - 4; offset <= sweep_last + 2; offset++) begin
+        expect_abort = 1'b1;
+        abort_caught = 1'b0;
+        fork
+          run_page(sweep_page);
+          begin
+            wait (start);
+            repeat (offset) @(negedge clk);
+            abort = 1'b1;
+            @(negedge clk);
+            abort = 1'b0;
+          end
+        join
+        @(posedge clk);
+        expect_abort = 1'b0;
+        sweep_runs++;
+        if (abort_caught && last_word_count != 0 && last_word_count != 8) begin
+          sweep_hits++;
+        end
+        run_page(4);
+      end
+
+      if (sweep_hits == 0) begin
+        $display("ERROR: no swept abort on page %0d reached the job before its partial last word", sweep_page);
+        errors++;
+      end
+    end
+    $display("abort sweep: %0d runs on page %0d, %0d aborted as its partial last word left", sweep_runs,
+             sweep_page, sweep_hits);
 
     // Back-to-back pages at full rate
     first_cycle = cycles;
