@@ -25,7 +25,7 @@ eco1-%: eco1-tree
 	@$(ECO1_MAKE) $*
 
 # The ECO's layout: the netlist change from the old and new synthesis, then one stage on the released top's final
-# database and the final files. Only the top changes; the slices are release 1.1's.
+# database and the final files. Only the top changes; the slices are the derivative's.
 ECO1_FLOW := build/eco1/flow/lze_top
 ECO1_START := $(LANES4_TREE)/build/flow/lze_top
 ECO1_SLICE := $(LANES4_TREE)/build/flow/lze_slice
@@ -103,7 +103,7 @@ check-eco1-frozen: $(ECO1_FLOW)/eco1.odb
 	  echo "eco1: $(ECO1_FROZEN) differs from the stage's removed cells; run make eco1-frozen"; exit 1; }
 	@echo "eco1: $(ECO1_FROZEN) matches the stage's removed cells"
 
-# The ECO's final layout stands in the ECO tree's build/flow as the final layout of its top, beside release 1.1's
+# The ECO's final layout stands in the ECO tree's build/flow as the final layout of its top, beside the derivative's
 # slice, so that the own checks, the hand-off views and the cell report run there as on any build. make takes the
 # linked layouts as up to date (-o), so it never lays them out again in that tree.
 ECO1_VIEW := $(ECO1_TREE)/build/flow
@@ -119,7 +119,7 @@ eco1-view: $(ECO1_FLOW)/eco1_final.gds
 	@for ext in odb def v spef gds; do ln -sf $(abspath $(ECO1_FLOW))/eco1_final.$$ext $(ECO1_VIEW)/lze_top/6_final.$$ext; done
 	@ln -sf $(abspath $(ECO1_FLOW))/eco1.def $(ECO1_VIEW)/lze_top/5_3_eco.def
 	@ln -sfn $(abspath $(LANES4_TREE))/build/handoff/lze_slice $(ECO1_TREE)/build/handoff/lze_slice
-	@echo "eco1: the ECO's final top and release 1.1's slice stand in $(ECO1_VIEW)"
+	@echo "eco1: the ECO's final top and the derivative's slice stand in $(ECO1_VIEW)"
 
 # The floorplan check of the ECO's final top: outline, notch, channels, pins, taps and layers
 eco1-check-floorplan: eco1-view
@@ -142,8 +142,8 @@ eco1-check-floorplan-selftest: eco1-view
 eco1-own-checks: eco1-view
 	@$(ECO1_VIEW_MAKE) own-checks
 
-# The ECO's hand-off: its top's views with their manifest (the slice's are release 1.1's), their check in a plain
-# timer, and its abstract against release 1.1's
+# The ECO's hand-off: its top's views with their manifest (the slice's are the derivative's), their check in a plain
+# timer, and its abstract against the derivative's
 eco1-handoff: eco1-view
 	@$(ECO1_VIEW_MAKE) handoff HANDOFF_LEVELS=lze_top MANIFEST_ARGS="--repo $(CURDIR) --build '$(ECO1_BUILT) (make eco1-handoff)'"
 

@@ -155,3 +155,16 @@ eco1_1788489,2026-12-27,lze_top_lanes4_eco1,eco1,-50.0,-502.8,7.1,135,0,,80036,E
 eco1_156148e,2026-12-27,lze_top_lanes4_eco1,eco1,-23.9,-95.4,7.1,116,0,,80158,ECO stage with the last gate of each changed cone pulled to its register: 2434 cells added and 276 removed; 38 hold buffers; 3922 nets routed again; sign-off frozen and equiv pass; worst on the released order path into out_valid_q
 top_47befc8,2026-12-28,lze_top,5_3_eco,13.2,0.0,7.6,22,0,15093.9,80618,ECO stage with the port chain thinned (13 of 20 one-load buffers out of slice 5's scan_out[2] path to scan_out[22]) and hold repaired again on the routed wires (108 nets routed again)
 top_47befc8,2026-12-28,lze_top,6_final,14.0,0.0,7.6,0,0,15093.9,80618,9531 hold buffers; one-corner reports SS setup +12.6 ps and FF hold +7.6 ps
+slice_6d72359,2026-12-28,lze_slice,5_1_grt,16.3,0.0,11.2,0,,8965.1,63026,token packer with the abort at the last word mended; laid out again from RTL
+slice_6d72359,2026-12-28,lze_slice,5_2_route,23.1,0.0,11.5,0,5,8965.1,63026,
+slice_6d72359,2026-12-28,lze_slice,6_final,28.8,0.0,11.4,0,0,8966.1,63034,views SS setup +23.1 ps and hold +21.8 ps; FF hold +7.5 ps
+top_6d72359,2026-12-28,lze_top,5_1_grt,20.6,0.0,5.8,0,,14736.0,78419,slices of 6d72359; channels of 11.934 um
+top_6d72359,2026-12-28,lze_top,5_2_route,27.2,0.0,5.5,0,0,14736.0,78419,
+top_6d72359,2026-12-28,lze_top,6_final,38.0,0.0,7.6,0,0,14484.3,75174,ECO stage: no port path short of setup and hold met on the routed wires; views SS setup +41.7 ps; FF hold +6.1 ps
+lanes4_6d72359,2026-12-28,lze_slice_lanes4,5_1_grt,22.9,0.0,10.0,0,,10085.9,71458,four-lane slice with the token packer of 6d72359
+lanes4_6d72359,2026-12-28,lze_slice_lanes4,5_2_route,32.8,0.0,10.6,0,0,10085.9,71458,
+lanes4_6d72359,2026-12-28,lze_slice_lanes4,6_final,32.8,0.0,11.1,0,0,10096.3,71589,views SS setup +32.8 ps and hold +22.9 ps; FF hold +10.9 ps
+lanes4_6d72359,2026-12-28,lze_top_lanes4,5_1_grt,-0.2,-0.2,5.0,0,,14827.3,78835,slices of 6d72359; channels of 11.934 um
+lanes4_6d72359,2026-12-28,lze_top_lanes4,5_2_route,-37.1,-416.7,-8.7,0,0,14827.3,78835,
+lanes4_6d72359,2026-12-28,lze_top_lanes4,6_final,13.0,0.0,7.6,0,0,15063.7,81654,views SS setup +26.7 ps; FF hold +6.0 ps
+eco1_6d72359,2026-12-28,lze_top_lanes4_eco1,eco1,-30.1,-53.2,6.4,,,,83712,ECO stage on the four-lane top of 6d72359: 2329 cells added and 271 removed; 35 hold buffers; 3715 nets routed again

@@ -5,6 +5,7 @@ keep = ["pins", "pin_order", "outline", "placement"]
 except = [
   "_047864_",
   "_047866_",
+  "_050454_",
   "_059967_",
   "_059970_",
   "_059971_",
@@ -55,14 +56,11 @@ except = [
   "_066094_",
   "_066095_",
   "_066433_",
-  "_066434_",
   "_066435_",
   "_066437_",
   "_066439_",
-  "_066440_",
   "_066441_",
   "_066443_",
-  "_066445_",
   "_066447_",
   "_066449_",
   "_066451_",
@@ -175,109 +173,106 @@ except = [
   "_069463_",
   "_069464_",
   "_069674_",
-  "hold41859",
-  "load_slew21992",
-  "load_slew21993",
-  "load_slew22008",
-  "load_slew22009",
-  "load_slew22017",
-  "load_slew22018",
-  "load_slew22019",
-  "rebuffer10630",
+  "hold26759",
+  "hold26762",
+  "hold41031",
+  "hold42388",
+  "hold42629",
+  "hold43718",
+  "hold43737",
+  "load_slew19946",
+  "load_slew19947",
+  "load_slew20997",
+  "load_slew20998",
+  "load_slew20999",
+  "load_slew21000",
+  "load_slew21001",
+  "load_slew21944",
+  "load_slew21945",
+  "load_slew21946",
+  "load_slew21947",
+  "load_slew21948",
+  "load_slew21949",
+  "load_slew21950",
+  "load_slew21951",
+  "load_slew21952",
+  "load_slew21953",
+  "load_slew21954",
+  "load_slew21958",
+  "load_slew21959",
+  "load_slew21960",
+  "load_slew21961",
+  "load_slew21962",
+  "load_slew21963",
+  "load_slew21964",
+  "load_slew21965",
+  "load_slew21966",
+  "load_slew21967",
+  "load_slew21968",
+  "load_slew21969",
+  "load_slew21970",
+  "load_slew21971",
+  "load_slew21972",
+  "load_slew21973",
+  "load_slew21974",
+  "load_slew24707",
+  "load_slew24708",
+  "load_slew41414",
+  "load_slew41417",
+  "rebuffer10618",
+  "rebuffer12270",
+  "rebuffer12271",
+  "rebuffer12272",
   "rebuffer12273",
-  "rebuffer12276",
-  "rebuffer12282",
-  "rebuffer12286",
-  "rebuffer14526",
-  "rebuffer14543",
-  "rebuffer1466",
-  "rebuffer25447",
-  "rebuffer25448",
-  "rebuffer25449",
-  "rebuffer25539",
-  "rebuffer25540",
-  "rebuffer25541",
-  "rebuffer25542",
-  "rebuffer25543",
-  "rebuffer25544",
-  "rebuffer32341",
-  "rebuffer32342",
-  "rebuffer32343",
-  "rebuffer32344",
-  "rebuffer32345",
-  "rebuffer32346",
-  "rebuffer32347",
-  "rebuffer32348",
-  "rebuffer32349",
-  "rebuffer32350",
-  "rebuffer32351",
-  "rebuffer32352",
-  "rebuffer32353",
-  "rebuffer32354",
-  "rebuffer32355",
-  "rebuffer32356",
-  "rebuffer32357",
-  "rebuffer32358",
-  "rebuffer32359",
-  "rebuffer32360",
-  "rebuffer32361",
-  "rebuffer32363",
-  "rebuffer32364",
-  "rebuffer32365",
-  "rebuffer32366",
-  "rebuffer32367",
-  "rebuffer32368",
-  "rebuffer32369",
-  "rebuffer32370",
-  "rebuffer32371",
-  "rebuffer32372",
-  "rebuffer32373",
-  "rebuffer32374",
-  "rebuffer32375",
-  "rebuffer32376",
-  "rebuffer32377",
-  "rebuffer32379",
-  "rebuffer32448",
-  "rebuffer32449",
-  "rebuffer32569",
-  "rebuffer32570",
-  "rebuffer32571",
-  "rebuffer32572",
-  "rebuffer32573",
-  "rebuffer32574",
-  "rebuffer32575",
-  "rebuffer32576",
-  "rebuffer32577",
-  "rebuffer32578",
-  "rebuffer32579",
-  "rebuffer32580",
-  "rebuffer32581",
-  "rebuffer32582",
-  "rebuffer32583",
-  "rebuffer32584",
-  "rebuffer32585",
-  "rebuffer32586",
-  "rebuffer32587",
-  "rebuffer32588",
-  "rebuffer32665",
-  "rebuffer32666",
-  "rebuffer32683",
-  "rebuffer32684",
-  "rebuffer32685",
-  "rebuffer32686",
-  "rebuffer32687",
-  "rebuffer32688",
-  "rebuffer32689",
-  "rebuffer32690",
+  "rebuffer12274",
+  "rebuffer12275",
+  "rebuffer12277",
+  "rebuffer12278",
+  "rebuffer12279",
+  "rebuffer12280",
+  "rebuffer12281",
+  "rebuffer12283",
+  "rebuffer12284",
+  "rebuffer14462",
+  "rebuffer14463",
+  "rebuffer14464",
+  "rebuffer14465",
+  "rebuffer14466",
+  "rebuffer14467",
+  "rebuffer14469",
+  "rebuffer14470",
+  "rebuffer14471",
+  "rebuffer14472",
+  "rebuffer14473",
+  "rebuffer14474",
+  "rebuffer14478",
+  "rebuffer14479",
+  "rebuffer8282",
+  "rebuffer8283",
+  "rebuffer8284",
+  "rebuffer8285",
+  "rebuffer8286",
+  "rebuffer8288",
   "rebuffer8289",
-  "rebuffer8290",
-  "rebuffer8316",
-  "rebuffer8317",
+  "rebuffer8291",
+  "rebuffer8292",
+  "rebuffer8296",
+  "rebuffer8298",
+  "rebuffer8299",
+  "rebuffer8300",
+  "rebuffer8301",
+  "rebuffer8303",
+  "rebuffer8305",
+  "rebuffer8306",
+  "rebuffer8307",
+  "rebuffer8309",
+  "rebuffer8311",
+  "rebuffer8315",
   "rebuffer8318",
-  "rebuffer8331",
-  "rebuffer8332",
-  "rebuffer8334",
-  "rebuffer8335",
-  "remap24110",
+  "rebuffer8325",
+  "rebuffer8327",
+  "rebuffer8328",
+  "remap23978",
+  "remap24009",
 ]
 reason = "gates of the released netlist whose every load moved to the changed logic, or whose cone the change replaced, removed by the ECO stage once nothing read them"
