@@ -5,19 +5,19 @@ lze_slice,bench_decode_latency_cycles,6
 lze_slice,bench_decompress_bytes_per_cycle,7.877
 lze_slice,bench_decompress_peak_bytes_per_cycle,8
 lze_slice,bench_hash_lanes,3
-lze_slice,cell_area_um2,8924.7
+lze_slice,cell_area_um2,8890.49
 lze_slice,compress_bytes_per_lane_cycle,0.965667
 lze_slice,core_area_um2,20384.6
 lze_slice,die_area_um2,20700.2
 lze_slice,excepted_endpoints,0
 lze_slice,exceptions,2
-lze_slice,hold_slack_ns,0.00883
+lze_slice,hold_slack_ns,0.008594
 lze_slice,period_ns,1.111
-lze_slice,power_mw,77.8727
-lze_slice,setup_slack_ns,0.037334
-lze_slice,synth_cells,55853
+lze_slice,power_mw,77.535
+lze_slice,setup_slack_ns,0.036418
+lze_slice,synth_cells,56019
 lze_slice,timed_endpoints,41346
-lze_slice,wire_length_um,451375
+lze_slice,wire_length_um,448026
 lze_slice_lanes4,bench_compress_bytes_per_cycle,3.892
 lze_slice_lanes4,bench_compress_mean_bytes_per_cycle,3.901
 lze_slice_lanes4,bench_decode_latency_cycles,6
