@@ -24,19 +24,19 @@ lze_slice_lanes4,bench_decode_latency_cycles,6
 lze_slice_lanes4,bench_decompress_bytes_per_cycle,7.877
 lze_slice_lanes4,bench_decompress_peak_bytes_per_cycle,8
 lze_slice_lanes4,bench_hash_lanes,4
-lze_slice_lanes4,cell_area_um2,10023.3
+lze_slice_lanes4,cell_area_um2,10020.7
 lze_slice_lanes4,compress_bytes_per_lane_cycle,0.973
 lze_slice_lanes4,core_area_um2,20384.6
 lze_slice_lanes4,die_area_um2,20700.2
 lze_slice_lanes4,excepted_endpoints,0
 lze_slice_lanes4,exceptions,2
-lze_slice_lanes4,hold_slack_ns,0.012153
+lze_slice_lanes4,hold_slack_ns,0.010869
 lze_slice_lanes4,period_ns,1.111
-lze_slice_lanes4,power_mw,80.3456
-lze_slice_lanes4,setup_slack_ns,0.035308
-lze_slice_lanes4,synth_cells,61519
+lze_slice_lanes4,power_mw,80.3108
+lze_slice_lanes4,setup_slack_ns,0.041663
+lze_slice_lanes4,synth_cells,63065
 lze_slice_lanes4,timed_endpoints,45414
-lze_slice_lanes4,wire_length_um,521067
+lze_slice_lanes4,wire_length_um,509982
 lze_top,bench_compress_bytes_per_cycle,22.645
 lze_top,bench_compress_mean_bytes_per_cycle,22.9
 lze_top,bench_decompress_bytes_per_cycle,61.644
