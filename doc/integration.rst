@@ -71,13 +71,26 @@ release 1.1. What it changes at the ports:
   job whose last beat came before its cut beat. ``JOBS_FAILED`` counts it.
 * ``ID`` reads 0x4C5A0204 (version 2).
 
-What stays: the slices (release 1.1's ``lze_slice_lanes4``, its views and GDS), the pins, the pin order, the outline
+What stays: the slices (the derivative's ``lze_slice_lanes4``, its views and GDS), the pins, the pin order, the outline
 and the placement of every cell of the four-lane top's final layout, which sign-off's ``frozen`` check compares
 with the ECO's. The change is a stage on that layout: new cells in free sites beside their connections, new
 registers on leaves of the top's clock tree and in its ``eng_clk`` chains 32 to 34, and the touched nets routed
-again. Its latest layout (run ``eco1_156148e``, run record *ECO 1: the layout stage*, not signed off) adds 2,434
-cells to the top and removes 276. Its timing, chain lengths, power and IR drop are given here once its sign-off run
+again. Its latest layout (run ``eco1_6d72359``, on the four-lane top of commit 6d72359, not signed off) adds 2,329
+cells to the top and removes 271. Its timing, chain lengths, power and IR drop are given here once its sign-off run
 has been made.
+
+Known defect of releases 1.0 and 1.1
+------------------------------------
+
+In both releases the completion of a compression job that ends with status 5 can give ``bytes`` up to 7 more than
+the bytes sent on ``dout_``. It takes a frame of more than 4,096 bytes whose 65th beat is taken in exactly the cycle
+in which the slice issues the page's last output word, one cycle in each page, and only a last word of fewer than
+8 bytes is counted wrong. The status, the bytes sent and every later job are right. A driver that needs the count of
+a failed compression job can take it from the beats it received, or drop a failed job's output, whose bytes are
+not defined anyway.
+
+The token packer of commit 6d72359 counts such a job right, and the layouts of both blocks from that commit on carry
+it (run record *Abort at a page's last word: the completion's byte count*). They are not released yet.
 
 Outline
 -------
