@@ -34,7 +34,8 @@ help:
 CI_STEPS := model-test check-tools-selftest \
             ci-signoff-lze_slice ci-signoff-lze_top \
             place-lze_slice equiv-lze_slice-flow check-floorplan-lze_slice check-floorplan-selftest \
-            ci-early-lze_slice ci-early-lze_top check-cone-patch check-cone-patch-selftest
+            ci-early-lze_slice ci-early-lze_top check-cone-patch check-cone-patch-selftest \
+            unit-lze_compress-3 unit-lze_compress-4
 CI_STEPS_LANES4 := ci-signoff-lze_slice_lanes4 ci-signoff-lze_top_lanes4 ci-early-lze_slice_lanes4 ci-early-lze_top_lanes4 \
                    ci-signoff-lze_top_lanes4_eco1
 
