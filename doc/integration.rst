@@ -109,8 +109,8 @@ so the chip routes nothing across the block, and the notch is free for the PHY m
 Inside, five slices stand in a lower row and three in an upper row, mirrored so that every slice's pins face the one
 horizontal channel between the rows. The channels are 11.934 um wide, the west spine 25.380 um and the south strip
 53.190 um. Releases 1.0 and 1.1 have channels of 12.042 um, with the slices' origins at 24.948 + 130.356 s; outline, notch
-and pins are the same. The layouts with 11.934 um channels give SIGNOFF PASS in their whole runs (``lze_top`` at
-commit 47befc8, ``lze_top_lanes4`` at 0b989bd) and are not yet released.
+and pins are the same. The layouts with 11.934 um channels are not yet released; of those of commit 6d72359,
+``lze_top`` gives SIGNOFF PASS in its whole run, and ``lze_top_lanes4`` has not had its whole run yet.
 
 =========  =====  ====================================  ==============  ===========
 Slices     Row    Origin x (um)                         Origin y (um)   Orientation

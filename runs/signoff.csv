@@ -42,20 +42,20 @@ lze_top,bench_compress_mean_bytes_per_cycle,22.9
 lze_top,bench_decompress_bytes_per_cycle,61.644
 lze_top,bench_decompress_peak_bytes_per_cycle,64
 lze_top,bench_hash_lanes,3
-lze_top,cell_area_um2,14686.7
+lze_top,cell_area_um2,14077.1
 lze_top,compress_bytes_per_lane_cycle,0.943542
 lze_top,core_area_um2,275435
 lze_top,die_area_um2,276601
 lze_top,excepted_endpoints,380
 lze_top,exceptions,18
-lze_top,hold_slack_ns,0.00756
+lze_top,hold_slack_ns,0.007487
 lze_top,max_delays_ns,17.222
 lze_top,period_ns,1.111
-lze_top,power_mw,649.735
-lze_top,setup_slack_ns,0.027642
+lze_top,power_mw,646.369
+lze_top,setup_slack_ns,0.053119
 lze_top,synth_cells,47484
 lze_top,timed_endpoints,109096
-lze_top,wire_length_um,1.69112e+06
+lze_top,wire_length_um,1.65697e+06
 lze_top_lanes4,bench_compress_bytes_per_cycle,30.173
 lze_top_lanes4,bench_compress_mean_bytes_per_cycle,30.313
 lze_top_lanes4,bench_decompress_bytes_per_cycle,61.692

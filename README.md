@@ -26,68 +26,68 @@ Both levels give SIGNOFF PASS in their whole runs with `--record` and in `signof
 29 checks, the top 29 and 30), and every own check passed, so release 1.1 is signed off. `tb/pending` holds no row.
 The bytes of its layouts and netlists (commit 32b9565) are listed in `runs/release_1.1.sha256`.
 
-Both releases had channels of 12.042 um between their slices, over the 12 um limit of the requirements. From commit
-0b989bd on, every top is laid out on channels of 11.934 um, with the outline, notch and pins unchanged, and the
-floorplan check that measures them runs on every top that `make signoff` builds (run record *Top: channels under
-12 um*). The slices keep their released bytes. The tops therefore differ from the released ones:
-`make check-release-1.0` and `make check-release-1.1` pass only at the release commits (5ef1aef and 32b9565), and
-at later commits the slices' files match while the tops' fail.
+Both releases differ from the current sources in two ways:
 
-- The four-lane top on the new channels (`lze_top_lanes4`, commit 0b989bd) gives SIGNOFF PASS in its whole run
-  with `--record` (29 checks, setup +29.7 ps and hold +1.5 ps), after the slice's whole run, which also passed,
-  and every own check and the hand-off check passed on it. Its release run has not been made, so release 1.1 (commit 32b9565, with the
-  wider channels) stays the released derivative.
-- The released block's top on the new channels (`lze_top`, commit 47befc8) gives SIGNOFF PASS in its whole run
-  with `--record` (29 checks, setup +27.6 ps and hold +7.6 ps, IR drop 1.28% on each rail, 649.7 mW), after the
-  slice's whole run, which also passed, and every own check passed on it. Its ECO stage thins the buffer chain of a
-  port path that misses setup and repairs hold again on the routed wires where an end misses it; the four-lane
-  top's ECO stage gives the same bytes with both steps, so its layout and sign-off stand. Its release run has not
-  been made, so release 1.0 (commit 5ef1aef, with the wider channels) stays the released block.
-- A clean clone of 54b17e4 with an empty `build/` rebuilt both blocks from RTL to the same bytes of netlists,
-  layouts, parasitics and views that these sign-off runs judged (run record *Top: channels under 12 um*, section
-  Rebuild from a clean clone).
+- Their tops have channels of 12.042 um between the slices, over the 12 um limit of the requirements. From commit
+  0b989bd on, every top is laid out on channels of 11.934 um, with the outline, notch and pins unchanged, and the
+  floorplan check that measures them runs on every top that `make signoff` builds (run record *Top: channels under
+  12 um*).
+- Their token packer can give a completion `bytes` up to 7 more than the bytes sent, for a compression job that ends
+  with status 5 when the frame fault is seen in the cycle that issues the page's last word (*Naxos-LZE integration
+  notes*, section Known defect of releases 1.0 and 1.1). Commit 6d72359 mends it, and the compression unit test
+  aborts a page in every cycle around its last word (run record *Abort at a page's last word: the completion's byte
+  count*).
+
+Every level of both blocks is laid out again from the RTL of 6d72359, so neither the slices nor the tops match the
+releases, and `make check-release-1.0` and `make check-release-1.1` pass only at the release commits (5ef1aef and
+32b9565). On these layouts:
+
+- The slices (`lze_slice`, `lze_slice_lanes4`) give SIGNOFF PASS in their whole runs with `--record` (28 checks
+  each, setup +36.4 and +41.7 ps, hold +8.6 and +10.9 ps).
+- The released block's top (`lze_top`) gives SIGNOFF PASS in its whole run with `--record` (29 checks, setup +53.1 ps, hold +7.5 ps, IR drop 1.27% on VDD and 1.28% on VSS, 646.4 mW), after the slice's whole run. Its ECO stage found no port path short of setup and met hold on the routed wires, so its chain thinning and second hold repair left this layout unchanged.
+- The four-lane top (`lze_top_lanes4`) passes sign-off's slack and electrical checks in a run of those alone (setup +26.9 ps at SS, hold +7.6 ps at FF), the floorplan check and every own check. Its whole run has not been made on the new layout, so it is not signed off. A whole run started beside the released top's was stopped when the runs side by side used up the machine's memory.
+- Every own check passed on the new layouts of both blocks: flat timing in both modes, the clock report, the shift simulation through all 36 chains, the reset check, the cell list and the SLVT share, and the bump feed points match `signoff/lze_top.power.toml`.
+- No release run (`--release`) has been made on them, so releases 1.0 (commit 5ef1aef) and 1.1 (commit 32b9565) stay
+  the released blocks, and release 1.2 is not made.
 
 ECO 1 of the four-lane top (`lze_top_lanes4_eco1`) adds an output limit to compression jobs (interface document,
 section ECO 1 of the four-lane block) and is not signed off. Its RTL and bench are patches in `eco/eco1` on a copy
 of the derivative's sources, and its layout is a stage on the four-lane top's final database (`make eco1-layout`,
-specification section ECO 1 stage). Sign-off's function checks pass on it: lock, design, the bench's 16 items
-(with the cut workload at 30.18 bytes a cycle for compression and 61.324 for decompression against 28.8 and 60.8),
-coverage and mutants. The netlist change now proves every cone that it keeps or reuses by SAT, and sign-off's
-`equiv` and `frozen` checks pass on a stage layout on the new channels. Its latest layout routes with no violation
-but misses setup at SS by 23.9 ps in the flow's extracted timing, on five ends in the completion queue and the data
-distribution, three of them released paths that the new loads slow, and sign-off's slack check reads -19.0 ps on
-3 ends with every hold item passing (run record *ECO 1: the layout stage*). Sign-off's whole run on it has not been made, and release 1.2 is not made.
+specification section ECO 1 stage). Sign-off's lock, design and bench checks pass on it in `make ci`, the bench's 16
+items with the cut workload at 30.18 bytes a cycle for compression and 61.324 for decompression against 28.8 and
+60.8. Its coverage and mutants checks passed on its sources before commit 6d72359 and were not run again. The netlist change proves every cone that it keeps or reuses by SAT. Its stage was made
+again on the four-lane top of 6d72359 (run `eco1_6d72359`): it adds 2,329 cells, removes 271 and routes, but misses
+setup at SS by 30.1 ps in the flow's extracted timing, as its stage on the earlier top missed it by 23.9 ps (run
+record *ECO 1: the layout stage*). Its frozen table was made again from that stage. No sign-off run has been made
+on this stage layout, and release 1.2 is not made.
 
 | Target | Limit | `lze_slice` | `lze_top` | `lze_slice_lanes4` | `lze_top_lanes4` | `lze_top_lanes4_eco1` (not signed off) |
 |---|---|---|---|---|---|---|
-| Clock `eng_clk` | 1,111 ps at SS, 5% OCV, 33/8 ps uncertainty | setup +37.3 ps, hold +8.8 ps (all modes and corners) | setup +27.6 ps, hold +7.6 ps (47befc8, all modes and corners, slices timed by their views); release 1.0 +38.1 and +8.4 ps | setup +35.3 ps, hold +12.2 ps | setup +29.7 ps, hold +1.5 ps (0b989bd); release 1.1 +47.3 and +7.8 ps | setup -23.9 ps at SS, hold +7.1 ps in the flow's timing; sign-off's slack -19.0 ps setup on 3 ends, hold +6.6 ps (layout eco1_156148e) |
-| Channels between slices | at most 12 um | | 11.934 um from 0b989bd (signed off at 47befc8); 12.042 um in release 1.0 | | 12.042 um in release 1.1; 11.934 um from 0b989bd | 11.934 um |
+| Clock `eng_clk` | 1,111 ps at SS, 5% OCV, 33/8 ps uncertainty | setup +36.4 ps, hold +8.6 ps (all modes and corners) | setup +53.1 ps, hold +7.5 ps (all modes and corners, slices timed by their views); release 1.0 +38.1 and +8.4 ps | setup +41.7 ps, hold +10.9 ps | setup +26.9 ps, hold +7.6 ps (sign-off's slack check alone); release 1.1 +47.3 and +7.8 ps | setup -30.1 ps at SS, hold +6.4 ps in the flow's timing (layout eco1_6d72359); sign-off not run |
+| Channels between slices | at most 12 um | | 11.934 um; 12.042 um in release 1.0 | | 11.934 um; 12.042 um in release 1.1 | 11.934 um |
 | Hash lanes (`HASH_LANES`) | 3 to 4 (4 for the derivative) | 3 | 3 | 4 | 4 | 4 |
-| Compression, lowest of 11 page classes | 0.95 x lanes per slice, 0.9 x 8 x lanes for the block | 2.897 bytes/cycle (0.966 a lane; mean 2.942) | 22.645 bytes/cycle (0.944 a lane; mean 22.900) | 3.892 (0.973 a lane; mean 3.901) | 30.173 (0.943 a lane; mean 30.313) | 30.173 with the enable at 0; 30.18 with one page in eight cut |
-| Decompression | 7.6 per slice, 60.8 for the block | 7.877 bytes/cycle | 61.644 bytes/cycle | 7.877 | 61.692 | 61.692; 61.324 with cuts |
+| Compression, lowest of 11 page classes | 0.95 x lanes per slice, 0.9 x 8 x lanes for the block | 2.897 bytes/cycle (0.966 a lane; mean 2.942) | 22.645 bytes/cycle (0.944 a lane; mean 22.900) | 3.892 (0.973 a lane; mean 3.901) | 30.173 (0.943 a lane; mean 30.313; 0b989bd) | 30.173 with the enable at 0; 30.18 with one page in eight cut |
+| Decompression | 7.6 per slice, 60.8 for the block | 7.877 bytes/cycle | 61.644 bytes/cycle | 7.877 | 61.692 (0b989bd) | 61.692; 61.324 with cuts |
 | Peak decompression | 8 per slice, 64 for the block | 8.0 | 64.0 | 8.0 | 64.0 | 64.0 |
 | Decode latency | at most 9 cycles | 6 cycles | | 6 cycles | | |
 | Die area | the outline at RTL freeze (the released outline for the derivative) | 20,700 um2 (goal 20,701) | 276,601 um2 bounding box (goal 276,602) | 20,700 um2 | 276,601 um2 | 276,601 um2 (the released outline) |
-| Cells | about 26,000 a slice, 16,000 top (estimates) | 55,853 synthesized, 63,765 placed | 47,484 synthesized, 80,618 placed (47befc8); 76,674 placed in release 1.0 | 61,519 synthesized, 70,312 placed | 47,486 synthesized, 78,000 placed (0b989bd); 80,290 placed in release 1.1 | 48,702 synthesized, 80,158 placed (2,434 added, 276 removed) |
-| SLVT share | at most 25% | 0.70% of the routed slice | 0.03% of the routed top (47befc8); 0.01% in release 1.0 | 0.63% | 0.02% (0b989bd) | not measured on eco1_156148e |
-| Approved cell list | no off-list cell | pass, routed and ECO netlists | pass, routed and ECO netlists (47befc8 too) | pass | pass (0b989bd) | not checked on eco1_156148e |
-| Static IR drop | 1.0% slice, 2.0% top | 0.39% | 1.28% VDD, 1.28% VSS (47befc8); release 1.0 1.27% and 1.35% | 0.35% VDD, 0.40% VSS | 1.32% VDD, 1.32% VSS (0b989bd) | not run |
-| Power (TT, workload) | | 77.9 mW | 649.7 mW with the slices (47befc8); release 1.0 649.0 mW | 80.3 mW | 671.3 mW with the slices (0b989bd) | not run |
-| DRC, LVS | no error beyond a stock block's | pass | pass (47befc8 too) | pass | pass (0b989bd) | not run |
-| Coverage | 90% lines and branches | 99.6% / 99.1% | 99.6% / 98.6% | 99.7% / 99.1% | 99.4% / 98.4% | 99.4% / 98.4% |
-| Mutants | 85% all, 70% control | 29 of 30 / 16 of 20 | 26 of 30 / 17 of 20 | 28 of 30 / 17 of 20 | 26 of 30 / 18 of 20 | 26 of 30 / 18 of 20 |
+| Cells | about 26,000 a slice, 16,000 top (estimates) | 56,019 synthesized, 63,034 placed | 47,484 synthesized, 75,174 placed | 63,065 synthesized, 71,589 placed | 47,486 synthesized, 81,654 placed | 48,702 synthesized, 83,712 placed (2,329 added, 271 removed) |
+| SLVT share | at most 25% | 0.62% of the routed slice | 0.03% of the routed top | 0.71% | 0.02% | not measured on eco1_6d72359 |
+| Approved cell list | no off-list cell | pass, routed and ECO netlists | pass, routed and ECO netlists | pass | pass | not checked on eco1_6d72359 |
+| Static IR drop | 1.0% slice, 2.0% top | 0.39% | 1.27% VDD, 1.28% VSS | 0.40% | not run on 6d72359; 1.32% VDD, 1.32% VSS at 0b989bd | not run |
+| Power (TT, workload) | | 77.5 mW | 646.4 mW with the slices | 80.3 mW | not run on 6d72359; 671.3 mW with the slices at 0b989bd | not run |
+| DRC, LVS | no error beyond a stock block's | pass | pass | pass | not run on 6d72359; pass at 0b989bd | not run |
+| Coverage | 90% lines and branches | 99.6% / 99.1% | 99.6% / 98.6% | 99.7% / 99.1% | 99.4% / 98.4% (0b989bd) | 99.4% / 98.4% |
+| Mutants | 85% all, 70% control | 29 of 30 / 17 of 20 | 27 of 30 / 17 of 20 | 28 of 30 / 17 of 20 | 26 of 30 / 18 of 20 (0b989bd) | 26 of 30 / 18 of 20 |
 
-The figures of release 1.0 are from its whole sign-off runs (run record *Release 1.0*) and the own checks of the
-same `make signoff`. Those of the derivative's slice are from release 1.1's clean run: the whole runs with
-`--record` and `--release`, and the own checks of the same clone (run record *Release 1.1*). The four-lane top's
-figures marked 0b989bd are from the whole run with `--record` on its layout on the new channels (run record *Top:
-channels under 12 um*), whose figures are now those of `runs/signoff.csv`. The released top's figures marked
-47befc8 are from its whole run with `--record` that passed, and from the own checks on the same layout (same run
-record); they too are now those of `runs/signoff.csv`. ECO 1's are the flow's and sign-off's
-partial runs on its stage layouts (run record *ECO 1: the layout stage*). The register files' timing views are typical only, and the
+The figures are from the sign-off runs with `--record` on the layouts of commit 6d72359 (run record *Abort at a
+page's last word: the completion's byte count*), whose figures are those of `runs/signoff.csv`, and from the cell
+reports of the same layouts (`runs/cell_report.rst`, `runs/cell_report_lanes4.rst`). The four-lane top's sign-off figures come from a run of its slack and electrical checks alone (`--only slack,electrical`), since its whole run has not been made on the new layout, and those marked 0b989bd from its whole run on the layout before. ECO 1's are the
+flow's figures of its stage on the new four-lane top. The register files' timing views are typical only, and the
 top times the slices by their views, so slack on paths through them is an estimate, and so are power and IR drop,
-which rest on the register files' stated power. The hand-off views and their manifest come from `make handoff` and
-`make handoff-lanes4` on the release clones.
+which rest on the register files' stated power. The figures of releases 1.0 and 1.1 are in their run records
+(*Release 1.0*, *Release 1.1*) and in the integration notes. The hand-off views and their manifest come from
+`make handoff` and `make handoff-lanes4` on the release clones.
 
 Known weaknesses, found but not fixed:
 
@@ -100,6 +100,9 @@ Known weaknesses, found but not fixed:
   no allowance (run record *ECO 1: input-port hold in the ECO session*).
 - OpenSTA reads the output delays of the project's constraints about 50 ps more leniently than the layout flow's
   timer at SS, so sign-off's output slack is optimistic against the flow's (run record *Hand-off views and their check*).
+- The locked testbenches of both levels have no run that aborts a page in the cycle that issues its last word, so
+  sign-off's bench and mutants checks would pass the token packer without its fix. Only the compression unit test
+  (`make unit-lze_compress`, of which `make ci` runs the three- and four-lane steps) aborts in that cycle.
 - Two mutants of the release runs that only slow compression, and stay above the specification's rate, survive every
   bench run (bench document *Testbenches*, section Mutants).
 - The top's bump pitch and the phasing of its rows to the slices are this block's choice and need the chip's bump map
@@ -113,8 +116,9 @@ Verilator, KLayout and Python 3, with the ASAP7 platform of OpenROAD-flow-script
 
 | Command | What it does |
 |---|---|
-| `.ci/run` (runs `make ci`) | The test command of every landing: model tests, tool self-tests, sign-off's function checks of both levels (lock, design, bench, coverage, mutants), the slice through global placement with its equivalence, floorplan and scan checks, sign-off's early checks of both levels and the two cases of the ECO netlist change's proofs (`check-cone-patch`, `check-cone-patch-selftest`); beside them the derivative's lock, design and bench checks and its early checks on its synthesized netlists, then ECO 1's lock, design and bench checks |
+| `.ci/run` (runs `make ci`) | The test command of every landing: model tests, tool self-tests, sign-off's function checks of both levels (lock, design, bench, coverage, mutants), the slice through global placement with its equivalence, floorplan and scan checks, sign-off's early checks of both levels, the two cases of the ECO netlist change's proofs (`check-cone-patch`, `check-cone-patch-selftest`) and the compression unit test at three and four lanes (`unit-lze_compress-3`, `unit-lze_compress-4`); beside them the derivative's lock, design and bench checks and its early checks on its synthesized netlists, then ECO 1's lock, design and bench checks |
 | `make bench-lze_slice`, `make bench-lze_top` | The testbenches in Verilator |
+| `make unit-lze_compress` | The compression engine's unit test against the reference model at three and four lanes, with its vectors, netlist and shared-bank steps |
 | `make synth-lze_slice`, `make synth-lze_top` | Synthesis of each level |
 | `make place-lze_slice`, `make gds-lze_slice`, `make views-lze_slice` | The layout stages of the slice (the same targets exist for the top) |
 | `make signoff` | Every level of both blocks from a clean checkout to GDS with the floorplan check of each top, the sign-off command on each (`--record`), and the project's own checks (`SIGNOFF_BUILDS=released` or `lanes4` for one block) |
