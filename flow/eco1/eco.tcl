@@ -8,10 +8,16 @@ source [file join $flow_dir eco1 edits.tcl]
 start_stage
 set clock_tree_built 1
 
+# The cell of the flow's port buffers (buffer_ports), and the buffer that carries a released net's new loads
+set eco_port_buffer BUFx2_ASAP7_75t_R
+set eco_isolation_buffer BUFx2_ASAP7_75t_L
+# A released net is near its limit below this setup slack: two repair buffers in series
+set eco_isolation_slack_ps 40
+
 # The released extraction is read before the constraints, and again once the clocks are propagated, as sign-off
 # does. The port budgets count from the register nearest the mean clock arrival, which the constraints pick as they
-# are read: on pins without wires the release's ECO session picked one 25.6 ps late at FF, and read every input
-# port's hold that much looser than sign-off (run record ECO 1 of the four-lane top).
+# are read: on pins without wires they would pick a register some 25 ps late at FF, and read every input port's
+# hold that much looser than sign-off.
 read_physical_libraries
 read_corners $timing_corners
 read_db [flow_files START_DB]
@@ -24,7 +30,7 @@ read_spef [flow_files START_SPEF]
 
 # Sign-off holds scan_en constant in both modes (0 in func, 1 in shift), so no path from its port is timed there.
 # The flow frees it only to repair its tree's slew and the shift paths. Counted from sign-off's reference register,
-# its own port paths to the SE pins read up to 18 ps short of hold at FF on the released layout, on nets that the
+# its own port paths to the SE pins read up to 18 ps short of hold at FF on the four-lane top, on nets that the
 # released tree holds against repair, so the ECO leaves them out of its hold repair.
 set_false_path -hold -from [get_ports scan_en]
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -34,6 +40,12 @@ if {[flow_env PNR_SETTINGS ""] ne ""} {
   source [flow_env PNR_SETTINGS]
 }
 report_stage_timing eco1_start
+
+# Released nets on paths near their limit: repair may split a released net to reach new loads and put the released
+# loads behind its buffers, some 25 ps each on a released path. These nets give their new loads a buffer at the
+# driver instead, and repair holds them as it holds the released cells.
+set tight_nets [released_tight_nets $eco_isolation_slack_ps]
+puts "eco1: [dict size $tight_nets] released nets with less than $eco_isolation_slack_ps ps of setup slack"
 
 set block [ord::get_db_block]
 set start_insts [dict create]
@@ -94,8 +106,7 @@ puts "eco1: [llength $eco_gates] gates and [llength $eco_flops] registers added,
 
 # Places of the new cells from their data connections. Clock, scan and reset-like nets of many pins do not pull.
 # The net into a rewired released pin pulls as hard as endpoint_pull connections, so the last gate of a changed
-# cone stands by its register: at the mean of its inputs, the completion record's patch gates stood some 250 um
-# from the port register and missed setup from cmpl_ready by 50 ps on the second layout on these channels.
+# cone stands by its register, where the mean of its inputs can lie some hundreds of um away.
 set skip_nets [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK" || [string match scan_en* [$net getName]]} {
@@ -203,6 +214,22 @@ foreach inst $new_gates {
 set joined [join_nearest_copies $new_insts]
 puts "eco1: $joined inputs of new cells joined the nearest buffered copy of their released net"
 
+# Every port meets only a buffer, as in the released top: a port that the release left unread (the CTRL limit
+# enable on csr_wdata[1], the descriptor's limit on desc_data[23:16]) gets one for its new loads, of the cell that
+# the flow's port buffers have
+set port_buffers [buffer_new_port_pins $new_insts $eco_port_buffer]
+lappend new_insts {*}$port_buffers
+set bare [new_cells_at_ports $new_insts]
+if {[llength $bare] > 0} {
+  error "eco1: ports meet new cells with no buffer between: [join $bare {, }]"
+}
+puts "eco1: [llength $port_buffers] new port buffers"
+
+# New loads of the released nets near their limit hang behind a buffer at the driver
+set isolation_buffers [isolate_new_loads $new_insts $tight_nets $skip_nets $eco_isolation_buffer]
+lappend new_insts {*}$isolation_buffers
+puts "eco1: [llength $isolation_buffers] released nets near their limit give their new loads a buffer at the driver"
+
 # Released cells hold their places while the new ones are legalized
 proc hold_start_cells {statuses lock} {
   foreach inst [[ord::get_db_block] getInsts] {
@@ -238,7 +265,8 @@ save_stage eco1_placed
 report_stage_timing eco1_placed
 
 # Repair on what changed: the released cells keep their sizes and places, locked from repair to legalization, so
-# repair buffers and sizes only the new cells. The layout tool's own options for an ECO, if it has any, come from its settings.
+# repair buffers and sizes only the new cells, and leaves the released nets near their limit alone. The layout
+# tool's own options for an ECO, if it has any, come from its settings.
 set eco_setup_options {}
 set eco_hold_options {}
 if {[flow_env ECO_REPAIR_SETTINGS ""] ne ""} {
@@ -250,12 +278,14 @@ foreach inst [$block getInsts] {
   }
 }
 hold_start_cells $start_insts 1
+hold_start_nets $tight_nets 1
 repair_design -slew_margin 15
 repair_timing -setup -setup_margin 5 -repair_tns 100 {*}$eco_setup_options
 repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin 40 {*}$eco_hold_options
 report_stage_timing eco1_repaired
 detailed_placement
 hold_start_cells $start_insts 0
+hold_start_nets $tight_nets 0
 foreach inst [$block getInsts] {
   if {[dict exists $start_insts [$inst getName]]} {
     $inst setDoNotTouch 0
@@ -316,11 +346,13 @@ for {set round 1} {$round <= 3} {incr round} {
     }
   }
   hold_start_cells $start_insts 1
+  hold_start_nets $tight_nets 1
   repair_design -slew_margin 10
   repair_timing -setup -setup_margin 5 {*}$eco_setup_options
   repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin 20 {*}$eco_hold_options
   detailed_placement
   hold_start_cells $start_insts 0
+  hold_start_nets $tight_nets 0
   foreach inst [$block getInsts] {
     if {[dict exists $start_insts [$inst getName]]} {
       $inst setDoNotTouch 0

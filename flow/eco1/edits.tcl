@@ -350,3 +350,215 @@ proc join_nearest_copies {new_insts} {
   }
   return $moved
 }
+
+# Ports whose nets the netlist change gives new cells: each port meets only a buffer, as the flow's buffer_ports
+# leaves every released port. A new load of an input port joins the output of the port's released buffer, or of a
+# new buffer of the same cell at the port where the released top had none (an input that the release left unread);
+# a new cell that drives an output port drives it through a new buffer. Returns the new buffers, placed at their
+# ports.
+proc buffer_new_port_pins {new_insts buffer_master_name} {
+  set block [ord::get_db_block]
+  set buffer_master [find_master $buffer_master_name]
+  set is_new [dict create]
+  foreach inst $new_insts {
+    dict set is_new [$inst getName] 1
+  }
+  set buffers {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set direction [$bterm getIoType]
+    set port [$bterm getName]
+    set base [string map {"\[" _ "\]" ""} $port]
+    set box [$bterm getBBox]
+    set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$direction eq "INPUT"} {
+      set loads {}
+      set released_buffer NULL
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[dict exists $is_new [$inst getName]]} {
+          lappend loads $iterm
+        } elseif {[regexp {^BUF} [[$inst getMaster] getName]]} {
+          set released_buffer $inst
+        }
+      }
+      if {[llength $loads] == 0} {
+        continue
+      }
+      if {$released_buffer ne "NULL"} {
+        set buffered [[$released_buffer findITerm Y] getNet]
+      } else {
+        set buffer [odb::dbInst_create $block $buffer_master eco1_input_$base]
+        set buffered [odb::dbNet_create $block eco1_input_${base}_net]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $buffered
+        $buffer setLocation $port_x $port_y
+        $buffer setPlacementStatus PLACED
+        lappend buffers $buffer
+      }
+      foreach iterm $loads {
+        $iterm disconnect
+        connect_held $iterm $buffered
+      }
+      puts "eco1: [llength $loads] new loads of input $port behind [expr {$released_buffer ne "NULL" ? "its released buffer [$released_buffer getName]" : "a new buffer"}]"
+    } elseif {$direction eq "OUTPUT"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set inst [$driver getInst]
+      if {![dict exists $is_new [$inst getName]] || [regexp {^BUF} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set inner [odb::dbNet_create $block eco1_output_${base}_net]
+      set buffer [odb::dbInst_create $block $buffer_master eco1_output_$base]
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+      [$buffer findITerm A] connect $inner
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation $port_x $port_y
+      $buffer setPlacementStatus PLACED
+      lappend buffers $buffer
+      puts "eco1: output $port driven by the new cell [$inst getName] through a new buffer"
+    }
+  }
+  return $buffers
+}
+
+# Ports that still meet a new cell other than a buffer, as "PORT (INSTANCE/PIN)"
+proc new_cells_at_ports {new_insts} {
+  set is_new [dict create]
+  foreach inst $new_insts {
+    dict set is_new [$inst getName] 1
+  }
+  set bare {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[dict exists $is_new [$inst getName]] && ![regexp {^BUF} [[$inst getMaster] getName]]} {
+        lappend bare "[$bterm getName] ([$inst getName]/[[$iterm getMTerm] getName])"
+      }
+    }
+  }
+  return $bare
+}
+
+# Released nets whose driver has less setup slack than the given one, in ps, in the session's timing: a dict of
+# their names and whether each is already held against repair
+proc released_tight_nets {slack_ps} {
+  set tight [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set pin [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    if {$pin eq "" || $pin eq "NULL"} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $slack_ps} {
+      dict set tight [$net getName] [$net isDoNotTouch]
+    }
+  }
+  return $tight
+}
+
+# New loads of the given released nets go behind one new buffer for each net, placed at its driver, so that the
+# released loads keep their driver and their wires, and a released path sees only the buffer's input. Left alone:
+# clock and scan-enable nets (skip_nets), nets of tie cells, and nets without a released load. Returns the new
+# buffers.
+proc isolate_new_loads {new_insts start_nets skip_nets buffer_master_name} {
+  set block [ord::get_db_block]
+  set master [find_master $buffer_master_name]
+  set is_new [dict create]
+  foreach inst $new_insts {
+    dict set is_new [$inst getName] 1
+  }
+  set new_loads [dict create]
+  foreach inst $new_insts {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SE}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+        continue
+      }
+      set name [$net getName]
+      if {![dict exists $start_nets $name] || [dict exists $skip_nets $name]} {
+        continue
+      }
+      dict lappend new_loads $name $iterm
+    }
+  }
+  set buffers {}
+  set index 0
+  dict for {name loads} $new_loads {
+    set net [$block findNet $name]
+    set released_loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![dict exists $is_new [[$iterm getInst] getName]]} {
+        incr released_loads
+      }
+    }
+    incr released_loads [llength [$net getBTerms]]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      if {[regexp {^TIE} [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      lassign [pin_point $driver] x y
+    } else {
+      set bterms [$net getBTerms]
+      if {[llength $bterms] == 0} {
+        continue
+      }
+      set box [[lindex $bterms 0] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr released_loads -1
+    }
+    if {$released_loads == 0} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block $master eco1_isolate_$index]
+    set isolated [odb::dbNet_create $block eco1_isolate_${index}_net]
+    incr index
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $isolated
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $isolated
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend buffers $buffer
+  }
+  return $buffers
+}
+
+# Holds the given released nets against repair (on 1) and frees them again (on 0); nets that were already held,
+# such as the scan-enable tree's, stay held
+proc hold_start_nets {start_nets lock} {
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {![dict exists $start_nets $name] || [dict get $start_nets $name]} {
+      continue
+    }
+    $net setDoNotTouch $lock
+  }
+}
