@@ -4,6 +4,6 @@ set eco_setup_options {-skip_cell_moves -skip_placing_again}
 set eco_hold_options {-hold_missed_only -skip_cell_moves -skip_placing_again}
 
 # The ECO's new cells are a few hundred square microns on a block of 15,000, so setup repair may spend area for
-# slack. At the tool's default trade it stopped on the first ECO 1 layout of the 11.934 um channels with 171
-# endpoints short by up to 343 ps and 44,410 um2 free (RSZ-9933, which names this setting).
+# slack. At the tool's default trade, repair stops with endpoints short of setup while tens of thousands of square
+# microns are free (RSZ-9933, which names this setting).
 set_opt_config -area_per_period 30 -effort high
