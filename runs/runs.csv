@@ -168,3 +168,5 @@ lanes4_6d72359,2026-12-28,lze_top_lanes4,5_1_grt,-0.2,-0.2,5.0,0,,14827.3,78835,
 lanes4_6d72359,2026-12-28,lze_top_lanes4,5_2_route,-37.1,-416.7,-8.7,0,0,14827.3,78835,
 lanes4_6d72359,2026-12-28,lze_top_lanes4,6_final,13.0,0.0,7.6,0,0,15063.7,81654,views SS setup +26.7 ps; FF hold +6.0 ps
 eco1_6d72359,2026-12-28,lze_top_lanes4_eco1,eco1,-30.1,-53.2,6.4,,,,83712,ECO stage on the four-lane top of 6d72359: 2329 cells added and 271 removed; 35 hold buffers; 3715 nets routed again
+eco1_all_44ffe10,2026-12-29,lze_top_lanes4_eco1,eco1_repaired,-127.3,-955.8,7.1,,,,,trial: every released net given a buffer at its driver for its new loads and held against repair (609 nets); after repair before the route; dropped
+eco1_44ffe10,2026-12-29,lze_top_lanes4_eco1,eco1,-0.7,-0.7,7.0,77,0,,83588,ECO stage with buffers at the nine ports it loads and the 26 released nets under 40 ps that gain new loads given a buffer at the driver and held against repair: 2205 cells added and 271 removed; 26 hold buffers; 3335 nets routed again
