@@ -14,16 +14,16 @@ maps unchanged logic differently after any change. By values it flagged the 2 en
 register crossing's read data), and the stage added 11 cells, removed 8 and routed 40 nets again, with no released
 cell moved or resized.
 
-==============================================  =========  ============  ==========  ============  =============
-RTL                                             Cone ends  New           Gates       Nets reused   Pins rewired
-                                                changed    registers     copied
-==============================================  =========  ============  ==========  ============  =============
-``ID`` version only (trial)                     2          0             10          14            2
-Cut at the merge (first RTL)                    472        189           1,014       190           94
-Cut in the assemblers, entry bits shifted       5,343      305           7,164       3,983         4,733
-Cut in the assemblers, cut bit above the rest   762        305           1,411       380           152
-One count a slice, cut ends in the end register 588        248           1,141       330           92
-==============================================  =========  ============  ==========  ============  =============
+===============================================  =========  ============  ==========  ============  =============
+RTL                                              Cone ends  New           Gates       Nets reused   Pins rewired
+                                                 changed    registers     copied
+===============================================  =========  ============  ==========  ============  =============
+``ID`` version only (trial)                      2          0             10          14            2
+Cut at the merge (first RTL)                     472        189           1,014       190           94
+Cut in the assemblers, entry bits shifted        5,343      305           7,164       3,983         4,733
+Cut in the assemblers, cut bit above the rest    762        305           1,411       380           152
+One count a slice, cut ends in the end register  588        248           1,141       330           92
+===============================================  =========  ============  ==========  ============  =============
 
 The third row put the new cut bit among the conveyor's fields, so every data bit of every conveyor stage and output
 queue entry took a new register name, and the comparison, which pairs registers by name, saw 2,570 changed entry
@@ -237,3 +237,78 @@ Its whole run has not been made, and the layout is not signed off.
 The sign-off bench's runs never hold an uncut end (the held branch of ``tlast_slice_q`` is among the uncovered
 branches, at 98.386% in all), while the top unit bench holds one one to three times in each of its three seeds and
 passes. Coverage is 99.381% of lines, and mutants 26 of 30 and 18 of 20 on the RTL of ``eco1_1788489``.
+
+Port buffers and the released order path
+----------------------------------------
+
+The stage's layout on the four-lane top of 6d72359 (``eco1_6d72359``) failed two items of sign-off::
+
+    electrical:port_buffers: 1 ports meet logic with no buffer or pad between: csr_wdata[1]
+    slack:setup/func/SS: -0.02513 ns (at least 0), u_cmpl_queue.order_rd[0]$_DFFE_PP_/QN to
+        u_cmpl_queue.out_valid_q$_DFFE_PP_/D; 1 of 54434 endpoints miss, by 0.02513 ns in all
+
+These trials ran on a new build of the four-lane top from the committed sources, whose final figures equal those
+of run ``lanes4_6d72359`` (81,654 cells, flow setup +13.0 ps, hold +7.6 ps), and reproduced that stage's -30.1 ps.
+
+Ports. The four-lane top leaves ``csr_wdata[1]`` and ``desc_data[23:16]`` unread, so its flow gave them no port
+buffer, and the netlist change connected its new gates to those ports directly. The stage now gives each such port
+a buffer of the port buffers' cell at the port, moves new loads of a port that has a released buffer behind that
+buffer, and stops if any port still meets a new cell other than a buffer. With the buffering call taken out of a
+scratch copy of the stage, the stage stopped as it must::
+
+    eco1: ports meet new cells with no buffer between: csr_wdata[1] (eco1_071491/B1), desc_data[16] (eco1_067386/B1),
+    ... desc_data[23] (eco1_067394/B1)
+
+Setup. The missing path runs through released cells only. Timed in the stage's session on the released top and on
+the ECO's, it had +26.7 ps on the released top and -30.1 ps after the stage: repair had split three of its nets
+(``_051537_``, ``_051575_`` and ``rebuffer26415`` outputs) to reach new loads of the cut logic, and put the released
+loads behind its buffers (``rebuffer45402``, ``rebuffer45532``, ``rebuffer45800``), about 25 ps each. The stage now
+reads the setup slack of each released net's driver before the change (0.3 s for 82,611 nets), gives the new loads
+of each net under 40 ps one buffer at the driver, and holds those nets against repair as it holds the released
+cells.
+
+==========================================  ================  ====================  =======================
+Stage figure                                ``eco1_6d72359``  ``eco1_all_44ffe10``  ``eco1_44ffe10``
+==========================================  ================  ====================  =======================
+Released nets given a buffer at the driver  none              609 (all)             26 (of 256 under 40 ps)
+Repair before the route                     -40.4 ps          -127.3 ps             +4.1 ps
+Final, setup and hold (flow, extracted)     -30.1, +6.4 ps    not routed            -0.7, +7.0 ps
+Cells added and removed                     2,329 and 271                           2,205 and 271
+Hold buffers                                35                                      26
+==========================================  ================  ====================  =======================
+
+The trial that buffered every released net's new loads was stopped after repair: its buffers stood at drivers far
+from the new loads, and the new path from ``u_cmpl_queue.out_slice[1]`` into the port record read -127.3 ps behind a
+released buffer of drive 2 on 16.8 fF. In ``eco1_44ffe10`` the 26 buffers stand 0.4 to 2.2 um from their drivers,
+the worst path is the same released order path at -0.7 ps (launch clock 6.3 ps later than on the released top, as
+new registers load its leaves, and 0.7 to 0.8 fF more on four of its nets), and the router left no violation.
+The frozen table is unchanged (271 removed cells), and the floorplan check of the final top passes (channels of
+11.934 um, no signal above M7).
+
+Sign-off's slack and electrical checks alone on that layout (``--only slack,electrical``, 1,460 s) pass::
+
+    PASS  electrical   13 of 13 items passed, 1457 s
+    PASS  slack        42 of 42 items passed, 1460 s
+    figures: period_ns=1.111 setup_slack_ns=0.002719 hold_slack_ns=0.007179
+
+Its whole run with ``--record`` (``signoff run signoff/lze_top_lanes4_eco1.toml --record``, 7,314 s beside the
+project's own checks) gives::
+
+    PASS  slack        42 of 42 items passed, 3668 s
+    PASS  electrical   13 of 13 items passed, 3659 s
+    PASS  ir           2 of 2 items passed, 6518 s
+    PASS  routing      6 of 6 items passed, 7314 s
+    figures: ... synth_cells=48702 ... cell_area_um2=14919 ... power_mw=672.11 period_ns=1.111
+             setup_slack_ns=0.002719 hold_slack_ns=0.007179 ...
+    SIGNOFF PASS lze_top_lanes4_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+IR drop is 1.32% on VDD and on VSS, coverage 99.381% of lines and 98.386% of branches, and mutants 26 of 30 (all)
+and 17 of 20 (control) caught. The own checks of the ECO's top (``make eco1-own-checks``) pass the clock report,
+the shift simulation through all 36 chains, the reset check, the cell list and the SLVT share (0.04%), and fail flat
+timing on the same released path that the stage's session reads::
+
+    func   SS     setup  top          -0.7          1  u_cmpl_queue.order_rd[0]$_DFFE_PP_/QN -> u_cmpl_queue.out_valid_q$_DFFE_PP_/D
+    FAIL flat timing: 1 misses
+
+That path stays a miss of the own checks, at -0.7 ps in the layout tool's timer against +2.7 ps in sign-off's.
+

@@ -75,3 +75,24 @@ lze_top_lanes4,setup_slack_ns,0.029715
 lze_top_lanes4,synth_cells,47486
 lze_top_lanes4,timed_endpoints,109200
 lze_top_lanes4,wire_length_um,1.69562e+06
+lze_top_lanes4_eco1,bench_compress_bytes_per_cycle,30.173
+lze_top_lanes4_eco1,bench_compress_mean_bytes_per_cycle,30.313
+lze_top_lanes4_eco1,bench_decompress_bytes_per_cycle,61.692
+lze_top_lanes4_eco1,bench_decompress_peak_bytes_per_cycle,64
+lze_top_lanes4_eco1,bench_hash_lanes,4
+lze_top_lanes4_eco1,bench_limit_compress_bytes_per_cycle,30.18
+lze_top_lanes4_eco1,bench_limit_decompress_bytes_per_cycle,61.324
+lze_top_lanes4_eco1,cell_area_um2,14918.9
+lze_top_lanes4_eco1,compress_bytes_per_lane_cycle,0.942906
+lze_top_lanes4_eco1,core_area_um2,275435
+lze_top_lanes4_eco1,die_area_um2,276601
+lze_top_lanes4_eco1,excepted_endpoints,384
+lze_top_lanes4_eco1,exceptions,18
+lze_top_lanes4_eco1,hold_slack_ns,0.007179
+lze_top_lanes4_eco1,max_delays_ns,17.222
+lze_top_lanes4_eco1,period_ns,1.111
+lze_top_lanes4_eco1,power_mw,672.115
+lze_top_lanes4_eco1,setup_slack_ns,0.002719
+lze_top_lanes4_eco1,synth_cells,48702
+lze_top_lanes4_eco1,timed_endpoints,110248
+lze_top_lanes4_eco1,wire_length_um,1.77465e+06

@@ -51,19 +51,19 @@ releases, and `make check-release-1.0` and `make check-release-1.1` pass only at
   the released blocks, and release 1.2 is not made.
 
 ECO 1 of the four-lane top (`lze_top_lanes4_eco1`) adds an output limit to compression jobs (interface document,
-section ECO 1 of the four-lane block) and is not signed off. Its RTL and bench are patches in `eco/eco1` on a copy
-of the derivative's sources, and its layout is a stage on the four-lane top's final database (`make eco1-layout`,
-specification section ECO 1 stage). Sign-off's lock, design and bench checks pass on it in `make ci`, the bench's 16
-items with the cut workload at 30.18 bytes a cycle for compression and 61.324 for decompression against 28.8 and
-60.8. Its coverage and mutants checks passed on its sources before commit 6d72359 and were not run again. The netlist change proves every cone that it keeps or reuses by SAT. Its stage was made
-again on the four-lane top of 6d72359 (run `eco1_6d72359`): it adds 2,329 cells, removes 271 and routes, but misses
-setup at SS by 30.1 ps in the flow's extracted timing, as its stage on the earlier top missed it by 23.9 ps (run
-record *ECO 1: the layout stage*). Its frozen table was made again from that stage. No sign-off run has been made
-on this stage layout, and release 1.2 is not made.
+section ECO 1 of the four-lane block). Its RTL and bench are patches in `eco/eco1` on a copy of the derivative's
+sources, and its layout is a stage on the four-lane top's final database (`make eco1-layout`, specification section
+ECO 1 stage). The netlist change proves every cone that it keeps or reuses by SAT. The stage gives a buffer to each
+port that its new gates read and the four-lane top leaves unread (`csr_wdata[1]`, `desc_data[23:16]`), and stops if
+a port meets a new cell other than a buffer. New loads of released nets with less than 40 ps of setup slack hang
+behind a buffer at the net's driver, and repair leaves those nets as they are. On the four-lane top of 6d72359 it
+adds 2,205 cells, removes 271 and routes with no router violation (run `eco1_44ffe10`, run record *ECO 1: the layout
+stage*). Its whole sign-off run with `--record` on the stage layout of commit 44ffe10 gives SIGNOFF PASS (setup +2.7 ps at SS, hold +7.2 ps, IR drop 1.32% on VDD and VSS), so its sign-off items pass. Its floorplan check and own checks pass (clock report, shift through all 36 chains, reset, cell list, SLVT share) but for flat timing, which reads the same layout 0.7 ps short of setup at SS on one released path
+(see the known weaknesses below). Release 1.2 is not made.
 
-| Target | Limit | `lze_slice` | `lze_top` | `lze_slice_lanes4` | `lze_top_lanes4` | `lze_top_lanes4_eco1` (not signed off) |
+| Target | Limit | `lze_slice` | `lze_top` | `lze_slice_lanes4` | `lze_top_lanes4` | `lze_top_lanes4_eco1` |
 |---|---|---|---|---|---|---|
-| Clock `eng_clk` | 1,111 ps at SS, 5% OCV, 33/8 ps uncertainty | setup +36.4 ps, hold +8.6 ps (all modes and corners) | setup +53.1 ps, hold +7.5 ps (all modes and corners, slices timed by their views); release 1.0 +38.1 and +8.4 ps | setup +41.7 ps, hold +10.9 ps | setup +26.9 ps, hold +7.6 ps (sign-off's slack check alone); release 1.1 +47.3 and +7.8 ps | setup -30.1 ps at SS, hold +6.4 ps in the flow's timing (layout eco1_6d72359); sign-off not run |
+| Clock `eng_clk` | 1,111 ps at SS, 5% OCV, 33/8 ps uncertainty | setup +36.4 ps, hold +8.6 ps (all modes and corners) | setup +53.1 ps, hold +7.5 ps (all modes and corners, slices timed by their views); release 1.0 +38.1 and +8.4 ps | setup +41.7 ps, hold +10.9 ps | setup +26.9 ps, hold +7.6 ps (sign-off's slack check alone); release 1.1 +47.3 and +7.8 ps | setup +2.7 ps, hold +7.2 ps (all modes and corners); own flat timing setup -0.7 ps at SS |
 | Channels between slices | at most 12 um | | 11.934 um; 12.042 um in release 1.0 | | 11.934 um; 12.042 um in release 1.1 | 11.934 um |
 | Hash lanes (`HASH_LANES`) | 3 to 4 (4 for the derivative) | 3 | 3 | 4 | 4 | 4 |
 | Compression, lowest of 11 page classes | 0.95 x lanes per slice, 0.9 x 8 x lanes for the block | 2.897 bytes/cycle (0.966 a lane; mean 2.942) | 22.645 bytes/cycle (0.944 a lane; mean 22.900) | 3.892 (0.973 a lane; mean 3.901) | 30.173 (0.943 a lane; mean 30.313; 0b989bd) | 30.173 with the enable at 0; 30.18 with one page in eight cut |
@@ -71,19 +71,19 @@ on this stage layout, and release 1.2 is not made.
 | Peak decompression | 8 per slice, 64 for the block | 8.0 | 64.0 | 8.0 | 64.0 | 64.0 |
 | Decode latency | at most 9 cycles | 6 cycles | | 6 cycles | | |
 | Die area | the outline at RTL freeze (the released outline for the derivative) | 20,700 um2 (goal 20,701) | 276,601 um2 bounding box (goal 276,602) | 20,700 um2 | 276,601 um2 | 276,601 um2 (the released outline) |
-| Cells | about 26,000 a slice, 16,000 top (estimates) | 56,019 synthesized, 63,034 placed | 47,484 synthesized, 75,174 placed | 63,065 synthesized, 71,589 placed | 47,486 synthesized, 81,654 placed | 48,702 synthesized, 83,712 placed (2,329 added, 271 removed) |
-| SLVT share | at most 25% | 0.62% of the routed slice | 0.03% of the routed top | 0.71% | 0.02% | not measured on eco1_6d72359 |
-| Approved cell list | no off-list cell | pass, routed and ECO netlists | pass, routed and ECO netlists | pass | pass | not checked on eco1_6d72359 |
-| Static IR drop | 1.0% slice, 2.0% top | 0.39% | 1.27% VDD, 1.28% VSS | 0.40% | not run on 6d72359; 1.32% VDD, 1.32% VSS at 0b989bd | not run |
-| Power (TT, workload) | | 77.5 mW | 646.4 mW with the slices | 80.3 mW | not run on 6d72359; 671.3 mW with the slices at 0b989bd | not run |
-| DRC, LVS | no error beyond a stock block's | pass | pass | pass | not run on 6d72359; pass at 0b989bd | not run |
-| Coverage | 90% lines and branches | 99.6% / 99.1% | 99.6% / 98.6% | 99.7% / 99.1% | 99.4% / 98.4% (0b989bd) | 99.4% / 98.4% |
-| Mutants | 85% all, 70% control | 29 of 30 / 17 of 20 | 27 of 30 / 17 of 20 | 28 of 30 / 17 of 20 | 26 of 30 / 18 of 20 (0b989bd) | 26 of 30 / 18 of 20 |
+| Cells | about 26,000 a slice, 16,000 top (estimates) | 56,019 synthesized, 63,034 placed | 47,484 synthesized, 75,174 placed | 63,065 synthesized, 71,589 placed | 47,486 synthesized, 81,654 placed | 48,702 synthesized, 83,588 placed (2,205 added, 271 removed) |
+| SLVT share | at most 25% | 0.62% of the routed slice | 0.03% of the routed top | 0.71% | 0.02% | 0.04% |
+| Approved cell list | no off-list cell | pass, routed and ECO netlists | pass, routed and ECO netlists | pass | pass | pass, routed and ECO netlists |
+| Static IR drop | 1.0% slice, 2.0% top | 0.39% | 1.27% VDD, 1.28% VSS | 0.40% | not run on 6d72359; 1.32% VDD, 1.32% VSS at 0b989bd | 1.32% VDD, 1.32% VSS |
+| Power (TT, workload) | | 77.5 mW | 646.4 mW with the slices | 80.3 mW | not run on 6d72359; 671.3 mW with the slices at 0b989bd | 672.1 mW with the slices |
+| DRC, LVS | no error beyond a stock block's | pass | pass | pass | not run on 6d72359; pass at 0b989bd | pass |
+| Coverage | 90% lines and branches | 99.6% / 99.1% | 99.6% / 98.6% | 99.7% / 99.1% | 99.4% / 98.4% (0b989bd) | 99.4% / 98.4% (whole run of 44ffe10) |
+| Mutants | 85% all, 70% control | 29 of 30 / 17 of 20 | 27 of 30 / 17 of 20 | 28 of 30 / 17 of 20 | 26 of 30 / 18 of 20 (0b989bd) | 26 of 30 / 17 of 20 (whole run of 44ffe10) |
 
 The figures are from the sign-off runs with `--record` on the layouts of commit 6d72359 (run record *Abort at a
 page's last word: the completion's byte count*), whose figures are those of `runs/signoff.csv`, and from the cell
-reports of the same layouts (`runs/cell_report.rst`, `runs/cell_report_lanes4.rst`). The four-lane top's sign-off figures come from a run of its slack and electrical checks alone (`--only slack,electrical`), since its whole run has not been made on the new layout, and those marked 0b989bd from its whole run on the layout before. ECO 1's are the
-flow's figures of its stage on the new four-lane top. The register files' timing views are typical only, and the
+reports of the same layouts (`runs/cell_report.rst`, `runs/cell_report_lanes4.rst`). The four-lane top's sign-off figures come from a run of its slack and electrical checks alone (`--only slack,electrical`), since its whole run has not been made on the new layout, and those marked 0b989bd from its whole run on the layout before. ECO 1's come from its whole
+sign-off run with `--record` on the stage layout of commit 44ffe10 and from its cell report (`runs/cell_report_eco1.rst`). The register files' timing views are typical only, and the
 top times the slices by their views, so slack on paths through them is an estimate, and so are power and IR drop,
 which rest on the register files' stated power. The figures of releases 1.0 and 1.1 are in their run records
 (*Release 1.0*, *Release 1.1*) and in the integration notes. The hand-off views and their manifest come from
@@ -98,6 +98,11 @@ Known weaknesses, found but not fixed:
   flow. The four-lane top still takes patch 0102, which repairs its input ports again with a 12 ps allowance
   taken from release 1.1's layout (its sign-off hold passed). ECO 1's stage reads in sign-off's order and needs
   no allowance (run record *ECO 1: input-port hold in the ECO session*).
+- ECO 1's layout meets setup at SS by 2.7 ps in sign-off's reading, but the project's flat timing
+  (`make eco1-own-checks`), in the layout tool's timer, reads it 0.7 ps short on one released path,
+  `u_cmpl_queue.order_rd[0]` to `u_cmpl_queue.out_valid_q` (+26.7 ps on the four-lane top alone): the new registers
+  load its launch clock's leaves, and four of its nets carry a buffer for new loads. That own check fails on it,
+  and so does `make signoff` for ECO 1 until the path is mended.
 - OpenSTA reads the output delays of the project's constraints about 50 ps more leniently than the layout flow's
   timer at SS, so sign-off's output slack is optimistic against the flow's (run record *Hand-off views and their check*).
 - The locked testbenches of both levels have no run that aborts a page in the cycle that issues its last word, so
